@@ -1,0 +1,27 @@
+// ============================================================================
+// vrs_sync.sv
+// Two-flop level synchronizer
+// ============================================================================
+
+module vrs_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] async_in,
+  output logic [WIDTH-1:0] sync_out
+);
+
+  logic [WIDTH-1:0] stage1;
+  logic [WIDTH-1:0] stage2;
+
+  // No reset, so the first stage sees only the foreign signal. Every source
+  // is a register of the other domain with a reset value, so both stages
+  // are known two edges after that domain's reset.
+  always_ff @(posedge clk) begin
+    stage1 <= async_in;
+    stage2 <= stage1;
+  end
+
+  assign sync_out = stage2;
+
+endmodule
