@@ -23,7 +23,9 @@ synchronous to ``pclk``. A transfer takes place on a valid/ready port in every
 cycle in which both ``valid`` and ``ready`` are high. A valid output, once
 high, stays high with its data unchanged until the transfer takes place.
 Ready may be high or low with valid low. Ports without ``ready`` (``rel_*``)
-transfer in every cycle in which ``valid`` is high.
+transfer in every cycle in which ``valid`` is high. A core reset is the only
+exception to the valid rule: it forces every valid output low at once
+(section 7.1).
 
 2. Top-Level Ports
 ==================
@@ -120,7 +122,8 @@ completed without a write.
 --------------
 
 Each partition drives port N = its instance number. A write carries one fine
-quad: the 2x2 pixels of one slot. A fine fragment gives one write. A coarse
+quad: the 2x2 pixels of one slot. A fine fragment gives one write, with
+``last`` set. A coarse
 fragment gives one write for each slot with a nonzero slot mask, in
 increasing slot order, and sets ``last`` on the final one.
 
@@ -156,7 +159,12 @@ Bits       Name   Description
 4.3 ROP Contract
 ----------------
 
-A port accepts writes in order. Fine writes pass through the blend pipeline
+A port accepts writes in order. The block's ``ropN_rt_ready`` never depends
+on the write port, so the ROP may hold off writes for any time and still
+return its retires. It is low during a core reset and the sweep that
+follows it, and can fall for a few cycles when retires meet on one
+scoreboard bank. Fine writes
+pass through the blend pipeline
 and never overtake each other. Coarse writes use the fill path, which can
 commit ahead of older fine writes. A younger write never commits ahead of an
 older coarse write. The ROP and the arbiter are reset with ``rst_n`` and drop
@@ -227,14 +235,14 @@ write arrives, or at lookup when the fragment is empty.
 The APB port follows APB3. Accesses to the core registers wait for a
 handshake with the core clock domain, which adds wait states. An access to an
 unmapped address, a write to a read-only register, or an access to a core
-register while the core is in reset, ends with ``apb_pslverr`` high and
-changes nothing.
+register while ``STATUS`` bit 0 is low, ends with ``apb_pslverr`` high and
+changes nothing. ``apb_paddr[1:0]`` is ignored.
 
 =======  ===============  =====  ==========  ================================
 Offset   Name             Type   Reset       Description
 =======  ===============  =====  ==========  ================================
 0x00     ``ID``           RO     0x56525301  block identifier
-0x04     ``CONTROL``      RW     0x0000000C  [4:0] hold limit; APB register
+0x04     ``CONTROL``      RW     HOLD_DEPTH  [4:0] hold limit; APB register
 0x08     ``STATUS``       RO     0x00000000  [0] core ready; APB register
 0x0C     ``QUAD_COUNT``   RO     0x00000000  quads accepted; core register
 0x10     ``REL_COUNT``    RO     0x00000000  quads released; core register
@@ -243,11 +251,13 @@ Offset   Name             Type   Reset       Description
                                              [23:16] orphan completions;
                                              each saturates at 255; core
                                              register
-0x18     ``HOLD_COUNT``   RO     0x00000000  fragments held, all partitions;
-                                             core register
+0x18     ``HOLD_COUNT``   RO     0x00000000  fragments that entered a hold
+                                             queue, all partitions, since
+                                             the core reset; core register
 =======  ===============  =====  ==========  ================================
 
-The hold limit takes effect as min(max(value, 1), 12). Its value is copied to
+The hold limit takes effect as min(max(value, 1), HOLD_DEPTH), where
+HOLD_DEPTH is the hold queue's depth (12). Its value is copied to
 the core after every write, and again each time the core leaves reset. The
 32-bit counters wrap. ``STATUS`` bit 0 is high while the core is out of reset
 with every partition swept.
@@ -259,6 +269,7 @@ with every partition swept.
 --------------
 
 ``rst_n`` is asserted asynchronously and released through a synchronizer.
+It must stay asserted for at least four ``clk`` cycles.
 While it is asserted, ``quad_ready``, every ``ropN_rt_ready``,
 ``rel_valid`` and every ``ropN_wr_valid`` are low. After release every
 partition writes zeros to its 1,024 scoreboard words in 128 cycles, and
@@ -272,6 +283,7 @@ Accesses to core registers end with ``apb_pslverr`` until the core is ready.
 -------------
 
 ``presetn`` is asserted asynchronously and released through a synchronizer.
+It must stay asserted for at least four ``pclk`` cycles.
 While it is asserted ``apb_pready`` is low. An APB reset alone returns the
 APB registers to their reset values. Core traffic continues with the last
 hold limit that reached the core.

@@ -1,0 +1,169 @@
+..
+   ============================================================================
+   design_review.rst
+   Architecture faults found by review, and their fixes
+   ============================================================================
+
+==========================
+VRS Resolver Design Review
+==========================
+
+The architecture was reviewed by reading, against its requirements, before
+design work began. Concrete cases were worked through it in ordinary traffic,
+at limits, in errors and resets, in area and pins against the floorplan, and
+in the timing and IR budgets. Only faults shown by a failing case were kept.
+Each was fixed in the architecture, and no target was relaxed. A later change
+to the architecture is reviewed in the same way and its findings are added
+here.
+
+1. Findings
+===========
+
+The findings are listed below. The fix column gives the section of the
+specification that now holds the fix. The last column names the testbench
+run, the Murphi model or the sign-off run that covers the finding. A serious
+finding hangs the block, corrupts the order of writes or misses a target. A
+moderate one gives a wrong result in a narrower case or leaves a plan that
+does not fit.
+
+====  ===============================  ========  ========  ====================
+ID    Finding                          Severity  Fix       Covered by
+====  ===============================  ========  ========  ====================
+R1    a waiting lookup blocks the      serious   4.1, 4.5  limits, vrs_pipeline
+      retire that would free it
+R2    stale retires after a core       serious   4.6, 8.2  core_reset, errors,
+      reset wrap counts and clear new                      vrs_link
+      owed bits
+R3    a fine quad released from the    serious   4.3       forward,
+      hold queue is never counted                          vrs_pipeline
+R4    the forward covers distance 1    serious   4.4       forward,
+      only, and the write-back makes                       vrs_pipeline
+      a distance-2 hazard
+R5    a still-held test by 9-bit       serious   4.3       limits, vrs_pipeline
+      compare against the head
+      aliases after the wrap
+R6    a 1.5% IR share for the top is   serious   10        signoff power and ir
+      below what the kit gives at SS                       at both levels
+R7    an empty fine quad is counted    moderate  4.2       errors
+      and never retired
+R8    two completion sources meet on   moderate  4.6       errors, random,
+      one lane in one cycle                                vrs_link
+R9    clock-gated banks miss their     moderate  8.2       four-state run,
+      synchronous reset                                    apb_reset
+R10   the kit's 256x32 model ORs       moderate  7         workload, signoff
+      writes and both SRAM models are                      gatesim
+      stubs
+R11   ``quad_ready`` is wrong on both  moderate  8.2       core_reset,
+      edges of a core reset                                apb_reset, latency
+R12   partition {ty[0], tx[0]} sends   moderate  3.1       workload
+      a tile row to two partitions
+R13   unit estimates miss 20,000 and   moderate  2         first synthesis and
+      omit hold buffers                                    placement
+R14   a 40 um top region is 61% full   moderate  9.3       floorplan target
+      before repair                                        check
+====  ===============================  ========  ========  ====================
+
+2. Failing Cases
+================
+
+**R1.** The ROP retires 80 cycles after each write, and one fine quad per
+cycle arrives on one slot. The count reaches 63 at cycle 67 and the 64th quad
+waits in the decision stage. The first retire arrives at cycle 90 but cannot
+enter the pipeline, ``rop0_rt_ready`` stays low and the block hangs. A full
+hold queue with a coarse head closes the same loop. Retires now enter first,
+then head operations, then lookups, and a lookup that cannot proceed leaves
+the pipeline and is replayed from the FIFO head. The ``limits`` run drives a
+count to 63 and fills the hold queue under a long ROP latency.
+
+**R2.** Quad 37 writes on ``rop1_wr_*``, ``rst_n`` pulses, and the ROP later
+returns the retire {37, T, slot 2, fine}. The count of slot 2 in tile T wraps
+from 0 to 63, so every later coarse fragment on T is held for ever, and the
+new quad 37 loses the owed bit of partition 1. The arbiter and the ROP are
+now reset with ``rst_n`` and drop their outstanding work. A retire that finds
+a zero count, or a completion for an entry that owes nothing, is dropped and
+counted. The ``core_reset`` run resets the ROP model with the block in
+mid-traffic, and the ``errors`` run sends stray retires.
+
+**R3.** F0 is sent on slot 1 of a tile and C1 is held behind it. F2 and F3
+on slot 0 are held behind C1. When they leave the hold queue their count is
+not incremented, so a later coarse C4 finds zero counts, is sent ahead of F3's
+write, and F3's retire then wraps the count. A fine head is now released by
+an operation that increments its count before the head advances. The
+``forward`` run plays the sequence F, C, F, F, C on one tile.
+
+**R4.** Operation A on tile T writes back in cycle 6 and operation B on tile U
+follows. Operation C on tile T reads in cycle 6, its read is dropped for the
+bank collision, and in cycle 7 the only forward is B's, so C sees A's count as
+zero. The write-back now leaves at the end of the decision cycle, straight
+from the update logic, with the macro's write setup inside the loop. Every
+operation then sees all earlier ones on its word at any distance. The
+``forward`` run covers one tile at distances 1 and 2.
+
+**R5.** Quad 1 is the coarse head for 400 cycles. Quad 300 is held on tile B,
+and quad 301 on tile B decides whether 300 is still held by a half-window
+compare of 300 against the head's index 1, and is sent ahead of it. A release
+now clears ``held`` in every slot whose tag equals the released index, and
+the ``held`` bit alone tells whether a slot is held. The ``limits`` run keeps
+long holds over more than 512 quads.
+
+**R6.** An estimate for a grid in this kit at 1.6 W/mm2 gave a static drop of
+2.7% with point sources and 1.3% under 16 um pads, and the SS corner raises a
+drop percentage by about 1.23. The SRAMs' own Liberty adds about 2.4 mW per
+macro at full clock rate to the 2 mW estimate. A 1.5% share for the top
+therefore fails at SS. The split is now 0.4% for the partition and 1.6% for
+the top, idle banks have their clocks gated, and the specification states the
+pitch and footprint of the chip's feed points. The power and IR checks of
+``signoff run`` cover both levels at SS, and the first grid run is planned to
+be recorded in ``runs/``.
+
+**R7.** Fine quad E with an empty mask increments count 2 and never gets a
+retire, so tile A holds every later coarse fragment for ever. A fragment with
+no covered sample now completes at lookup and touches neither the word, the
+hold queue nor the expander. The ``errors`` run sends empty fine, 2x2 and
+4x4 quads, and 4x4 quads with empty parts.
+
+**R8.** A coarse retire completes part X in the same cycle in which a lookup
+completes the empty part Y, and one of the two completions is lost.
+Completions now leave from the decision stage only, and coarse retires pass
+through the pipeline. The ``errors`` and ``random`` runs send 4x4 traffic
+with empty parts, and ``vrs_link`` checks that completions are conserved.
+
+**R9.** The hold limit is written to 8 and ``presetn`` pulses with no write.
+The gated register bank sees no clock edge during the reset and reads back 8.
+Every clock gate of a bank with a reset value is now enabled by its domain's
+reset. The four-state simulation after reset and the ``apb_reset`` run, which
+reads the reset values, cover it.
+
+**R10.** Quad 0 writes 0x005 to table entry 0 and quad 512 writes 0x00A to the
+same entry. The kit's model ORs the two and reads back 0x00F. The project now
+uses its own plain-write models of ``fakeram7_128x64`` and
+``fakeram7_256x32``. The ``workload`` run goes past 512 quads and checks every
+released export index, and the gate-level simulation of ``signoff run``
+repeats it on the netlists.
+
+**R11.** ``rst_n`` falls while ``quad_ready`` is high and the quad offered in
+that cycle is lost. After the release ``quad_ready`` rises before the 128-cycle
+sweep ends, so the first quad waits about 140 cycles. Every ready output is
+now forced low by the asynchronously asserted reset, and ``quad_ready`` rises
+only when every sweep is done and every credit is back. The ``core_reset``
+and ``apb_reset`` runs make an access in the first cycle after each reset,
+and the ``latency`` run measures the first quad after a core reset.
+
+**R12.** With the partition taken as {ty[0], tx[0]}, a run of 2x2-rate quads
+along one tile row reaches only two partitions and gives 8 pixels per cycle.
+The partition is now {ty[0] ^ tx[1], tx[0] ^ ty[1]}, which still gives a
+4x4-rate quad one tile in each partition at one local index. The
+``workload`` run sends raster-ordered runs.
+
+**R13.** The partition's units added up to 18,000 cells, and the hold buffers
+at the macro inputs (about five per input) were not counted. The estimates
+now total 20,000 placed cells. ``HOLD_DEPTH`` stays within 8 to 16 and is set
+to bring the placed count nearest 20,000, so no logic is added outside the
+accepted range. The cell counts of the first synthesis and placement are
+planned to be recorded in ``runs/``.
+
+**R14.** A 40 um top region gives 4,000 um2. It must hold 702 um2 of SRAM,
+about 1,170 um2 of scan flops and 580 um2 of other cells, which is 61% before
+the clock tree and repair. The top region is now 50 um wide and the strip is
+lengthened to match. The floorplan target check in CI holds the top's placed
+database to it.
