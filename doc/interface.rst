@@ -203,7 +203,7 @@ fine lookup with the slot count at 63  the lookup is retried from the input
                                        FIFO head; retires continue
 fragment to be held with the hold      the lookup is retried; retires and
 queue at its limit                     head operations continue
-retire that finds a zero count         dropped, counted in ``ERROR_COUNT``
+fine retire that finds a zero count    dropped, counted in ``ERROR_COUNT``
 completion for an entry that owes      dropped, counted in ``ERROR_COUNT``
 nothing from that partition
 completions from several partitions    all taken in that cycle
@@ -219,6 +219,10 @@ are held                               held after it reaches the core, and
 quad with rate 3                       accepted, counted in ``ERROR_COUNT``,
                                        owes nothing and is released in order
 =====================================  =====================================
+
+The ROP returns exactly one retire for each fragment. The two drops above
+catch some retires that are not owed, as diagnostics. Any other retire that
+is not owed is outside this contract and can complete a live fragment early.
 
 5.3 Release
 -----------
