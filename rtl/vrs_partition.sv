@@ -6,7 +6,7 @@
 module vrs_partition
   import vrs_pkg::*;
 #(
-  parameter int HOLD_DEPTH = 12
+  parameter int HOLD_DEPTH = vrs_pkg::PARTITION_HOLD_DEPTH
 ) (
   input  logic                    clk,
   input  logic                    rst_n,

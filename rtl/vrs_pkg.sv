@@ -58,10 +58,11 @@ package vrs_pkg;
   // ---------------------------------------------------------------------------
   // Links and hold queue
   // ---------------------------------------------------------------------------
-  localparam int FIFO_DEPTH    = 4;
-  localparam int RELAY_DEPTH   = 4;
-  localparam int HOLD_MAX      = 16;
-  localparam int HOLD_LIMIT_W  = 5;
+  localparam int FIFO_DEPTH           = 4;
+  localparam int RELAY_DEPTH          = 4;
+  localparam int HOLD_MAX             = 16;
+  localparam int PARTITION_HOLD_DEPTH = 16;
+  localparam int HOLD_LIMIT_W         = 5;
 
   // ---------------------------------------------------------------------------
   // Scan chains
