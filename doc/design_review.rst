@@ -1,7 +1,7 @@
 ..
    ============================================================================
    design_review.rst
-   Architecture faults found by review, and their fixes
+   Design faults found by review and models, and their fixes
    ============================================================================
 
 ==========================
@@ -14,25 +14,28 @@ at limits, in errors and resets, in area and pins against the floorplan, and
 in the timing and IR budgets. Only faults shown by a failing case were kept.
 Each was fixed in the architecture, and no target was relaxed. A later change
 to the architecture is reviewed in the same way and its findings are added
-here.
+here. Findings R15 to R20 came later, from the Murphi models and from writing
+them (``doc/models.rst``, sections 6 and 7), and are fixed in the design as
+built.
 
 1. Findings
 ===========
 
 The findings are listed below. The fix column gives the section of the
 specification that now holds the fix. The last column names the testbench
-run, the Murphi model or the sign-off run that covers the finding. A serious
-finding hangs the block, corrupts the order of writes or misses a target. A
-moderate one gives a wrong result in a narrower case or leaves a plan that
-does not fit.
+run, the Murphi model or the sign-off run that covers the finding, with the
+model option that gives its counterexample in parentheses. A bench run that
+does not yet hold the case is marked as planned. A serious finding hangs the
+block, corrupts the order of writes or misses a target. A moderate one gives
+a wrong result in a narrower case or leaves a plan that does not fit.
 
 ====  ===============================  ========  ========  ====================
 ID    Finding                          Severity  Fix       Covered by
 ====  ===============================  ========  ========  ====================
 R1    a waiting lookup blocks the      serious   4.1, 4.5  limits, vrs_pipeline
       retire that would free it
-R2    stale retires after a core       serious   4.6, 8.2  core_reset, errors,
-      reset wrap counts and clear new                      vrs_link
+R2    stale retires after a core       serious   4.6,      core_reset, errors,
+      reset wrap counts and clear new            4.7, 8.2  vrs_link
       owed bits
 R3    a fine quad released from the    serious   4.3       forward,
       hold queue is never counted                          vrs_pipeline
@@ -57,10 +60,30 @@ R11   ``quad_ready`` is wrong on both  moderate  8.2       core_reset,
       edges of a core reset                                apb_reset, latency
 R12   partition {ty[0], tx[0]} sends   moderate  3.1       workload
       a tile row to two partitions
-R13   unit estimates miss 20,000 and   moderate  2         first synthesis and
-      omit hold buffers                                    placement
+R13   unit estimates miss 20,000 and   moderate  2         first synthesis, S1
+      omit hold buffers                                    to S3, P2
 R14   a 40 um top region is 61% full   moderate  9.3       floorplan target
       before repair                                        check
+R15   a lookup behind a retried one    serious   4.5       limits, vrs_pipeline
+      is decided first and held ahead                      (NO_SQUASH)
+      of it
+R16   a fine head released at count    serious   4.3       vrs_pipeline
+      63 wraps the count                                   (RELEASE_AT_TOP);
+                                                           bench: planned in
+                                                           run limits
+R17   a coarse head behind a coarse    serious   4.3       vrs_pipeline
+      head is never re-checked                             (NO_RECHECK); bench:
+                                                           planned in run
+                                                           forward
+R18   a head operation meets a new     serious   4.3       vrs_pipeline; bench:
+      head and releases it by the                          planned in run
+      wrong rule                                           forward
+R19   a retire takes the expander      serious   4.5       no model; bench:
+      entry that a lookup in the                           planned in run
+      pipeline needs                                       backpressure
+R20   a stray retire in traffic        moderate  4.6       errors, vrs_link,
+      completes a live fragment                            vrs_pipeline
+                                                           (STRAY_IN_TRAFFIC)
 ====  ===============================  ========  ========  ====================
 
 2. Failing Cases
@@ -79,10 +102,10 @@ count to 63 and fills the hold queue under a long ROP latency.
 returns the retire {37, T, slot 2, fine}. The count of slot 2 in tile T wraps
 from 0 to 63, so every later coarse fragment on T is held for ever, and the
 new quad 37 loses the owed bit of partition 1. The arbiter and the ROP are
-now reset with ``rst_n`` and drop their outstanding work. A retire that finds
-a zero count, or a completion for an entry that owes nothing, is dropped and
-counted. The ``core_reset`` run resets the ROP model with the block in
-mid-traffic, and the ``errors`` run sends stray retires.
+now reset with ``rst_n`` and drop their outstanding work. A fine retire that
+finds a zero count, or a completion for an entry that owes nothing, is
+dropped and counted. The ``core_reset`` run resets the ROP model with the
+block in mid-traffic, and the ``errors`` run sends stray retires.
 
 **R3.** F0 is sent on slot 1 of a tile and C1 is held behind it. F2 and F3
 on slot 0 are held behind C1. When they leave the hold queue their count is
@@ -157,13 +180,84 @@ The partition is now {ty[0] ^ tx[1], tx[0] ^ ty[1]}, which still gives a
 
 **R13.** The partition's units added up to 18,000 cells, and the hold buffers
 at the macro inputs (about five per input) were not counted. The estimates
-now total 20,000 placed cells. ``HOLD_DEPTH`` stays within 8 to 16 and is set
-to bring the placed count nearest 20,000, so no logic is added outside the
-accepted range. The cell counts of the first synthesis and placement are
-planned to be recorded in ``runs/``.
+were raised to 20,000 placed cells, and ``HOLD_DEPTH`` was kept within 8 to
+16, to be set to bring the placed count nearest 20,000, so that no logic is
+added outside the accepted range. The first synthesis then showed the
+estimates far too high: the partition synthesizes to 6,287 cells at depth 12
+and 6,960 at 16, and run P2 placed 7,787 cells at depth 12. ``HOLD_DEPTH`` is
+therefore 16, and the partition stays well below its planned size
+(specification, section 2).
 
 **R14.** A 40 um top region gives 4,000 um2. It must hold 702 um2 of SRAM,
 about 1,170 um2 of scan flops and 580 um2 of other cells, which is 61% before
-the clock tree and repair. The top region is now 50 um wide and the strip is
-lengthened to match. The floorplan target check in CI holds the top's placed
-database to it.
+the clock tree and repair. The top region was made 50 um wide and the strip
+lengthened to match. The top's own logic then synthesized to 17,359 cells
+against the planned 12,000, and a 70 um region failed legalization in run
+T1, so the region is now 90 um wide (run T2). The floorplan target check in
+CI holds the top's placed database to it.
+
+**R15.** With the ROP holding its retires, 63 fine quads on slot 0 of tile T
+take the count to 63, and the lookup of the 64th fails. A 2x2 quad on T in
+the read stage behind it goes on to the decision stage, is held and sets
+``held`` on every slot. The fine quad is then replayed, finds ``held`` set and
+joins the hold queue behind the 2x2 quad, which would write first. A failed
+lookup now cancels the lookup behind it, and every younger lookup is replayed
+from the FIFO in order. The ``limits`` run ends 100 fine quads on one slot,
+retried at count 63 under a 200-cycle ROP latency, with a 2x2 quad on that
+tile directly behind them in the partition's input.
+
+**R16.** F0 on slot 0 of tile T is sent, C1 is held behind it, and the retire
+of F0 releases C1. Every later fine quad on slot 0 finds ``held`` set by the
+one before it and is held too, so the slot's fine quads pass through the
+hold queue one by one and each release increments the count. With the ROP
+holding their retires, a release finds the count at 63, and a count that
+wraps lets a later coarse quad pass them. A fine release that finds the
+count at 63 now changes nothing, and the head is sent again later while
+retires continue. The bench case (F0 and C1, only F0 retired, then 69 fine
+quads on slot 0 with their retires held for 300 cycles) is planned in the
+``limits`` run.
+
+**R17.** F0 on slot 0 is sent, C1 and C2 on all slots of the tile are held
+behind it, and the retire of F0 releases C1. C2 is then the head, but coarse
+writes carry no count, so no retire will ever take a count of its tile to
+zero, and the tile waits for ever. A re-check is now started when a coarse
+fragment becomes the head and again after a retire found no expander entry
+for it, and in no other cycle, so a waiting head never takes the slot of a
+lookup. The bench case (F0, C1, C2, then F3 on slot 1, with only F0 retired,
+after which C1, C2 and F3 must write in that order) is planned in the
+``forward`` run.
+
+**R18.** A re-check started for coarse head C meets the retire that releases C
+in the cycle before it, and reaches the decision stage with a new head. If
+that head is fine and the re-check applies the coarse rule, the head is
+released without a count, which is the fault of R3. A head operation in the
+read stage is now cancelled when the decision stage releases or defers its
+head, and the new head gets an operation of its own kind. ``vrs_pipeline``
+checks the rule in its own form, in which a head operation carries the order
+index of its head. The bench case (F0, C1 on all slots, F2 on slot 0 and F3
+on slot 1, with the retire of F0 entering in each cycle from two before to
+four after C1 is held) is planned in the ``forward`` run.
+
+**R19.** With ``wr_ready`` low, a lookup on tile B enters with the last
+free expander entry counted for it, and in the next cycle a retire on tile A
+of the same partition releases A's coarse head into that entry. The lookup
+reaches the decision stage with no entry. Lookups and head operations now
+fill at most three of the four entries, the fourth is kept for a head
+released by a retire, and a retire that finds the queue full leaves the head
+to a re-check. The case needs two tiles, which the pipeline model does not
+have. The bench case (F0 and C1 on tile A, F2 on tile B, the retire of F0
+and ``wr_ready`` raised in the cycle in which F2 is looked up) is planned in
+the ``backpressure`` run.
+
+**R20.** A coarse retire never touches a count, so a stray coarse retire
+always completes the order it names. A stray naming order 0 on port 0 while
+the write of quad 0 is outstanding clears its owed bit and releases quad 0
+before its write has committed. A fine stray on a nonzero count does the
+same. The block detects a stray only when it finds a zero count (fine), or
+when its order owes nothing by the time the completion reaches the top. The
+contract now states that the ROP returns exactly one retire for each
+fragment, that the two drops are diagnostics, and that any other stray is
+outside the contract (interface specification, section 5.2). Both models
+inject strays on an idle block only, and their ``STRAY_IN_TRAFFIC`` options
+show the fault. The ``errors`` run sends fine retires to zero counts and
+coarse retires for entries that owe nothing, on an idle block.

@@ -94,12 +94,12 @@ core keeps the last hold limit that reached it. ``CONTROL`` then reads back
 6. Power
 ========
 
-The chip grid feeds the block at feed points on its M9 straps, not along
-whole straps. Each rail has one feed point every 50 um along the strip, each
-a 16 um square footprint. VDD squares are centred at (25 + 50k, 75) um and
-VSS squares at (25 + 50k, 25) um, for every k whose square lies inside the
-strip, which is nine per rail at the estimated length. These are the same
-feed points as in the specification, section 10.
+The chip grid feeds the block through 16 um square pads on a 20 um pitch,
+not along whole straps. The pads stand in two rows centred 25 um and 75 um
+from the strip's south edge. Along a row they alternate between VDD and VSS,
+so each rail has a pad every 40 um in each row, and the two rows swap rails.
+Each pad lies over an M9 strap of its own rail. These are the same feed
+points as in the specification, section 10.
 
 The block's static drop from these points to its cells is at most 2% per
 rail at SS (0.4% inside a partition and 1.6% in the top). The chip grid's own

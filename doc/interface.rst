@@ -123,23 +123,23 @@ completed without a write.
 
 Each partition drives port N = its instance number. A write carries one fine
 quad: the 2x2 pixels of one slot. A fine fragment gives one write, with
-``last`` set. A coarse
-fragment gives one write for each slot with a nonzero slot mask, in
-increasing slot order, and sets ``last`` on the final one.
+``last`` set. A coarse fragment gives one write for each slot with a nonzero
+slot mask, in increasing slot order, and sets ``last`` on the final one. The
+table below gives the write word.
 
-=========  =====  ===========================================================
-Bits       Name   Description
-=========  =====  ===========================================================
-15:0       mask   slot mask
-23:16      x      left pixel column of the slot (bit 16 is zero)
-31:24      y      top pixel row of the slot (bit 24 is zero)
-43:32      export export-buffer index of the quad
-52:44      order  order index of the quad
-62:53      tile   local tile index
-64:63      slot   slot within the tile
-66:65      rate   rate of the quad (0, 1 or 2)
-67         last   final write of the fragment
-=========  =====  ===========================================================
+=========  ======  ==========================================================
+Bits       Name    Description
+=========  ======  ==========================================================
+15:0       mask    slot mask
+23:16      x       left pixel column of the slot (bit 16 is zero)
+31:24      y       top pixel row of the slot (bit 24 is zero)
+43:32      export  export-buffer index of the quad
+52:44      order   order index of the quad
+62:53      tile    local tile index
+64:63      slot    slot within the tile
+66:65      rate    rate of the quad (0, 1 or 2)
+67         last    final write of the fragment
+=========  ======  ==========================================================
 
 4.2 Retire Word
 ---------------
@@ -248,7 +248,9 @@ Offset   Name             Type   Reset       Description
 0x00     ``ID``           RO     0x56525301  block identifier
 0x04     ``CONTROL``      RW     HOLD_DEPTH  [4:0] hold limit; APB register
 0x08     ``STATUS``       RO     0x00000000  [0] core ready; APB register
-0x0C     ``QUAD_COUNT``   RO     0x00000000  quads accepted; core register
+0x0C     ``QUAD_COUNT``   RO     0x00000000  quads accepted, counted as they
+                                             leave the input stage; core
+                                             register
 0x10     ``REL_COUNT``    RO     0x00000000  quads released; core register
 0x14     ``ERROR_COUNT``  RO     0x00000000  [7:0] reserved-rate quads,
                                              [15:8] stray retires,
@@ -261,7 +263,7 @@ Offset   Name             Type   Reset       Description
 =======  ===============  =====  ==========  ================================
 
 The hold limit takes effect as min(max(value, 1), HOLD_DEPTH), where
-HOLD_DEPTH is the hold queue's depth (12). Its value is copied to
+HOLD_DEPTH is the hold queue's depth (16). Its value is copied to
 the core after every write, and again each time the core leaves reset. The
 32-bit counters wrap. ``STATUS`` bit 0 is high while the core is out of reset
 with every partition swept.
@@ -290,14 +292,17 @@ Accesses to core registers end with ``apb_pslverr`` until the core is ready.
 It must stay asserted for at least four ``pclk`` cycles.
 While it is asserted ``apb_pready`` is low. An APB reset alone returns the
 APB registers to their reset values. Core traffic continues with the last
-hold limit that reached the core.
+hold limit that reached the core. An APB reset within about two ``clk``
+cycles of a ``CONTROL`` write can instead leave the core with the reset
+value, or with a mix of the two values' bits, which the partitions clamp to
+1 to HOLD_DEPTH.
 
 8. Partition Ports
 ==================
 
 The partition ports below are internal to the block. Every partition port is
-registered inside the partition, except for the ready outputs, which are also
-forced low by ``rst_n``.
+registered inside the partition. ``rop_wr_valid`` and ``rop_rt_ready`` are
+also forced low by ``rst_n`` at once.
 
 =====================  =====  ======  ========================================
 Port                   Dir    Width   Description

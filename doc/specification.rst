@@ -25,9 +25,12 @@ it touches has completed. Four ROP ports that each take one fine quad per
 cycle give 16 pixels per cycle on coarse-rate workloads.
 
 The ports, registers and transfer rules are given in the interface
-specification (``doc/interface.rst``). No figure in this document comes from
-a run yet. Every size and delay below is a target or an estimate, and
-estimates are marked as such.
+specification (``doc/interface.rst``). This document describes the design as
+built in ``rtl/``. A figure that comes from a run names it: the first
+synthesis of the RTL (section 2), the flow's synthesis runs S1 to S4 in
+``runs/synthesis.rst``, the placement runs P1 to P3, T1 and T2 in
+``runs/placement.rst``, and the model runs of ``doc/models.rst``. Every
+other size and delay is a target or an estimate and is marked as such.
 
 The block is built in two levels on the ASAP7 PDK. The partition is hardened
 once and placed four times. The table below gives the names used by the
@@ -51,43 +54,77 @@ Shared definitions         ``rtl/vrs_pkg.sv``
 2. Units
 ========
 
-The units and their cell counts are listed below. The counts are estimates,
-to be replaced by the first synthesis and placement.
+The units are listed below with the plan's cell estimates and the counts of
+the first synthesis (Yosys on the RTL alone, SRAMs as black boxes, before
+scan insertion), at a hold depth of 12. Each unit was synthesized alone, so
+the units do not add up exactly to the count of their level.
 
-=========  ===================  ======================================  =====
-Level      Unit                 Function                                Cells
-=========  ===================  ======================================  =====
-top        input stage          two-entry skid buffer on the quad         900
-                                port, ``quad_ready`` from a flop
-top        order and broadcast  order index, target decode, mask        1,200
-                                slices, first-hop credits
-top        completion table     512 entries, export index and tag in    8,500
-                                SRAM, owed bits in flops
-top        relay station        link stage for partitions 2 and 3 in    1,400
-                                the middle channel
-top        APB registers        APB3 slave, control, counters, error    1,500
-                                status, synchronizers
-partition  input FIFO           four entries, one credit returned per   1,500
-                                entry freed
-partition  scoreboard           eight 128x64 banks, read-modify-write   6,500
-                                pipeline with one-cycle forward
-partition  hold queue           in-order queue of ``HOLD_DEPTH``        8,000
-                                entries (12 planned)
-partition  expander             coarse fragment to up to four           1,500
+=========  ===================  ===============================  =======  =====
+Level      Unit                 Function                         Planned  Built
+=========  ===================  ===============================  =======  =====
+top        input stage          head and skid registers on the       900  1,601
+                                quad port, ``quad_ready`` from
+                                a flop, outstanding-quad count
+top        order and broadcast  order index, target decode,        1,200  1,604
+                                mask slices, first-hop credits
+top        completion table     512 entries, export index and      8,500  9,501
+                                tag in SRAM, owed bits in
+                                flops, release window
+top        relay station        two lanes of four entries for      1,400  2,839
+                                partitions 2 and 3, in the
+                                middle channel
+top        APB and core         APB3 slave, ``CONTROL``,           1,500    984
+           registers            ``STATUS``, handshakes,
+                                counters
+partition  input FIFO           four entries, replay from the      1,500  1,095
+                                head, one credit per entry
+                                freed
+partition  scoreboard           eight 128x64 banks, read and       6,500  1,423
+                                decision stages, one-cycle
+                                forward
+partition  hold queue           circular queue of                  8,000  2,328
+                                ``HOLD_DEPTH`` entries
+partition  expander             four-entry queue, coarse           1,500  1,090
+                                fragment to up to four
                                 fine-quad writes
-partition  ROP ports            write skid buffer, retire register,     2,500
-                                completion output
-=========  ===================  ======================================  =====
+partition  ROP ports            two-entry write skid buffer,       2,500    512
+                                three-entry retire buffer
+=========  ===================  ===============================  =======  =====
 
-A partition comes to 20,000 placed cells, including the hold buffers at the
-macro inputs (about five per input). The design totals 92,000 placed cells
-with the top at its target of 12,000. The top's units add up to 13,500, and
-the first synthesis settles that difference. ``HOLD_DEPTH`` is the sizing
-parameter. It stays within 8 to 16 and is set after the first placement to
-bring the partition nearest 20,000 placed cells. Peak rate does not depend on
-it, and the sustained workload must still reach 16 pixels per cycle with the
-hold limit at 8. The specification's limits cap each level at twice its
-planned count (40,000 cells per partition and 24,000 for the top's own).
+The partition synthesizes to about 6,300 cells at a hold depth of 12 (6,287,
+with 2,559 flops and 33 clock gates) and to about 7,000 at 16 (6,960),
+against the planned 20,000. The top synthesizes to about 17,400 cells of its
+own (17,359, with 4,483 flops and 47 clock gates) against the planned
+12,000. The plan's estimates were off unit by unit. The hold queue came out
+at 2,328 cells against 8,000 and the scoreboard at 1,423 against 6,500,
+while the completion table, the relay station and the input stage came out
+above theirs.
+
+The flow's synthesis maps every flop to a cell with a scan twin and uses
+ABC's speed script, so its counts are higher. The table below gives each
+level at every step. The flow's partition counts include the eight SRAMs.
+
+=======================  =======  ===============  ==============  =============
+Level                    Planned  First synthesis  Flow synthesis  Placed
+=======================  =======  ===============  ==============  =============
+partition, depth 12       20,000            6,287  7,731 (S1)      7,787 (P2)
+partition, depth 16       20,000            6,960  8,701 (S3)      about 8,760
+                                                                   (estimate)
+top, own cells            12,000           17,359  20,700 (S4)     22,733 (T2)
+=======================  =======  ===============  ==============  =============
+
+``HOLD_DEPTH`` (``PARTITION_HOLD_DEPTH`` in ``rtl/vrs_pkg.sv``) is set to 16,
+the largest accepted depth, because it brings the partition nearest its
+planned size. No logic is added to reach a size. Peak rate does not depend
+on the depth, and the sustained workload must still reach 16 pixels per
+cycle with the hold limit at 8. At depth 16 the design comes to about 57,800
+placed cells (four partitions at the estimate of 8,760 and the top's 22,733
+in T2) against the planned 92,000.
+
+The specification's limits cap each level at twice its planned count,
+40,000 cells per partition and 24,000 for the top's own. The top is the
+tighter of the two. Its 22,733 placed cells in T2 leave about 1,300 for the
+clock tree and hold repair.
 
 3. Tiles and Scoreboard
 =======================
@@ -148,7 +185,10 @@ Bits     Field    Meaning
 =======  =======  ===========================================================
 
 After a core reset each partition writes zeros to all 1,024 words, one row of
-all eight banks per cycle, in 128 cycles. It then pulses ``ev_sweep_done``.
+all eight banks per cycle. Counting edge 0 as the first ``clk`` edge at which
+the partition's ``rst_n`` is high, the rows are written at edges 1 to 128,
+and ``ev_sweep_done`` is high for the one cycle after edge 128. Operations
+can enter from that cycle, and ``rop_rt_ready`` rises one cycle later.
 
 4. Ordering and Pipeline
 ========================
@@ -158,25 +198,34 @@ all eight banks per cycle, in 128 cycles. It then pulses ``ev_sweep_done``.
 
 The ordering rules seen at the ports are given in the interface
 specification, section 5. Inside a partition they are kept by one
-read-modify-write pipeline on the scoreboard, shared by four kinds of
-operation. At most one operation enters in each cycle, in the priority order
-below.
+read-modify-write pipeline on the scoreboard, with a read stage and a
+decision stage, shared by the operations below. At most one operation that
+touches a word enters in each cycle, chosen in the priority order below, and
+a coarse retire can enter beside it.
 
-========  ===========  ==========================  ==========================
-Priority  Operation    Source                      Purpose
-========  ===========  ==========================  ==========================
-1         retire       ROP retire port             return a count, complete
+========  =============  ========================  ==========================
+Priority  Operation      Source                    Purpose
+========  =============  ========================  ==========================
+1         fine retire    retire buffer             return a count, complete
                                                    a fragment
-2         release      fine hold-queue head        send the head to the
+2         release        fine hold-queue head      send the head to the
                                                    expander
-2         re-check     coarse hold-queue head      send the head to the
+2         re-check       coarse hold-queue head    send the head to the
                                                    expander once its tile is
                                                    clear
-3         lookup       input FIFO head             admit a new fragment
-========  ===========  ==========================  ==========================
+3         lookup         input FIFO, or the        admit a new fragment
+                         boundary register when
+                         the FIFO is empty
+none      coarse retire  retire buffer             complete a fragment
+========  =============  ========================  ==========================
 
 Release and re-check are the two head operations. Only one applies at a time,
-depending on the kind of the head.
+depending on the kind of the head. A coarse retire touches no word, so it
+enters in the cycle in which it reaches the head of the retire buffer,
+beside a head operation or the lookup of a nonempty fragment. The lookup of
+an empty fragment also completes, so it waits for a cycle without a coarse
+retire. A lookup enters from the FIFO head, or from the entry after the head
+while the head's own lookup is in the decision stage.
 
 4.2 Admission
 -------------
@@ -190,114 +239,215 @@ A lookup decides on its fragment as follows.
 - A coarse fragment is held if any of the four slots of its tile has a nonzero
   count or a set ``held`` bit. Otherwise it is sent to the expander.
 - Every admitted fragment writes its order index to the tag of each slot that
-  it covers (one for fine, four for coarse) and sets ``held`` there if it was
-  held.
+  it covers and sets ``held`` there if it was held. A fine fragment covers
+  its slot, and a coarse fragment covers all four slots whatever its slot
+  masks.
 
-A held fragment joins the tail of the hold queue. Coarse writes carry no
-count, because the ROP never commits a younger write ahead of an older coarse
-write (interface specification, section 4.3).
+A held fragment joins the tail of the hold queue and pulses ``ev_held``.
+Coarse writes carry no count, because the ROP never commits a younger write
+ahead of an older coarse write (interface specification, section 4.3).
 
 4.3 Hold Queue
 --------------
 
-The hold queue releases only its head, in order. A fine head is released by a
-release operation, which increments the count of its slot and hands it to the
-expander, and the head advances only then. A release that finds the count at
-63 changes nothing and is sent again later. A coarse head is released by
-the first operation that finds all four counts of its tile at zero. That is
-either a re-check, or the retire that takes the last count of the tile to
-zero.
+The hold queue is circular, with the head's fields in flops, and releases
+only its head, in order. The head is pending until a head operation for it
+enters, and in flight until that operation is decided.
+
+A fine head is released by a release operation, which increments the count
+of its slot and hands it to the expander, and the head advances only then. A
+release that finds the count at 63 changes nothing, and the head returns to
+pending and is sent again while retires continue. Note that once a slot is
+held, every later fine fragment on it passes through the hold queue until
+the queue has drained, so the count can reach 63 through releases alone.
+
+A coarse head is released by the first operation that finds all four counts
+of its tile at zero. That is either a re-check, or the fine retire that
+takes the last count of the tile to zero. A re-check is started when a
+coarse fragment becomes the head, and again after a retire has found no
+expander entry for it (section 4.5). It is not started in other cycles, so
+a waiting coarse head never takes the pipeline slot of a lookup. A re-check
+that finds a nonzero count leaves the head waiting for the retire.
+
+A head operation does nothing once its head has left. A head operation in
+the read stage is cancelled when the decision stage releases or defers its
+head in the same cycle, and the new head gets an operation of its own kind.
 
 A release clears ``held`` in every slot whose tag equals the released order
 index. This tag compare is the sequence compare of the forward loop. Whether
 a slot is still held is read from the ``held`` bit alone, so order indices are
-never compared across the 9-bit wrap. The usable depth is the hold limit
-(interface specification, section 6), and a new limit applies to fragments
-held after it reaches the core.
+never compared across the 9-bit wrap. The usable depth is the hold limit,
+min(max(``cfg_hold_limit``, 1), ``HOLD_DEPTH``), registered in the
+partition. A new limit applies to fragments held after it reaches the core,
+and no held fragment is dropped when the limit falls below the queue's
+occupancy.
 
 4.4 Forward Loop and Write-Back
 -------------------------------
 
-The decision cycle takes the macro read data through an eight-way bank
-select, the sequence compare, the count zero-detect, the update and the
-forward mux. The updated word is written back to its bank at the end of that
-cycle, straight from the update logic, and is forwarded to the next operation
-if that operation is on the same tile. Every operation therefore sees every
-earlier operation on its word at any distance, and back-to-back fragments on
-one tile need no bubble. The macro's write setup lies inside this loop, and
-its budget is given in section 12.
+The decision cycle takes the macro read data through a one-hot select of the
+eight banks and the forward register, the tag compare, the count detects,
+the update and the write data mux. The updated word is written back to its
+bank at the end of that cycle, and the forward register loads it in every
+cycle. The next operation on the same tile takes the forwarded word. Every
+operation therefore sees every earlier operation on its word at any
+distance, and back-to-back fragments on one tile need no bubble. The
+macro's write setup lies inside this loop, and its budget is given in
+section 12.
 
-Each bank is single-port, so a write-back and a read of the same bank at one
-edge conflict. A read of the same word is replaced by the forwarded word. A
-read of another word in that bank is retried one cycle later. The bank hash
-of section 3.2 keeps neighbouring tiles out of this case.
+Every operation that touches a word (the lookup of a nonempty fragment, a
+head operation, a fine retire) writes its word back, changed or not. The
+write enable and address therefore come from the decision-stage register,
+and only the write data comes from the update logic.
+
+Each bank is single-port, and the write-back owns its bank for the cycle. A
+candidate on the same tile enters and takes the forwarded word. A candidate
+on another tile of that bank does not enter and is tried again in the next
+cycle. A candidate held off this way does not stop a lower one, except that
+while a fine retire is held off nothing on the tile being written enters.
+The bank is then free in the next cycle, so a fine retire waits one cycle at
+most. Each bank takes its read address from the highest candidate that
+wants it, before the operation is chosen, to keep that choice off the
+macro's address path. The bank hash of section 3.2 keeps neighbouring tiles
+out of these cases.
 
 4.5 Retries and Back-Pressure
 -----------------------------
 
-A lookup cannot proceed when a fine fragment finds its count at 63, or when a
-fragment to be held finds the hold queue at its limit. The lookup then leaves
-the pipeline without changing the word, together with every younger lookup
-behind it, and the input FIFO replays from its head. The FIFO frees an entry
-only when its lookup is decided. Retires and head operations keep entering
-ahead of the replay, so a waiting lookup never blocks the retire that would
-let it proceed.
+A lookup fails when a fine fragment finds its count at 63, or when a
+fragment to be held finds the hold queue at its limit. The failed lookup
+writes back its word unchanged and keeps its FIFO entry. The lookup behind
+it in the read stage is cancelled, which costs one bubble, and every
+younger lookup is replayed from the FIFO in order, starting with the failed
+one. No younger lookup passes a failed one, because a younger fragment
+decided first could be held and set the ``held`` bits that the older one
+would then find. The FIFO frees an entry and returns a credit only when its
+lookup succeeds. Retires and head operations keep their priority over the
+replay, so a waiting lookup never blocks the retire that would let it
+proceed.
 
-An operation that can hand a fragment to the expander enters only when an
-expander entry is free for it. A retire never waits for the expander. A
-retire that clears the tile of a coarse head while the expander is full
-leaves the head to a later re-check, so back-pressure on the ROP write port
-never stops the retire port.
+The expander queue has four entries and takes at most one fragment per
+cycle, from the decision stage. A lookup or head operation enters only if
+the queue holds at most two entries, or at most one while the decision stage
+holds an operation that can hand a fragment to the expander. The lookup of
+an empty fragment needs no entry. Lookups and head operations therefore fill
+at most three entries, and the fourth is kept for a coarse head released by
+a retire. A retire releases a coarse head only into an entry that no
+operation in the pipeline needs. When it finds the queue full it leaves the
+head pending, and a re-check is started for it later. Back-pressure on the
+ROP write port therefore never stops the retire port.
 
-4.6 Completions and Release
----------------------------
+The retire port writes a three-entry retire buffer straight from the port.
+``rop_rt_ready`` comes from a flop, set while the partition has swept and
+the buffer holds fewer than three entries, and it is forced low by
+``rst_n``. It never depends on the write port. It can fall for a few cycles
+when retires meet on one bank. The write port is a two-entry skid buffer
+that takes one write per cycle from the expander queue head. The expander
+writes one slot per cycle, in increasing slot order.
+
+4.6 Completions
+---------------
 
 Completions leave a partition from its decision stage only, so each partition
 sends at most one per cycle on ``cpl_*``. A fine retire decrements its count
-and completes its fragment. A coarse retire passes through the pipeline
-without touching the word and completes its fragment. An empty fragment
-completes at lookup. A retire that finds a zero count is dropped and pulses
-``ev_stray_retire``.
+and completes its fragment. A coarse retire completes its fragment without
+touching a word. An empty fragment completes at lookup. A fine retire that
+finds a zero count writes back its word unchanged, completes nothing and
+pulses ``ev_stray_retire``, which the top counts in ``ERROR_COUNT`` bits
+15:8.
+
+The ROP returns exactly one retire for each fragment (interface
+specification, section 5.2). The drop above, and the orphan check of the
+completion table, catch some retires that are not owed, as diagnostics. A
+coarse retire never finds a count, and a completion is checked only when it
+reaches the top, some cycles after its retire. Any other retire that is not
+owed therefore completes a live fragment early and is outside the contract.
+
+4.7 Completion Table
+--------------------
 
 The completion table has 512 entries, one per order index, and holds at most
 511 outstanding quads. The export index (12 bits) and the arbiter tag
 (16 bits) of each entry are kept in two ``fakeram7_256x32`` banks interleaved
 by the low bit of the order index. The owed bits, one per entry and
-partition (2,048 in all), are flops, so the top takes a completion from all
-four partitions in the same cycle. A completion for an entry that owes
-nothing from that partition is dropped and counted. The head entry is
-released on ``rel_*`` when all its owed bits are clear. An allocation write
-and a head read on the same bank in one cycle are resolved by delaying the
-head read by one cycle. A quad with the reserved rate code owes nothing and
-is released in order.
+partition (2,048 in all), are flops in 32 clock-gated groups of 16 entries,
+so the top takes a completion from all four partitions in the same cycle.
+
+The input stage counts outstanding quads from the quad port, including the
+two entries of its skid buffer, and holds ``quad_ready`` low at 511. The
+table therefore always has a free entry for the quad at the head of the
+input stage, and the broadcast stage checks only credits. A core reset
+empties the table and restarts the order index at zero.
+
+The head entry is released on ``rel_*`` when it is live and all four of its
+owed bits are clear. The release decision reads a window of done bits that
+is one cycle old: the head's group of eight entries and the entry after it,
+selected by a one-hot copy of the head's group. The done bits of live
+entries only rise, so the old window is safe for the head and for the entry
+after it, and the table sustains one release per cycle. The allocation
+writes the table SRAM in cycle 2 of section 5. When it falls on the bank
+of the head read, the allocation wins and the head read goes exactly one
+cycle later.
+
+A completion whose owed bit is already clear, including one for a free
+entry, is an orphan. It is dropped and counted in ``ERROR_COUNT`` bits
+23:16. A quad with the reserved rate code owes nothing and is released in
+order.
 
 5. Pipeline and Latency
 =======================
 
-The table below is the planned path of a coarse quad to partition 2 or 3 with
-no contention. It will be replaced by the as-built table from the latency
-run. Cycle 0 is the cycle in which ``quad_valid`` and ``quad_ready`` are both
+The table below is the path of a coarse quad with no contention, as built.
+Cycle 0 is the cycle in which ``quad_valid`` and ``quad_ready`` are both
 high, and each stage's register is loaded at the end of its cycle.
+Partitions 0 and 1 take the broadcast register directly, and partitions 2
+and 3 take it through the relay station.
 
-=====  ======================================================================
-Cycle  Stage
-=====  ======================================================================
-0      input skid register captures the quad
-1      order index allocated, table SRAM written, credits checked, broadcast
-       register loaded
-2      relay station register (partitions 2 and 3 only)
-3      partition input register
-4      FIFO bypass, scoreboard read sent to the bank
-5      macro access, bank select, sequence compare, count zero-detect,
-       forward mux, write-back and decision register
-6      expander input register
-7      ROP write register loaded
-8      first write on ``ropN_wr_*``
-=====  ======================================================================
+==========  ==========  ========================================================
+Partitions  Partitions  Stage
+0 and 1     2 and 3
+==========  ==========  ========================================================
+0           0           input stage head register (or the skid register, if the
+                        head is held) captures the quad
+1           1           target decode, credit check and order index, broadcast
+                        register and its valid bits loaded
+2           2           ``bc_valid`` at partitions 0 and 1, their boundary
+                        registers loaded, relay output register loaded, owed
+                        bits and table SRAM written
+\           3           ``bc_valid`` at partitions 2 and 3, their boundary
+                        registers loaded
+3           4           read: one operation picked and its bank read sent,
+                        fragment written into the FIFO
+4           5           decision: macro access, bank and forward select, tag
+                        compare, count detects, update and write-back,
+                        expander queue entry written
+5           6           expander queue head loads the write port register
+6           7           first write on ``ropN_wr_*``
+==========  ==========  ========================================================
 
-Partitions 0 and 1 have no relay stage, so their first write is planned for
-cycle 7. The bound is 11 cycles, which leaves three in reserve for timing
-repair. Cycle 5 is the one-cycle forward loop of section 4.4.
+The first write comes at cycle 6 for partitions 0 and 1 and at cycle 7 for
+partitions 2 and 3, against the bound of 11 cycles. The plan's table had one
+more stage, an expander input register between the decision and the ROP
+write register. Each cycle in which the quad waits at the head of the input
+stage, or for a credit, adds one cycle. The decision cycle is the one-cycle
+forward loop of section 4.4.
+
+The other delays of the block without contention are given below.
+
+==========================================  ===================================
+Event                                       Result
+==========================================  ===================================
+``bc_valid`` of an empty fragment in        ``cpl_valid`` in cycle c+3
+cycle c
+retire taken on ``rop_rt_*`` in cycle r     ``cpl_valid`` in cycle r+3
+coarse head released by the decision stage  first write in cycle d+2
+in cycle d
+``cpl_valid`` at partition 0 or 1 in        ``rel_valid`` in cycle c+5
+cycle c
+``cpl_valid`` at partition 2 or 3 in        ``rel_valid`` in cycle c+6
+cycle c
+reserved-rate quad accepted in cycle 0      ``rel_valid`` in cycle 6
+==========================================  ===================================
 
 6. Links and Credits
 ====================
@@ -306,36 +456,47 @@ Every link from the top to a partition is credit-based, with the long hops
 pipelined by a flow-control-aware stage rather than by deeper end buffers, as
 in "Bringing NoCs to 65 nm" (section "Link delay and link power"). The relay
 station stands in the channel between partitions 1 and 2 and has one lane
-for each of partitions 2 and 3. Each lane has a four-entry buffer and holds
-the credits of its partition. The top holds the credits of partitions 0 and
-1 and of the two relay lanes. A quad is accepted only when every first hop
-that it needs has a credit and the completion table has a free entry.
+for each of partitions 2 and 3. A quad leaves the input stage for the
+broadcast register only when every first hop that it needs has a credit.
+The credits are held as follows.
+
+===========  ===========================  ======================  ==========
+Sender       Receiver                     Credits                 Round trip
+===========  ===========================  ======================  ==========
+top          input FIFO of partition 0    4 (``FIFO_DEPTH``)      4 cycles
+             or 1
+top          relay lane 2 or 3            4 (``RELAY_DEPTH``)     2 cycles
+relay lane   input FIFO of partition 2    4 (``FIFO_DEPTH``)      4 cycles
+             or 3
+===========  ===========================  ======================  ==========
 
 Completions, credit returns and event pulses come back through plain
 registers, because the top accepts all four completions in every cycle.
-Every partition port is registered at the partition boundary.
+``cpl_*``, ``ev_*`` and ``cfg_hold_limit`` of partitions 2 and 3 pass
+through one register in the relay station. Every partition port is
+registered at the partition boundary.
 
-The round trip of one credit between a sender (the top or the relay station)
-and a partition is shown below, with edges counted from the send.
+The round trip of one credit between a sender (the top or a relay lane) and
+a partition is shown below, with edges counted from the send.
 
 ====  =======================================================================
 Edge  Event
 ====  =======================================================================
 0     sender loads its output register and takes one credit
-1     partition input register captures the word
-2     word leaves the FIFO and the bank samples its read address
+1     partition boundary register captures the word
+2     lookup in the read stage, bank read sent, word written into the FIFO
 3     lookup decided, FIFO entry freed, ``credit_out`` register set
 4     sender loads a new word with the returned credit
 ====  =======================================================================
 
-The sender counts a returning credit in the cycle in which it arrives,
-straight from the partition's boundary register, so the round trip is four
-cycles. Four credits carry one word per cycle, and the input FIFO and each
-relay lane have four entries (``FIFO_DEPTH`` and ``RELAY_DEPTH``). A sender
-that counted the returning credit only from the next cycle would see a
-five-cycle round trip and carry four words in five cycles. A relay lane frees
-an entry when it forwards the word, so its own round trip to the top is
-shorter.
+A credit can be used in the cycle in which it arrives, because
+``credit_out`` feeds the sender's accept decision straight from the
+partition's boundary register. The round trip is therefore four cycles, and
+four credits carry one word per cycle, so ``FIFO_DEPTH`` and ``RELAY_DEPTH``
+of 4 suffice. A lookup that fails keeps its entry, so its credit returns
+only when the lookup succeeds. An empty relay lane passes an arriving word
+straight to its output register, so it adds one cycle only, and it returns
+one credit to the top for every word that it sends.
 
 7. Memories
 ===========
@@ -360,60 +521,105 @@ both (``macros/fakeram7_128x64.v`` and ``macros/fakeram7_256x32.v``), which
 write plainly and return the old word on a write cycle. Read data is valid
 in the cycle after the address is sampled and is used in that cycle only.
 
-Both macros have typical timing views only. Their 218 ps access and 50 ps
-setup are timed with a 10% derate at every corner, and every figure that
-rests on them is an estimate. Each bank's clock is gated off in every cycle
-in which the bank is not accessed, through the wrappers
-``vrs_sram_128x64`` and ``vrs_sram_256x32``.
+Both macros have typical timing views only. Their 218 ps access is timed
+with a 10% cell-delay derate at every corner (240 ps). Their 50 ps write
+setup is taken from the Liberty as it stands, because the derate does not
+apply to timing checks. Every figure that rests on them is an estimate.
+Each bank's clock is gated off in every cycle in which the bank is not
+accessed, through the wrappers ``vrs_sram_128x64`` and ``vrs_sram_256x32``.
 
 8. Clocks, Resets and Test
 ==========================
 
-8.1 Clocks
-----------
+8.1 Clocks and APB
+------------------
 
 ``clk`` runs at 900 MHz and ``pclk`` at 100 MHz, asynchronous to each other.
-APB accesses reach core registers through a request and acknowledge
-handshake with two-flop synchronizers (``vrs_sync``). The hold limit crosses
-as held data, qualified by the synchronized request. Paths between the two
+Signals that cross use two-flop synchronizers (``vrs_sync``). Data that
+crosses (a counter value, the hold limit) is held by its sender and
+qualified by the synchronized request or acknowledge. Paths between the two
 clocks carry a maximum delay of one core period (1.111 ns), the
-specification's limit for crossings, so that held data has settled before the
-synchronized request samples it.
+specification's limit for crossings, so that held data has settled before
+the synchronized qualifier samples it.
+
+The APB port decodes addresses by word. Accesses to ``ID``, ``CONTROL`` and
+``STATUS``, and every access refused with ``apb_pslverr``, complete with no
+wait state. An access whose setup phase fell in the APB reset is taken from
+its access phase, with one wait state. A core-register read takes six wait
+states for the following handshake.
+
+1. The APB side raises the request at the end of the setup phase, with the
+   select lines held.
+2. The core samples the counter into a held register and raises the
+   acknowledge at the same edge.
+3. The APB side captures the data, drops the request and ends the access
+   once the acknowledge has fallen.
+
+``CONTROL`` is copied to the core by a second handshake of the same kind
+after every write, and each time the core leaves reset or becomes ready. The
+core's copy resets to ``HOLD_DEPTH`` (16). It drives partitions 0 and 1
+directly and partitions 2 and 3 one cycle later, through the relay
+register.
+
+``QUAD_COUNT`` and the reserved-rate field of ``ERROR_COUNT`` count a quad
+when it leaves the input stage, ``REL_COUNT`` counts ``rel_valid``, and
+``HOLD_COUNT`` adds up to four ``ev_held`` pulses per cycle.
 
 8.2 Resets
 ----------
 
 Each reset input has its own synchronizer (``vrs_reset_sync``), with
 asynchronous assertion and synchronized release. Every other flop has a
-synchronous reset, because the ASAP7 scan flops have no reset pin. Every
-ready and valid output of the core ports is also forced low by the
-asynchronously asserted internal reset, so no port accepts a transfer while
-the logic behind it is in reset. Every clock gate of a register bank with a
+synchronous reset, because the ASAP7 scan flops have no reset pin.
+``quad_ready``, ``rel_valid``, every ``ropN_wr_valid`` and every
+``ropN_rt_ready`` are gated by the synchronized core reset, and
+``apb_pready`` by the synchronized APB reset, so each falls as soon as its
+reset is asserted and no port accepts a transfer while the logic behind it
+is in reset. ``cpl_valid``, ``credit_out`` and the ``ev_*`` outputs fall at
+the first clock edge in reset. Every clock gate of a register bank with a
 reset value is enabled by its domain's reset, so the bank takes its reset
 value with the rest.
 
 A core reset alone empties the completion table, the links, the partitions
 and the core counters. The arbiter and the ROP are reset by the same
-``rst_n`` and drop their outstanding quads, writes and retires with it. After
-the release every partition sweeps its scoreboard (section 3.3), and
-``quad_ready`` rises only when every sweep is done and every first-hop credit
-is back. From the ports, the core reset ends in that cycle, and a quad
-accepted in it has the normal latency. The APB registers keep their values,
-and core-register accesses end with ``apb_pslverr`` until the core is ready.
-The hold limit is copied to the core again when the core leaves reset.
+``rst_n`` and drop their outstanding quads, writes and retires with it.
+After the release every partition sweeps its scoreboard (section 3.3).
+``quad_ready`` rises once every partition has pulsed ``ev_sweep_done`` and
+every first-hop credit is back, four cycles after the pulse at the pins of
+partitions 2 and 3. A quad offered then is accepted in that first ready
+cycle, with the normal latency. The APB registers keep their values.
+Core-register accesses end with ``apb_pslverr`` until the core is ready, and
+a read under way when the core reset arrives ends with ``apb_pslverr`` and
+``apb_prdata`` zero.
 
 An APB reset alone returns the APB registers to their reset values, holds
-``apb_pready`` low while it lasts, and leaves core traffic running with the
-last hold limit that reached the core. The port states during each reset are
-given in the interface specification, section 7.
+``apb_pready`` low while it lasts, sends nothing to the core, and leaves core
+traffic running with the last hold limit that reached the core. If
+``presetn`` is asserted within about two core cycles of a ``CONTROL`` send,
+the held value can change while the core samples it, and the core can take
+the value sent, the reset value or a mix of their bits. The partition's
+clamp keeps any such limit within 1 to ``HOLD_DEPTH``, so only the hold
+limit is affected. The port states during each reset are given in the
+interface specification, section 7.
 
 8.3 Scan
 --------
 
 Every flop except those of the synchronizers is a scan flop. Chains hold at
-most 600 flops and one clock domain each. Each partition has eight chains,
-about 300 flops each at the estimate of section 9.2. The top has ten ``clk``
-chains, about 400 flops each with the relay station, and one ``pclk`` chain.
+most 600 flops and one clock domain each. The flow cuts them after global
+placement, with the lengths below (``runs/placement.rst``). The top's own
+chains are stitched in the flow, so ``scan_out[42:32]`` is tied low in the
+RTL.
+
+=========  =====  ======  =====  =============  ==============================
+Level      Clock  Chains  Flops  Length         Note
+=========  =====  ======  =====  =============  ==============================
+partition  clk    8       2,559  319 or 320     hold depth 12, 2,971 flops
+                                                at 16 (S3)
+top        clk    10      4,345  434 or 435     relay station included
+top        pclk   1       59     59
+=========  =====  ======  =====  =============  ==============================
+
 The chain ports are mapped in the interface specification, section 2. Clock
 gates are ``ICGx1`` cells behind ``vrs_clock_gate``, with the bank enable on
 the enable input and ``scan_en`` on the test input.
@@ -436,12 +642,12 @@ bypassing the synchronizers, whose flops are on no chain.
 9.1 Outline
 -----------
 
-The block is a 5:1 strip with the shader array to the north and the ROP to
-the south. The quad arbiter abuts the west edge. The neighbours fix the
-height, and the length is fixed at RTL freeze. From west to east the strip
-holds the top region, then partitions 0 to 3 in R0 with 10 um channels
-between them. The sizes are derived below. The partition width is an
-estimate, to be replaced by the first placement.
+The block is a strip with the shader array to the north and the ROP to the
+south. The quad arbiter abuts the west edge. The neighbours fix the height,
+and the length is fixed at RTL freeze. From west to east the strip holds the
+top region, then partitions 0 to 3 in R0 with 10 um channels between them,
+and 1 um at the east end. The sizes are derived below, with the partition of
+run P2.
 
 ==========================  ==================================  ============
 Quantity                    Derivation                          Value
@@ -450,43 +656,49 @@ partition core height       348 rows of 0.27 um                 93.96 um
 partition outline height    core plus 1.08 um (4 rows) each     96.12 um
                             side
 strip height                set by the neighbours               100 um
-partition to strip edge     (100 - 96.12) / 2                   1.94 um
-top region width            section 9.3                         50 um
+partition to south edge     on the row grid                     1.89 um
+top region width            section 9.3                         90 um
 channels                    three, between partitions           10 um each
-partition outline width     section 9.2 (estimate)              99.3 um
-strip length                50 + 4 x 99.3 + 3 x 10 (estimate)   477 um
+partition outline width     section 9.2, hold depth 12          87.70 um
+strip length                90 + 4 x 87.70 + 3 x 10 + 1         471.8 um
 ==========================  ==================================  ============
 
-At the estimate the strip is 4.8:1. A partition outline of 105 um, which
-takes about 2,330 um2 of cells, would give 5:1. The first placement's cell
-area decides where the length lands.
+The strip is then 4.72:1. At hold depth 16 the partition outline grows to
+about 92.1 um (section 9.2), and the strip to about 489 um, or 4.9:1. Both
+fall short of 5:1, which would take a 500 um strip. The partition outline,
+and with it the strip's length and ratio, is fixed at RTL freeze from the
+placement of the frozen RTL.
 
 9.2 Partition
 -------------
 
-The eight scoreboard banks stand in two columns of four at the west and east
-edges of the partition core. The macro's pins lie on one of its 21.60 um
-sides. The west column is mirrored (MY) and the east column stays in R0, so
-every pin edge faces the central logic region. A column holds 86.40 um of
-macros with three gaps of 2.16 um (8 rows), 92.88 um in all, and leaves two
-rows free above and below it. A 2.16 um keep-out runs along each pin edge
-for pin access. Data enters at the north edge (broadcast input, FIFO),
-passes the scoreboard in the centre, the hold queue and the expander, and
-leaves at the south edge (ROP ports).
+The eight scoreboard banks stand in two columns of four, flush with the west
+and east edges of the partition core. The macro's pins lie on one of its
+21.60 um sides, on M4. The west column is mirrored (MY) and the east column
+stays in R0, so every pin edge faces the central logic region. A column
+holds 86.40 um of macros with three gaps of 2.43 um (9 rows), 93.69 um in
+all. The rows stop 1 um from each pin edge for pin access, and a further
+2 um band along each column is a soft blockage, which leaves room for about
+five hold buffers on each bank input. Data enters at the north edge
+(broadcast input, FIFO), passes the scoreboard in the centre, the hold queue
+and the expander, and leaves at the south edge (ROP ports).
 
 Utilization counts standard cells, taps and macros over the core area, as the
 sign-off placement figure does. At 54% the core width follows.
 
 ::
 
-    W = (A_cells + A_macros) / (0.54 x 93.96 um)
+    W = (A_cells + A_taps + A_macros) / (0.54 x 93.96 um)
 
-with A_macros = 8 x 16.72 x 21.60 = 2,889 um2. The first estimate of A_cells
-takes about 2,400 scan flops at 0.36 um2 (FIFO, hold queue, pipeline and port
-registers) and the other 17,600 cells at 0.066 um2, the basis of section 9.3,
-for 2,040 um2 in all. This gives W = 97.1 um, a logic region of 59.4 um
-between the keep-outs, and an outline of 99.3 um. These are estimates, to be
-replaced by the first placement.
+with A_macros = 8 x 16.72 x 21.60 = 2,889.2 um2. Run P1, placed in a wider
+core at hold depth 12, gave A_cells = 1,489.9 um2 (scan and repair included)
+and A_taps = 15.5 um2. This gives W = 86.6 um (1,604 sites), and with
+0.54 um at the west and east edges an outline of 87.70 um. The macros take
+two thirds of the occupied area, so the width moves by only about 2 um for
+each 100 um2 of cells. The placement at hold depth 12 in this outline (run
+P2) gave 7,787 placed cells in an 87.70 x 96.12 um die at 54.2%
+utilization. At depth 16 the cell area is estimated at 1,711 um2, which
+needs a core of about 91.0 um and an outline of about 92.1 um.
 
 9.3 Top Region
 --------------
@@ -494,33 +706,26 @@ replaced by the first placement.
 The top region at the west end holds the input stage next to the west edge,
 the table logic, the two table SRAMs and the APB block near the north edge.
 The two SRAMs stand one above the other at the east side of the region, in
-R0, so that their pin edges face the table logic to the west. The region's
-width is derived from its contents, estimated below.
+R0, 2 um from partition 0, so that their pin edges face the table logic to
+the west, behind a 2 um soft blockage.
 
-======================================  ============  ============
-Content                                 Width 40 um   Width 50 um
-======================================  ============  ============
-region area                             4,000 um2     5,000 um2
-two ``fakeram7_256x32``                 702 um2       702 um2
-scan flops (2,048 owed bits and about   1,170 um2     1,170 um2
-1,160 others, at 0.36 um2)
-other cells (about 8,800 at 0.066 um2)  580 um2       580 um2
-utilization before clock tree and       61%           49%
-repair
-======================================  ============  ============
-
-At 40 um the region is too full to take its clock tree, repair and hold
-buffers. At 50 um it starts at 49% and ends near the partitions' density.
+At 54% the top's own cells outside the channel and its two SRAMs would fit a
+70 um region. In run T1 at 70 um the placer inflated the cells by half for
+routability, the buffers on the long wires across the partitions filled the
+region, and legalization failed on 1,144 cells. The region is therefore
+90 um wide, and run T2 legalizes in it. The plan's 50 um rested on the
+planned 12,000 cells, where the top's own logic synthesized to 17,359 cells
+and placed at 22,733 (T2).
 
 9.4 Channels
 ------------
 
 Channels are 10 um wide. The channel between partitions 1 and 2 holds the
-relay station, the root of the ``clk`` tree and its trunk buffers. The relay
-station is estimated at 390 um2 (about 1,000 scan flops for two lanes of four
-entries and their output registers, and 400 other cells), 41% of the
-channel's 961 um2. The other two channels carry top-level
-routing and repair buffers.
+relay station, the core reset synchronizer, the root of the ``clk`` tree and
+its trunk buffers. The relay station and the synchronizer are fenced there.
+The station is estimated at 470 to 550 um2 from its 2,839 synthesized
+cells, about half of the channel's 961 um2. The other two channels carry
+top-level routing and repair buffers.
 
 9.5 Pin Edges
 -------------
@@ -581,15 +786,15 @@ SS corner raises a drop percentage by about 1.23. The SRAMs' own Liberty adds
 about 2.4 mW per macro at full clock rate, which the bank clock gating of
 section 7 removes from idle banks.
 
-The chip grid feeds the block at feed points on the top's M9 straps, not
-along whole straps. Each rail has one feed point every 50 um along the
-strip, each a 16 um square footprint. VDD squares are centred at
-(25 + 50k, 75) um and VSS squares at (25 + 50k, 25) um from the strip's
-south-west corner, for every k whose square lies inside the strip, which is
-nine per rail at the estimated length. The M9 straps run north to south in
-VDD and VSS pairs, so that each square covers at least two straps of its own
-rail. M8 straps run along the strip and reach the partitions' M5 pins through
-via stacks. The integration notes repeat the feed points.
+The chip grid feeds the block through 16 um square pads on a 20 um pitch,
+not along whole straps. The pads stand in two rows along the strip, centred
+25 um and 75 um from its south edge. Along a row the pads alternate between
+VDD and VSS, so each rail has a pad every 40 um in each row, and the two rows
+swap rails. A pad lies over an M9 strap of its own rail and feeds it at five
+points 3.2 um apart along the pad. The M9 straps run north to south, and M8
+straps run along the strip and reach the partitions' M5 pins through via
+stacks. The sign-off configuration lists the feed points, and the
+integration notes repeat the pad plan.
 
 11. Clock Structure
 ===================
@@ -615,13 +820,15 @@ checked at FF. Clock uncertainty is 33 ps for setup and 8 ps for hold.
 =======================  =====================================================
 Item                     Budget
 =======================  =====================================================
-cells                    20,000 placed per partition, 12,000 for the top's
-                         own, 92,000 in all (estimates)
+cells                    at most 40,000 placed per partition and 24,000 for
+                         the top's own (20,000 and 12,000 planned), built
+                         counts in section 2
 utilization              partitions 54%, channels at most 10 um wide
-forward loop             218 ps x 1.1 = 240 ps macro access, about 500 ps of
-                         bank select, compare, zero-detect, forward mux and
-                         wire, 50 ps x 1.1 = 55 ps write setup, 33 ps
-                         uncertainty, 828 ps in all within 1,111 ps
+forward loop             240 ps macro access with the derate, 698 ps of bank
+                         select, compare, count detects, update, write data
+                         mux and wire, 50 ps write setup, 33 ps uncertainty,
+                         1,021 ps in all within 1,111 ps (estimate from
+                         placement, run P3)
 quad input, ``rel_*``    500 ps input and output delay, registered at the west
                          edge, 611 ps inside
 ROP ports                445 ps input and output delay, registered in the
@@ -636,29 +843,35 @@ IR drop                  0.4% partition, 1.6% top, 2% per rail (section 10)
 throughput               16 pixels per cycle sustained (four write beats per
                          cycle) with the hold limit at 8
 latency                  first write of a coarse quad at most 11 cycles after
-                         acceptance, 8 planned
+                         acceptance, 7 as built (section 5)
 forward                  an update seen by the next lookup of the same tile
                          one cycle later
 =======================  =====================================================
 
-The forward loop leaves 283 ps for the 5% OCV derate and for the skew between
-a gated bank clock and the pipeline registers. The loop is the intended place
-for SLVT cells. The partition hops span at most about 200 um of the strip, so
-the larger share of their period goes to the top's wire.
+The forward loop figures come from run P3, with ideal clocks, placement
+parasitics and the typical-only SRAM view, and include the 5% OCV. The
+worst path runs from bank 3's read data through eleven cells to the write
+data of the same bank, with 90 ps of slack. The plan's 500 ps of logic and
+wire came out at 698 ps. The slack is what is left for the skew between two
+gated bank clocks, which the partition's clock tree must hold, and the loop
+is the intended place for SLVT cells. The partition hops span at most about
+200 um of the strip, so the larger share of their period goes to the top's
+wire.
 
 13. Verification
 ================
 
-The specification and a cycle-level reference model come before the RTL. The
-top-level testbench is self-checking against the model and drives an ROP
-model that retires with a programmable latency. Its runs are ``smoke``,
-``forward``, ``latency``, ``workload``, ``limits``, ``backpressure``,
-``errors``, ``core_reset``, ``apb_reset``, ``apb`` and ``random``. The
-``forward``, ``latency`` and ``workload`` runs report the figures
-``forward_cycles``, ``first_write_cycles`` and ``px_per_cycle``, which the
-specification's limits hold to at most 1 cycle, at most 11 cycles and at least
-16 pixels per cycle. The ``workload`` run also gives the activity for power.
-The runs and their checks are described in ``doc/verification.rst``.
+The top-level testbench is self-checking against a reference model that
+predicts every write and release from the interface specification, and
+drives an ROP model that retires with a programmable latency. Its runs are
+``smoke``, ``forward``, ``latency``, ``workload``, ``limits``,
+``backpressure``, ``errors``, ``core_reset``, ``apb_reset``, ``apb`` and
+``random``. The ``forward``, ``latency`` and ``workload`` runs report the
+figures ``forward_cycles``, ``first_write_cycles`` and ``px_per_cycle``,
+which the specification's limits hold to at most 1 cycle, at most 11 cycles
+and at least 16 pixels per cycle. The ``workload`` run also gives the
+activity for power. The runs, their checks and their results are described
+in ``doc/verification.rst``.
 
 Two Murphi models, ``vrs_link`` (links, credits, completions and resets) and
 ``vrs_pipeline`` (the partition's read-modify-write pipeline, cycle by
@@ -670,5 +883,6 @@ Each level is signed off with ``signoff run`` against the specification's
 limits, and ``make signoff`` rebuilds both levels from a clean checkout. The
 project's own scripts cover the scan shift through every chain, a four-state
 simulation after reset, flat timing across the hierarchy, the floorplan
-targets and the absence of 256x64 instances. The results are planned to be
-recorded in ``runs/``.
+targets and the absence of 256x64 instances. Synthesis and placement are
+recorded in ``runs/``, and the sign-off results are planned to be recorded
+there too.

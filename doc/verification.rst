@@ -1,0 +1,324 @@
+..
+   ============================================================================
+   verification.rst
+   Top-level testbench, reference model and runs
+   ============================================================================
+
+==============================
+VRS Resolver Verification
+==============================
+
+1. Testbench
+============
+
+The top-level testbench (``vrs_resolver_tb``) drives ``vrs_resolver`` at its
+ports only, as an arbiter, four ROPs and an APB host would, and checks every
+output transfer against a reference model written from the interface
+specification. It never refers to a signal inside the design. It runs on
+Verilator (``--binary --timing``) and selects one of twelve runs with
+``+test=NAME``, and a seed with ``+seed=N``. Each run ends with the model's
+closing checks and prints ``BENCH PASS`` as its last line only when no error
+was found. Otherwise it prints ``BENCH FAIL`` and calls ``$error``.
+
+The bench is made of the modules below, one per file in ``tb/``.
+
+=========================  ==================================================
+Module                     Function
+=========================  ==================================================
+``vrs_resolver_tb``        clocks, resets, the design, the models, the runs,
+                           the reset-time port checks, the throughput window
+                           and the watchdog
+``vrs_arbiter_model``      quad source with a queue, random gaps and random
+                           data on idle cycles
+``vrs_rop_model``          one ROP port: write back-pressure, retire queue,
+                           contract and ordering checks (four instances)
+``vrs_apb_master``         APB3 host on ``pclk``
+``vrs_reference_model``    prediction of every write and release, and the
+                           closing checks
+``vrs_tb_pkg``             word layouts, tile map, quad builders, error log
+=========================  ==================================================
+
+1.1 Clocks and Resets
+---------------------
+
+``clk`` takes its period from ``+period_ns`` (1.111 ns when absent). The high
+phase is rounded to 1 ps and the low phase takes the rest, so the period is
+exact. ``pclk`` runs at 10 ns from an offset of 3.737 ns, so its edges never
+meet those of ``clk`` in a regular pattern. Both resets are asserted and
+released between clock edges. Every run starts with both resets asserted,
+releases ``presetn`` first, reads ``ID``, ``CONTROL`` and ``STATUS`` and
+expects ``pslverr`` from ``QUAD_COUNT`` while the core is still in reset,
+then releases ``rst_n`` and waits for ``quad_ready``.
+
+The models drive their outputs with non-blocking assignments from clocked
+processes. The APB host changes its outputs 1 ns after a rising edge of
+``pclk`` and samples ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` at
+the falling edge. A task that drives with a non-blocking assignment straight
+after an edge can be seen by the design at that same edge in Verilator, so
+the host keeps clear of the rising edge. The APB host abandons a transfer
+that sees no ``apb_pready`` in 200 ``pclk`` cycles and reports an error, so
+a lost access fails the run without hanging it.
+
+1.2 Watchdog
+------------
+
+A run fails when it passes 400,000 ``clk`` cycles, or when 20,000 cycles
+pass without any transfer while quads are queued or outstanding. A wait for
+an idle block has its own limit in each run.
+
+2. Reference Model
+==================
+
+The reference model (``vrs_reference_model``) watches the quad, release,
+write and retire ports. Every quad taken (``quad_valid`` and ``quad_ready``
+high) gets the next acceptance number. Its order index is that number
+modulo 512, counted from zero after each core reset. The model clears the
+low bits of ``quad_x`` and ``quad_y`` that the rate leaves unused, splits the
+quad into fragments by the tile map of section 3.1 of the interface
+specification and predicts, for the port of each fragment's partition, the
+exact sequence of write words of section 4.1.
+
+- A fine fragment gives one write with the slot mask, ``last`` set and rate 0.
+- A coarse fragment gives one write per slot with a nonzero slot mask, in
+  increasing slot order, with the slot's x and y, and ``last`` on the final
+  one.
+- An empty fragment and a quad of rate 3 give no write.
+- Mask bits that the rate ignores are filled at random in several runs, and
+  must have no effect.
+
+Each write transfer must match the next predicted word of its fragment in
+every bit, which checks the fields, the slot order and ``last``. A write that
+matches no open fragment, or comes after the fragment's last word, is an
+error. The model also watches the retire ports, and a fragment is closed when
+its retire is taken.
+
+Each ``rel_valid`` must carry the export index and tag of the oldest
+unreleased quad, so releases come in acceptance order, one per quad,
+reserved-rate and empty quads included. A quad must not be released before
+the retires of all its non-empty fragments have been taken in earlier
+cycles. More than 511 outstanding quads is an error. At the end of a run no
+predicted write, retire or release may be left, and the retires that matched
+no fragment must be exactly the stray retires that the run injected.
+
+The model keeps the accepted, released and reserved-rate counts since the
+last core reset. At idle points the runs read ``QUAD_COUNT``, ``REL_COUNT``
+and ``ERROR_COUNT`` over APB and compare them with the model, with each
+error field saturated at 255. ``HOLD_COUNT`` is compared where the number of
+held fragments follows from the specification (section 6).
+
+3. ROP and Arbiter Models
+=========================
+
+3.1 ROP Model
+-------------
+
+Each ROP model sets ``wr_ready`` high in a programmable percentage of cycles.
+A write with ``last`` set schedules one retire, echoing its order, tile and
+slot and with kind 1 for a nonzero rate, after a latency drawn uniformly from
+a programmable range. In every cycle without a retire on offer, the model
+offers one due retire with a programmable probability, chosen at random among
+all due retires, so retires of one port return in any order. A retire, once
+offered, stays offered until ``rt_ready`` is seen. A core reset drops every
+write, retire and order state.
+
+The model checks the write port as follows.
+
+- A write offered and not taken stays offered with its data unchanged.
+- The rate is 0, 1 or 2, x and y are even, the tile and slot agree with x and
+  y, the tile belongs to the port's partition, the mask is nonzero, and a
+  fine write has ``last`` set.
+
+At the cycle in which a write is first offered, the model also checks the
+ordering rules of section 5.1 against acceptance order. It learns the
+acceptance number of each order index by watching the quad port.
+
+- A fine write is not offered after the fine write of a younger quad to any
+  of its covered pixels.
+- A coarse write is not offered while a fine write of an older quad to any
+  slot of its tile has not been retired in an earlier cycle.
+- A fine write is not offered after a coarse write of a younger quad to its
+  tile.
+- A coarse write is not offered after a write of any younger quad to its
+  tile.
+
+Since tiles belong to one partition, every rule can be checked on one port.
+
+3.2 Arbiter Model
+-----------------
+
+The arbiter model holds a queue filled by the runs. It offers the head,
+keeps ``quad_valid`` and the data unchanged until ``quad_ready`` is seen,
+inserts idle cycles with a programmable probability and, when enabled, puts
+random data on the quad port in idle cycles. A core reset drops the offer and
+the queue.
+
+3.3 Port Checks in the Top
+--------------------------
+
+The top checks the following in every cycle.
+
+- While ``rst_n`` is asserted, ``quad_ready``, ``rel_valid``, every
+  ``ropN_wr_valid`` and every ``ropN_rt_ready`` are low.
+- While ``presetn`` is asserted, ``apb_pready`` is low.
+- From the first cycle of ``quad_ready`` after a core reset until the next
+  core reset, every ``ropN_rt_ready`` is high.
+- ``quad_ready`` rises no sooner than 128 cycles after a core reset is
+  released.
+
+4. Runs
+=======
+
+The runs below make up the bench. The last column names the finding of the
+design review or the rule of the interface specification that each run
+covers.
+
+=================  ===============================================  ===============
+Run                Content                                          Covers
+=================  ===============================================  ===============
+smoke              every rate on every partition, partial masks,    4.1, 5.3
+                   a reserved-rate quad, 200 random quads
+forward            same-tile sequences at distances 1 and 2: FF     R3, R4, 5.2
+                   on one slot, FF on two slots, FC, CF, F then
+                   4x4, 4x4 then F, F C F F C twice, CC, with
+                   ROP latency 60 to 80, then back-to-back fine
+                   quads on one slot with latency 2 to 4
+latency            2x2 quads on 16 tiles (all partitions), 4x4      R11, latency
+                   quads, one at a time, then a core reset and a
+                   4x4 quad offered before ``quad_ready`` rises
+workload           sustained coarse-rate workload (section 5)       R10, R12
+limits             100 fine quads on one slot with ROP latency      R1, R5, 5.2
+                   200 (count at 63), a full hold queue with
+                   the limit lowered while held, two rounds of
+                   long holds over 700 quads each
+backpressure       random traffic with random ``wr_ready``,         4.3, 5.1
+                   retire gaps, quad gaps and idle noise, and
+                   one port nearly stalled
+errors             reserved rate (count saturates at 255), empty    R2, R7, R8, 5.2
+                   fine, 2x2 and partly empty 4x4 quads, three
+                   fine stray retires and one coarse retire for
+                   an entry that owes nothing, then 260 of each
+                   so that both fields saturate, then ordered
+                   traffic on the stray tile
+core_reset         core reset alone with 100 or more quads          R2, R11, 7.1
+                   outstanding, core-register errors in reset
+                   and during the sweep, first quad in the first
+                   ready cycle, hold limit copied again
+apb_reset          APB reset alone in mid-traffic, an access in     R9, 7.2
+                   the first ``pclk`` cycle after release, reset
+                   values, core keeps its hold limit
+apb                reset values, read and write, ignored address    6
+                   bits, unmapped addresses, writes to read-only
+                   registers, effective hold limit for 21, 0, 13
+                   and 7
+random (seed 1)    3,000 random quads in six phases with random     5.1, 5.3
+                   ROP latency, back-pressure, gaps, hold limit
+                   and ignored bits, over a 12 to 32 tile window
+random (seed 2)    as seed 1 over a 6 by 6 tile window with         5.1, 5.2
+                   longer latencies, so most quads meet on tiles
+=================  ===============================================  ===============
+
+The effective hold limit is measured by a probe used in the limits, apb,
+core_reset and apb_reset runs. A fine quad on tile (0, 0) of partition 0 is
+given a retire latency of 500 cycles, and sixteen 2x2 quads follow it on
+that tile. All sixteen are to be held, so ``HOLD_COUNT`` must grow by exactly
+the effective limit, min(max(value, 1), 12), while the fine quad is open.
+The probe reads ``HOLD_COUNT`` 150 cycles after the quads are queued.
+
+In the forward run ``HOLD_COUNT`` must equal the holds that the rules imply:
+one for each coarse fragment that follows an open fine fragment on its tile,
+one for each fragment that follows a held one on its tile, and none for the
+others. The two F C F F C sequences give four each and FC and F then 4x4 give
+one each, 20 in all over both distances.
+
+5. Sustained Workload
+=====================
+
+The workload run first writes 8 to ``CONTROL`` and reads it back. Every ROP
+then takes a write in every cycle and retires each fragment 20 to 40 cycles
+(uniform) after its last write, and the arbiter offers a quad in every cycle.
+
+The workload is 1,500 4x4-rate quads with full masks (256 samples each) in
+raster order over the 256 by 256 window. Quad n covers the 8 by 8 pixels at
+x = 8 (n mod 32), y = 8 ((n div 32) mod 32), so the sequence covers the
+window once and then 476 more quads of a second pass. Before every quad n
+with n mod 4 = 0 and n + 3 < 1,500, one fine quad with a full mask is
+inserted, on tile (n div 4) mod 4 of quad n + 3 and at slot (n div 16) mod 4.
+That fine quad is still open when the coarse fragment of quad n + 3 on the
+same tile is looked up, so the coarse fragment is held until the fine quad
+retires. The holds rotate over all four partitions and all four slots. The
+workload has 1,875 quads (375 fine), so the order index wraps three times.
+
+Every write of the workload has a full mask. A design that keeps each ROP
+port busy in every cycle therefore reaches 16 pixels per cycle, and every
+idle port cycle lowers the figure. The run also checks that ``HOLD_COUNT`` is
+at least the number of inserted fine quads.
+
+6. Figures
+==========
+
+Each figure is printed by one run only, on a line ``FIGURE NAME VALUE``.
+
+===================  ==========  ==============================================
+Figure               Run         Measurement
+===================  ==========  ==============================================
+forward_cycles       forward     cycles between the write transfers of two
+                                 fine quads on one tile accepted in
+                                 consecutive cycles with every ROP ready. The
+                                 largest of the pair on one slot and the pair
+                                 on two slots is printed. The run fails if the
+                                 pair was not accepted in consecutive cycles.
+first_write_cycles   latency     largest number of ``clk`` cycles from the
+                                 cycle with ``quad_valid`` and ``quad_ready``
+                                 high to the cycle of the quad's first write
+                                 transfer on any port, over every quad of the
+                                 run, including the quad accepted in the first
+                                 ready cycle after a core reset
+px_per_cycle         workload    covered pixels (pixels with a nonzero sample
+                                 nibble) of all write transfers on the four
+                                 ports, counted from the cycle in which the
+                                 200th quad of the run is accepted up to, not
+                                 including, the cycle in which the 1,200th is
+                                 accepted, divided by the number of cycles in
+                                 that window. Quads are counted in acceptance
+                                 order, fine ones included.
+===================  ==========  ==============================================
+
+The workload run does not fail for a figure below 16.0. The sign-off compares
+the figure with the specification's limit.
+
+7. Results
+==========
+
+The table below gives the result of each run on the RTL in ``rtl/`` as built
+by Verilator 5.046 with ``+period_ns=1.111``. Times are wall-clock seconds of
+the simulation alone on one thread, without the build.
+
+=================  ========  ======  ========================================
+Run                Result    Time    Figure or remark
+=================  ========  ======  ========================================
+RESULTS_TABLE
+=================  ========  ======  ========================================
+
+8. Not Checked
+==============
+
+The bench leaves the following unchecked.
+
+- Output data while its valid is low (``rel_export``, ``rel_tag``,
+  ``ropN_wr_data``), ``apb_prdata`` with ``apb_pslverr`` high, and
+  ``scan_out``. The scan inputs are held low.
+- Commit order inside the ROP, which the ports do not show.
+- The partition ports of section 8, which are internal.
+- ``HOLD_COUNT`` in traffic whose holds depend on timing (random,
+  backpressure, limits), where only the probe values are compared.
+- Core counters while traffic is running. They are read at idle points only.
+- The delay of ``STATUS`` after ``quad_ready`` rises. The bench allows four
+  ``pclk`` cycles for the synchronizer.
+- The time at which a ``CONTROL`` write reaches the core. The bench waits at
+  least 100 ``clk`` cycles after a write before relying on the new limit.
+- Acceptance rate, except for the consecutive acceptances of the forward run
+  and the workload figure.
+- The order index after a core reset is taken to restart at zero, because
+  the reset empties the completion table. The specification does not state
+  it in so many words.
+- The gate-level and four-state behaviour, which other checks cover.

@@ -1,0 +1,115 @@
+# ============================================================================
+# checks.mk
+# Sign-off runs, the project's own checks and their faults
+# ============================================================================
+
+SIGNOFF       ?= signoff
+PYTHON_EXE    ?= python3
+CHECK_THREADS ?= 4
+CHECK_TCL     := openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
+CHECKS        := $(BUILD)/checks
+LEVELS        := vrs_partition vrs_resolver
+
+# Mutants join the function runs once the testbench passes, as .ci/run
+# does with SIGNOFF_MUTANTS=",mutants".
+SIGNOFF_MUTANTS ?=
+SIGNOFF_ONLY    := lock,design,bench$(SIGNOFF_MUTANTS)
+
+.PHONY: test $(addprefix test-,$(LEVELS))
+.PHONY: check-no-256x64 check-targets check-faults early $(addprefix early-,$(LEVELS)) power-sources
+
+# ============================================================================
+# Function runs
+# ============================================================================
+
+test: $(addprefix test-,$(LEVELS))
+
+$(addprefix test-,$(LEVELS)): test-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(SIGNOFF_ONLY) --out $(CHECKS)/test_$*
+
+# ============================================================================
+# No 256x64 SRAM in any built view
+# ============================================================================
+
+# Netlists, databases, abstracts, timing views and layouts of both levels,
+# and the run-time platform that the flow reads them with
+NO_256X64_VIEWS = $(wildcard $(BUILD)/vrs_*/synth.v $(BUILD)/vrs_*/*.odb \
+                    $(BUILD)/vrs_*/*.def $(BUILD)/vrs_*/*.gds \
+                    $(BUILD)/vrs_*/views/*.lef $(BUILD)/vrs_*/views/*.lib \
+                    $(BUILD)/vrs_*/results/asap7/vrs_*/base/6_final.gds) \
+                  $(PLATFORM)/lef $(PLATFORM)/gds $(PLATFORM)/verilog \
+                  $(wildcard $(PLATFORM)/lib/NLDM/fake*.lib)
+
+check-no-256x64:
+	$(PYTHON_EXE) scripts/check_no_256x64.py $(NO_256X64_VIEWS)
+
+# ============================================================================
+# Floorplan and scan targets of a placed level
+# ============================================================================
+
+# CI places the partition only. Once both levels are placed, run with
+# TARGET_LEVELS="vrs_partition vrs_resolver" TARGET_STAGE=place.
+TARGET_LEVELS   ?= vrs_partition
+TARGET_STAGE    ?= global_place
+TARGET_SETTINGS := MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y SCAN_CHAINS
+nothing         :=
+space           := $(nothing) $(nothing)
+
+target_env = LEVEL=$(1) LEGALIZED=$(if $(filter floorplan global_place,$(TARGET_STAGE)),0,1) \
+             ODB=$(BUILD)/$(1)/$(TARGET_STAGE).odb \
+             SETTINGS=$(CHECKS)/$(1)_settings.txt \
+             CHAINS=$(BUILD)/$(1)/scan_chains.txt \
+             SYNCHRONIZERS=$(BUILD)/$(1)/results/asap7/$(1)/base/synchronizers.txt
+
+# The flow's own values, from ORFS with the level's configuration
+$(CHECKS)/%_settings.txt: flow/%/config.mk flow/lib/common.mk
+	mkdir -p $(CHECKS)
+	$(call orfs,$*) $(addprefix print-,$(TARGET_SETTINGS)) \
+	  | grep -E '^($(subst $(space),|,$(TARGET_SETTINGS))):' > $@
+
+check-targets: $(foreach level,$(TARGET_LEVELS),$(CHECKS)/$(level)_settings.txt)
+	$(foreach level,$(TARGET_LEVELS),$(call target_env,$(level)) $(CHECK_TCL) scripts/check_targets.tcl &&) true
+
+# ============================================================================
+# Each own check fails once on a bad input
+# ============================================================================
+
+# expect_failure NAME, EXPECTED OUTPUT, COMMAND
+expect_failure = @echo "fault $(1)"; \
+  if ( $(3) ) > $(CHECKS)/fault_$(1).log 2>&1; then \
+    echo "fault $(1): the check passed"; exit 1; \
+  elif ! grep -q '$(2)' $(CHECKS)/fault_$(1).log; then \
+    echo "fault $(1): the check failed without '$(2)'"; tail -5 $(CHECKS)/fault_$(1).log; exit 1; \
+  else \
+    echo "fault $(1): caught ($(2))"; \
+  fi
+
+CASES := tests/cases
+
+check-faults: $(CHECKS)/vrs_partition_settings.txt
+	mkdir -p $(CHECKS)
+	$(call expect_failure,netlist_256x64,^HIT ,$(PYTHON_EXE) scripts/check_no_256x64.py $(CASES)/no_256x64/scoreboard_bank.v)
+	$(call expect_failure,unreadable_gds,^ERROR .*unreadable,$(PYTHON_EXE) scripts/check_no_256x64.py $(CASES)/no_256x64/not_a_layout.gds)
+	$(call expect_failure,routing_layer,^FAIL routing_layers,\
+	  $(call target_env,vrs_partition) SETTINGS=$(CASES)/targets/partition_settings_m6.txt $(CHECK_TCL) scripts/check_targets.tcl)
+	$(call expect_failure,long_chain,^FAIL scan_chains,\
+	  $(call target_env,vrs_partition) CHAINS=$(CASES)/targets/partition_chains_long.txt $(CHECK_TCL) scripts/check_targets.tcl)
+
+# ============================================================================
+# Early sign-off: constraints and taps before routing
+# ============================================================================
+
+EARLY_vrs_partition := $(BUILD)/vrs_partition/global_place.odb
+EARLY_vrs_resolver  := $(BUILD)/vrs_resolver/synth.v
+
+early: $(addprefix early-,$(LEVELS))
+
+$(addprefix early-,$(LEVELS)): early-%:
+	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_$*) --out $(CHECKS)/early_$*
+
+# ============================================================================
+# Feed points of the top's grid
+# ============================================================================
+
+power-sources: $(BUILD)/vrs_resolver/floorplan.odb
+	ODB=$< OUT=signoff/vrs_resolver_power.toml $(CHECK_TCL) scripts/power_sources.tcl

@@ -1,0 +1,100 @@
+# ============================================================================
+# vrs_resolver.toml
+# Top-level sign-off configuration
+# ============================================================================
+
+include = ["signoff/vrs_resolver.limits.toml", "signoff/vrs_resolver_power.toml"]
+design  = "designs/vrs_resolver.json"
+
+[files]
+synth = "build/vrs_resolver/synth.v"
+odb   = "build/vrs_resolver/results/asap7/vrs_resolver/base/6_final.odb"
+gds   = "build/vrs_resolver/results/asap7/vrs_resolver/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+# Functional operation does not use the scan ports. They are timed at the
+# quad port's budget, against the clock of their chains.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/vrs_resolver.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vrs_resolver_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros and the hardened partition
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.v"]
+
+[[macro]]
+name = "vrs_partition"
+lef  = "build/vrs_partition/views/vrs_partition.lef"
+gds  = "build/vrs_partition/results/asap7/vrs_partition/base/6_final.gds"
+
+[macro.lib]
+slow    = "build/vrs_partition/views/vrs_partition_slow.lib"
+typical = "build/vrs_partition/views/vrs_partition_typical.lib"
+fast    = "build/vrs_partition/views/vrs_partition_fast.lib"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously and released through its own synchronizer"
+
+# Test mode takes each reset around its synchronizer, so in shift the raw
+# reset reaches ordinary registers.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "test_mode bypasses both reset synchronizers; the tester holds the resets steady while the scan clocks run"
+
+# APB and core handshake: requests into clk, acknowledges and status into
+# pclk, named by the registers' output nets in the flow's netlist
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.read_request", "u_apb_regs.control_request"]
+reason = "APB requests, levels held until acknowledged, into the core's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_regs.read_ack", "u_core_regs.control_ack", "u_core_regs.core_alive", "u_input.core_ready"]
+reason = "core acknowledges and status, levels into the APB side's two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.read_select", "u_apb_regs.control_value", "u_core_regs.read_data"]
+reason = "held while the request or acknowledge that qualifies it is up, and taken only after that is synchronized"
