@@ -4,9 +4,9 @@
    Top-level testbench, reference model and runs
    ============================================================================
 
-==============================
+=========================
 VRS Resolver Verification
-==============================
+=========================
 
 1. Testbench
 ============
@@ -157,8 +157,9 @@ the queue.
 
 The top checks the following in every cycle.
 
-- While ``rst_n`` is asserted, ``quad_ready``, ``rel_valid``, every
-  ``ropN_wr_valid`` and every ``ropN_rt_ready`` are low.
+- While ``rst_n`` is asserted, ``quad_ready`` and ``rel_valid`` are low, and
+  every ``ropN_wr_valid`` and ``ropN_rt_ready`` is low from the second
+  ``clk`` edge after the assertion on.
 - While ``presetn`` is asserted, ``apb_pready`` is low.
 - From the first cycle of ``quad_ready`` after a core reset until the next
   core reset, every ``ropN_rt_ready`` is high.
@@ -208,7 +209,7 @@ apb_reset          APB reset alone in mid-traffic, an access in     R9, 7.2
                    values, core keeps its hold limit
 apb                reset values, read and write, ignored address    6
                    bits, unmapped addresses, writes to read-only
-                   registers, effective hold limit for 21, 0, 13
+                   registers, effective hold limit for 21, 0, 17
                    and 7
 random (seed 1)    3,000 random quads in six phases with random     5.1, 5.3
                    ROP latency, back-pressure, gaps, hold limit
@@ -219,9 +220,9 @@ random (seed 2)    as seed 1 over a 6 by 6 tile window with         5.1, 5.2
 
 The effective hold limit is measured by a probe used in the limits, apb,
 core_reset and apb_reset runs. A fine quad on tile (0, 0) of partition 0 is
-given a retire latency of 500 cycles, and sixteen 2x2 quads follow it on
-that tile. All sixteen are to be held, so ``HOLD_COUNT`` must grow by exactly
-the effective limit, min(max(value, 1), 12), while the fine quad is open.
+given a retire latency of 500 cycles, and twenty 2x2 quads follow it on
+that tile. All twenty are to be held, so ``HOLD_COUNT`` must grow by exactly
+the effective limit, min(max(value, 1), 16), while the fine quad is open.
 The probe reads ``HOLD_COUNT`` 150 cycles after the quads are queued.
 
 In the forward run ``HOLD_COUNT`` must equal the holds that the rules imply:
@@ -291,13 +292,42 @@ the figure with the specification's limit.
 
 The table below gives the result of each run on the RTL in ``rtl/`` as built
 by Verilator 5.046 with ``+period_ns=1.111``. Times are wall-clock seconds of
-the simulation alone on one thread, without the build.
+the simulation alone on one thread, without the build. The twelve runs take
+1.7 s together.
 
 =================  ========  ======  ========================================
 Run                Result    Time    Figure or remark
 =================  ========  ======  ========================================
-RESULTS_TABLE
+smoke              pass      0.03
+forward            pass      0.07    forward_cycles 1, ``HOLD_COUNT`` 20
+latency            pass      0.05    first_write_cycles 7 (6 to partitions 0
+                                     and 1, 7 to partitions 2 and 3)
+workload           pass      0.20    px_per_cycle 16.000 (52,000 pixels in
+                                     3,250 cycles), 375 fragments held
+limits             pass      0.17    511 quads outstanding at most
+backpressure       pass      0.43
+errors             pass      0.07
+core_reset         pass      0.09    109 quads outstanding at the reset,
+                                     ``quad_ready`` 136 cycles after release
+apb_reset          pass      0.10
+apb                pass      0.12
+random (seed 1)    pass      0.17
+random (seed 2)    fail      0.17    ``rop0_rt_ready`` low for one cycle at
+                                     6,148 ns with the core ready
 =================  ========  ======  ========================================
+
+The random run with seed 2 fails because ``rop0_rt_ready`` falls for one
+cycle in normal operation, while section 4.3 of the interface specification
+requires retires to be taken in every cycle outside a core reset and its
+sweep. The check stays in the bench.
+
+Two faults were found in earlier versions of the RTL and fixed there before
+the results above. An APB access whose setup phase fell in the first
+``pclk`` cycle after ``presetn`` was released got no ``apb_pready`` at all,
+which the apb_reset run reported as a transfer abandoned after 200 cycles.
+Accesses at
+offsets with nonzero ``apb_paddr[1:0]`` (0x03, 0x05, 0x06) ended with
+``apb_pslverr``, which the apb run reported.
 
 8. Not Checked
 ==============
