@@ -44,7 +44,7 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram7_128x64]
 #
 #   ports         far end at the top                 wire    budget (ps)
 #   bc_*, cfg_*   broadcast, relay or control reg    450 um  95 + 225 + 30            = 350
-#   rst_n         reset synchronizer, test mux 30    250 um  95 + 30 + 125 + 30       = 280
+#   rst_n         reset synchronizer, test mux 30    500 um  95 + 30 + 250 + 30       = 405
 #   credit_out    credit counter, 100 of logic       450 um  225 + 100 + 20 + 30      = 375
 #   cpl_*, ev_*   input register                     450 um  225 + 20 + 30            = 275
 #   rop_*         ropN_* port, 445 beyond it          10 um  445 + 5 + 20 + 30        = 500
@@ -56,9 +56,9 @@ set core [at_mean_arrival clk]
 set_input_delay  {*}$core -max 350 [get_ports {bc_* cfg_*}]
 set_input_delay  {*}$core -min 0   [get_ports {bc_* cfg_*}]
 
-# Synchronized core reset. It also forces the ROP valid and ready outputs
-# low, which leaves about 300 ps inside the partition for that path.
-set_input_delay  {*}$core -max 280 [get_ports rst_n]
+# Synchronized core reset, from the synchronizer in the top region to the
+# partition's reset register
+set_input_delay  {*}$core -max 410 [get_ports rst_n]
 set_input_delay  {*}$core -min 0   [get_ports rst_n]
 
 # Credit return into the sender's counter

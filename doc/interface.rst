@@ -162,8 +162,8 @@ Bits       Name   Description
 A port accepts writes in order. The block's ``ropN_rt_ready`` never depends
 on the write port, so the ROP may hold off writes for any time and still
 return its retires. It is low during a core reset and the sweep that
-follows it, and can fall for a few cycles when retires meet on one
-scoreboard bank. Fine writes
+follows it, and can fall for at most eight consecutive cycles when retires
+meet on one scoreboard bank. Fine writes
 pass through the blend pipeline
 and never overtake each other. Coarse writes use the fill path, which can
 commit ahead of older fine writes. A younger write never commits ahead of an
@@ -276,8 +276,11 @@ with every partition swept.
 
 ``rst_n`` is asserted asynchronously and released through a synchronizer.
 It must stay asserted for at least four ``clk`` cycles.
-While it is asserted, ``quad_ready``, every ``ropN_rt_ready``,
-``rel_valid`` and every ``ropN_wr_valid`` are low. After release every
+``quad_ready`` and ``rel_valid`` fall as soon as it is asserted. Every
+``ropN_rt_ready`` and ``ropN_wr_valid`` falls at the first ``clk`` edge
+after it is asserted, together with the partition logic behind the port,
+because each partition takes the reset through a register of its own. All
+of them stay low until the reset is released. After release every
 partition writes zeros to its 1,024 scoreboard words in 128 cycles, and
 ``quad_ready`` rises only when every partition has finished and every link
 credit has returned. The first quad can be accepted in that cycle, with the
@@ -301,8 +304,9 @@ value, or with a mix of the two values' bits, which the partitions clamp to
 ==================
 
 The partition ports below are internal to the block. Every partition port is
-registered inside the partition. ``rop_wr_valid`` and ``rop_rt_ready`` are
-also forced low by ``rst_n`` at once.
+registered inside the partition. The partition takes ``rst_n`` through a
+register, and ``rop_wr_valid`` and ``rop_rt_ready`` are also forced low by
+that register's output.
 
 =====================  =====  ======  ========================================
 Port                   Dir    Width   Description

@@ -82,11 +82,25 @@ module vrs_partition
   logic                         swept;
 
   // ---------------------------------------------------------------------------
+  // Reset register
+  // ---------------------------------------------------------------------------
+  // The synchronized core reset arrives from across the strip. It is taken
+  // through one register here, so that the partition's reset tree and the
+  // gating of its ROP outputs start from a local flop. The ports and the
+  // logic behind them enter and leave reset together, one cycle after the
+  // top's logic.
+  logic part_rst_n;
+
+  always_ff @(posedge clk) begin
+    part_rst_n <= rst_n;
+  end
+
+  // ---------------------------------------------------------------------------
   // Units
   // ---------------------------------------------------------------------------
   vrs_input_fifo u_fifo (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (part_rst_n),
     .scan_en      (scan_en),
     .bc_valid     (bc_valid),
     .bc_data      (bc_data),
@@ -104,7 +118,7 @@ module vrs_partition
 
   vrs_retire_port u_retire (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (part_rst_n),
     .scan_en      (scan_en),
     .enable       (swept),
     .rop_rt_valid (rop_rt_valid),
@@ -119,7 +133,7 @@ module vrs_partition
     .DEPTH (HOLD_DEPTH)
   ) u_hold (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (part_rst_n),
     .scan_en        (scan_en),
     .cfg_hold_limit (cfg_hold_limit),
     .stage          (hold_stage),
@@ -141,7 +155,7 @@ module vrs_partition
     .EXPAND_CNT_W (EXPAND_CNT_W)
   ) u_score (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (part_rst_n),
     .scan_en          (scan_en),
     .look_valid       (look_valid),
     .look_empty       (look_empty),
@@ -179,7 +193,7 @@ module vrs_partition
     .CNT_W (EXPAND_CNT_W)
   ) u_expand (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (part_rst_n),
     .scan_en   (scan_en),
     .stage     (expand_stage),
     .push      (expand_push),
@@ -194,7 +208,7 @@ module vrs_partition
 
   vrs_write_port u_write (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (part_rst_n),
     .scan_en      (scan_en),
     .in_valid     (wr_valid),
     .in_ready     (wr_ready),

@@ -42,12 +42,23 @@ module vrs_relay_station
   localparam logic [HOLD_LIMIT_W-1:0] HOLD_LIMIT_RESET = HOLD_LIMIT_W'(PARTITION_HOLD_DEPTH);
 
   // --------------------------------------------------------------------------
+  // Reset register
+  // --------------------------------------------------------------------------
+  // The relay stands mid-strip, far from the reset synchronizer, so its
+  // reset tree starts from a local register, one cycle after the top's.
+  logic relay_rst_n;
+
+  always_ff @(posedge clk) begin
+    relay_rst_n <= rst_n;
+  end
+
+  // --------------------------------------------------------------------------
   // Broadcast lanes
   // --------------------------------------------------------------------------
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     vrs_relay_lane u_lane (
       .clk           (clk),
-      .rst_n         (rst_n),
+      .rst_n         (relay_rst_n),
       .scan_en       (scan_en),
       .in_valid      (in_valid[lane]),
       .in_data       (in_data[lane]),
@@ -62,7 +73,7 @@ module vrs_relay_station
   // Return and control registers
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!relay_rst_n) begin
       cpl_valid      <= '0;
       cpl_order      <= '0;
       sweep_done     <= '0;
