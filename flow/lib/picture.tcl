@@ -1,0 +1,27 @@
+# ============================================================================
+# picture.tcl
+# Small placement picture of a level
+# ============================================================================
+
+set level $::env(LEVEL)
+read_db build/$level/place.odb
+
+proc save_picture { level } {
+  # About 3000 pixels across the die, so that single cells are drawn; make
+  # scales the picture down afterwards.
+  set die [[ord::get_db_block] getDieArea]
+  set resolution [expr { [ord::dbu_to_microns [$die dx]] / 3000.0 }]
+
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Shape Types/Pins" visible true
+  gui::set_display_controls "Misc/Instances/Blockages" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+  save_image -resolution $resolution build/$level/place.png
+}
+
+# The drawing needs the GUI's event loop, which gui::show starts.
+gui::show "save_picture $level" false

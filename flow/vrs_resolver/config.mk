@@ -1,0 +1,62 @@
+# ============================================================================
+# config.mk
+# ORFS settings of the top level
+# ============================================================================
+
+export DESIGN_NAME     = vrs_resolver
+export DESIGN_NICKNAME = vrs_resolver
+SRAMS                  = fakeram7_256x32
+
+# Partition views, written from the placed partition
+PARTITION_VIEWS        = build/vrs_partition/views
+BLOCK_SLOW_VIEWS       = $(PARTITION_VIEWS)/vrs_partition_slow.lib
+BLOCK_FAST_VIEWS       = $(PARTITION_VIEWS)/vrs_partition_fast.lib
+BLOCK_TYPICAL_VIEWS    = $(PARTITION_VIEWS)/vrs_partition_typical.lib
+export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/vrs_partition.lef
+
+include flow/lib/common.mk
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The partition is read for its ports only, but the frontend still checks
+# the modules below it, so the bank SRAM's Liberty makes it a black box.
+# The partition's own Liberty stays out of synthesis, where it would clash
+# with the parameters of the frontend's black box.
+export SYNTH_BLACKBOXES = vrs_partition
+export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Strip, west to east: the top region, four partitions with 10 um channels
+# and 1 um at the east end, 100 um high. The length follows from the
+# partition's width in its abstract. At 54%, the top's 3,040 um2 of cells
+# outside the channel and its 702 um2 of SRAMs need a 70 um region, but
+# legalization failed there after the placer's routability inflation, so
+# the region is 90 um wide (runs/placement.rst, run T1).
+TOP_REGION       = 90.0
+PARTITION_WIDTH := $(shell awk '$$1 == "SIZE" { print $$2; exit }' $(PARTITION_VIEWS)/vrs_partition.lef 2>/dev/null)
+STRIP_LENGTH     = $(if $(PARTITION_WIDTH),$(shell awk 'BEGIN { printf "%.3f", $(TOP_REGION) + 4 * $(PARTITION_WIDTH) + 3 * 10.0 + 1.0 }'))
+export TOP_REGION
+export DIE_AREA  = 0.000 0.000 $(STRIP_LENGTH) 100.000
+export CORE_AREA = 0.540 1.080 $(if $(STRIP_LENGTH),$(shell awk 'BEGIN { printf "%.3f", $(STRIP_LENGTH) - 0.540 }')) 98.820
+
+# The 1 um halo above and below removes the single rows left between the
+# partitions and the core edge, which no M5 strap could reach.
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export MACRO_PLACE_HALO  = 1.0 0.0
+export MAX_ROUTING_LAYER = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY = 0.60
+
+# Buffers on wires that cross a partition are legalized into the channels.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}
+export SCAN_CHAINS   = clk 32 41 pclk 42 42
