@@ -213,6 +213,39 @@ by up to 171 ps. Legalization costs about 100 ps on them
 in every run, since repair puts its buffers over the partitions and
 legalization moves them into the channels.
 
+5.1 Local Reset Registers (P6, T5)
+----------------------------------
+
+The first of those fixes was taken. Each partition and the relay station now
+take the synchronized core reset through one register of their own, and the
+partition gates its ROP valid and ready outputs with that register's output,
+so the long path ends at a flop and the port and the logic behind it enter
+reset at the same edge (the interface specification, section 7.1, says so
+now). The core reset synchronizer is no longer fenced in the channel and
+settles near the top region, whose registers it drives. The partition's
+``rst_n`` budget became an ordinary register input (410 ps outside, from
+the synchronizer to the far partition), and the clock-gate wrapper names
+the LVT gate directly. ``make flow`` on that RTL gave runs P6 and T5.
+
+=====  ==========  ======  =======  =======  ========  ======  ======
+Run    Level       Cells   WNS ps   TNS ps   Hold ps   Util.   SLVT
+=====  ==========  ======  =======  =======  ========  ======  ======
+P6     partition   8,611   +64.8    0        -8.5      54.1%   9.6%
+T5     top         22,106  -3.2     -3.2     -9.6      34.2%   6.4%
+=====  ==========  ======  =======  =======  ========  ======  ======
+
+In P6 the worst path is the forward loop again (read data of a bank through
+the select, compare and update to the write data). In T5 one endpoint
+fails: a relay lane's read pointer fans out to the output multiplexer of
+101 bits, and the placer left part of that multiplexer outside the fenced
+channel, so a 199 ps wire segment and a 240 ps OA211 on 35 fF remain
+(``u_relay.g_lane[0].u_lane.read_ptr[0]`` to ``out_data[33]``, -3.2 ps).
+Both levels are within the 55 ps (5% of the period) that this stage allows.
+``make check-targets`` with ``TARGET_STAGE=place`` passes at both levels,
+with channels of 9.98, 9.94 and 9.94 um (the floorplan now places the
+partitions one site under 10 um apart, because ``place_macro`` snaps to the
+site grid and gave 10.03 um in T4).
+
 6. Run Times
 ============
 

@@ -1,0 +1,64 @@
+..
+   ============================================================================
+   runs.rst
+   Table of implementation runs
+   ============================================================================
+
+==========
+Runs Table
+==========
+
+1. Runs
+=======
+
+The table below lists every synthesis and placement run of both levels.
+Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% on the typical-only SRAM
+and partition views and 33 ps of setup uncertainty, with ideal clocks and
+placement parasitics. Hold is at FF before the clock tree. Overflow and DRC
+counts come from global and detailed routing, which no run has reached yet.
+Area is the standard-cell area without taps and macros. The records of the
+runs are in ``synthesis.rst`` and ``placement.rst``.
+
+=====  ==========  ===========  =======  ========  ========  ========  =====  ========
+Run    Level       Stage        WNS ps   TNS ps    Hold ps   Overflow  DRC    Area um2
+=====  ==========  ===========  =======  ========  ========  ========  =====  ========
+S1     partition   synthesis    --       --        --        --        --     1,294.5
+S2     partition   synthesis    --       --        --        --        --     1,126.0
+S3     partition   synthesis    --       --        --        --        --     1,482.7
+S4     top         synthesis    --       --        --        --        --     2,854.3
+S5     partition   synthesis    --       --        --        --        --     1,482.7
+P1     partition   placement    +81.3    0         -7.8      --        --     --
+P2     partition   placement    +105.0   0         -9.4      --        --     1,493.7
+P3     partition   placement    +90.1    0         -9.1      --        --     --
+P4     partition   placement    +83.1    0         -9.5      --        --     --
+P5     partition   placement    +116.5   0         -9.3      --        --     1,709.8
+P6     partition   placement    +64.8    0         -8.5      --        --     1,706.1
+T1     top         placement    -160.9   -2,850    --        --        --     --
+T2     top         placement    -307.8   -2,253    -8.4      --        --     --
+T3     top         placement    -171.0   -639.4    -9.5      --        --     --
+T4     top         placement    -97.8    -471.5    -8.5      --        --     3,411.6
+T5     top         placement    -3.2     -3.2      -9.6      --        --     3,410.4
+=====  ==========  ===========  =======  ========  ========  ========  =====  ========
+
+S1 to S3 and S5 have hold-queue depths of 12, 8, 16 and 16. Synthesis areas
+are the Liberty areas without the SRAMs. P1 to P3 have a depth of 12, and P4
+to P6 a depth of 16. T3, T4 and T5 were placed on the views of P4, P5 and
+P6. P6 and T5 are the current RTL and scripts. A dash marks a figure that
+the run did not record or that its stage cannot give.
+
+2. Function Runs
+================
+
+The sign-off command's function checks ran on the current RTL and bench at
+both levels. The table below gives the results.
+
+=====================  ==========  =============================================
+Check                  Level       Result
+=====================  ==========  =============================================
+bench                  both        12 of 12 runs pass; forward_cycles 1,
+                                   first_write_cycles 7, px_per_cycle 16.000
+coverage               both        pass
+mutants                top         27 of 30 and 18 of 20 caught, pass
+mutants                partition   25 of 30 (83.3%, at least 85) and 18 of 20
+                                   caught, open
+=====================  ==========  =============================================
