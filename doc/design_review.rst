@@ -16,7 +16,7 @@ Each was fixed in the architecture, and no target was relaxed. A later change
 to the architecture is reviewed in the same way and its findings are added
 here. Findings R15 to R20 came later, from the Murphi models and from writing
 them (``doc/models.rst``, sections 6 and 7), and are fixed in the design as
-built.
+built. R21 came from the first placement of the top.
 
 1. Findings
 ===========
@@ -84,6 +84,9 @@ R19   a retire takes the expander      serious   4.5       no model; bench:
 R20   a stray retire in traffic        moderate  4.6       errors, vrs_link,
       completes a live fragment                            vrs_pipeline
                                                            (STRAY_IN_TRAFFIC)
+R21   the reset gating of the ROP      serious   8.2       placement runs T4
+      ports misses 900 MHz from one                        and T5, core_reset
+      synchronizer
 ====  ===============================  ========  ========  ====================
 
 2. Failing Cases
@@ -261,3 +264,15 @@ outside the contract (interface specification, section 5.2). Both models
 inject strays on an idle block only, and their ``STRAY_IN_TRAFFIC`` options
 show the fault. The ``errors`` run sends fine retires to zero counts and
 coarse retires for entries that owe nothing, on an idle block.
+
+**R21.** The core reset synchronizer drives every ready and valid gate of
+the block. Partition 3's ``rop3_rt_ready`` then depends on a path from the
+synchronizer's release, across 300 um of strip and the partition, to the
+port with 445 ps of output delay. At placement it arrived at 730.8 ps
+against 633 ps (run T4, -97.8 ps). Each partition and the relay station
+now take the synchronized reset through a register of their own, and the
+partition gates its ROP outputs with that register, so the ports fall at
+the first clock edge of the reset together with the logic behind them,
+while ``quad_ready`` and ``rel_valid`` still fall at once. Run T5 met the
+placement target (-3.2 ps) and the ``core_reset`` run checks the port
+states from the second edge of the reset on.

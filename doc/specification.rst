@@ -339,9 +339,9 @@ ROP write port therefore never stops the retire port.
 
 The retire port writes a three-entry retire buffer straight from the port.
 ``rop_rt_ready`` comes from a flop, set while the partition has swept and
-the buffer holds fewer than three entries, and it is forced low by
-``rst_n``. It never depends on the write port. It can fall for a few cycles
-when retires meet on one bank. The write port is a two-entry skid buffer
+the buffer holds fewer than three entries, and it is forced low by the
+partition's reset register. It never depends on the write port. It can fall
+for at most eight consecutive cycles when retires meet on one bank. The write port is a two-entry skid buffer
 that takes one write per cycle from the expander queue head. The expander
 writes one slot per cycle, in increasing slot order.
 
@@ -571,12 +571,17 @@ when it leaves the input stage, ``REL_COUNT`` counts ``rel_valid``, and
 Each reset input has its own synchronizer (``vrs_reset_sync``), with
 asynchronous assertion and synchronized release. Every other flop has a
 synchronous reset, because the ASAP7 scan flops have no reset pin.
-``quad_ready``, ``rel_valid``, every ``ropN_wr_valid`` and every
-``ropN_rt_ready`` are gated by the synchronized core reset, and
-``apb_pready`` by the synchronized APB reset, so each falls as soon as its
-reset is asserted and no port accepts a transfer while the logic behind it
-is in reset. ``cpl_valid``, ``credit_out`` and the ``ev_*`` outputs fall at
-the first clock edge in reset. Every clock gate of a register bank with a
+``quad_ready`` and ``rel_valid`` are gated by the synchronized core reset,
+and ``apb_pready`` by the synchronized APB reset, so each falls as soon as
+its reset is asserted. Each partition and the relay station take the
+synchronized core reset through one register of their own, because the
+synchronizer's output cannot reach the far end of the strip and a ROP port
+within one cycle (run T4 missed by 98 ps on that path). The partition's
+logic and the gating of its ``ropN_wr_valid`` and ``ropN_rt_ready`` both
+start from that register, so the ROP ports fall at the first clock edge in
+reset, together with the logic behind them. No port therefore accepts a
+transfer while the logic behind it is in reset. ``cpl_valid``,
+``credit_out`` and the ``ev_*`` outputs fall at the next clock edge. Every clock gate of a register bank with a
 reset value is enabled by its domain's reset, so the bank takes its reset
 value with the rest.
 
@@ -835,9 +840,7 @@ ROP ports                445 ps input and output delay, registered in the
                          partition next to the south edge, 666 ps inside
 APB                      5 ns input and output delay
 shift mode               3 ns input and output delay on every port at 10 ns
-partition hops           ``bc_*``, ``cfg_*``, ``credit_out``, ``cpl_*`` and
-                         ``ev_*`` budgeted at 667 ps outside the partition
-                         for the top's wire, 444 ps inside (planned)
+partition ports          per port group, section 12.1
 Vt mix                   SLVT at most 25% of cells, LVT unrestricted
 IR drop                  0.4% partition, 1.6% top, 2% per rail (section 10)
 throughput               16 pixels per cycle sustained (four write beats per
@@ -854,9 +857,34 @@ worst path runs from bank 3's read data through eleven cells to the write
 data of the same bank, with 90 ps of slack. The plan's 500 ps of logic and
 wire came out at 698 ps. The slack is what is left for the skew between two
 gated bank clocks, which the partition's clock tree must hold, and the loop
-is the intended place for SLVT cells. The partition hops span at most about
-200 um of the strip, so the larger share of their period goes to the top's
-wire.
+is the intended place for SLVT cells.
+
+12.1 Partition Port Budgets
+---------------------------
+
+The partition's port budgets are the project's own, derived from the top.
+Each budget is the time spent outside the partition, against the mean clock
+arrival at its registers. It adds 95 ps clock to output or 20 ps setup at
+the top's register, 50 ps for every 100 um of buffered M6 and M7 wire (42 ps
+in a placed trial, with 20% for detours), 20 ps for a port buffer and 30 ps
+of skew between the partition's registers and the top's, rounded up to
+10 ps. The table below gives the budgets that the partition's constraints
+hold.
+
+=================  ================================  ======  ==========
+Ports              Far end at the top                Wire    Budget ps
+=================  ================================  ======  ==========
+``bc_*``,          broadcast, relay or control       450 um  350
+``cfg_*``          register
+``rst_n``          reset synchronizer and test       500 um  410
+                   bypass (30 ps)
+``credit_out``     credit counter, 100 ps of logic   450 um  380
+``cpl_*``,         register on arrival               450 um  280
+``ev_*``
+``rop_*``          ``ropN_*`` port, 445 ps beyond    10 um   500
+``scan_*``         scan port, 500 ps beyond          450 um  780
+every port, shift  top port, 3,000 ps beyond         450 um  3,280
+=================  ================================  ======  ==========
 
 13. Verification
 ================

@@ -10,9 +10,9 @@ CHECK_TCL     := openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 CHECKS        := $(BUILD)/checks
 LEVELS        := vrs_partition vrs_resolver
 
-# Mutants join the function runs once the testbench passes, as .ci/run
-# does with SIGNOFF_MUTANTS=",mutants".
-SIGNOFF_MUTANTS ?=
+# Mutants are part of the function runs since the testbench passed.
+# SIGNOFF_MUTANTS= (empty) leaves them out while working.
+SIGNOFF_MUTANTS ?= ,mutants
 SIGNOFF_ONLY    := lock,design,bench$(SIGNOFF_MUTANTS)
 
 .PHONY: test $(addprefix test-,$(LEVELS))
