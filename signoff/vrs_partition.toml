@@ -25,11 +25,12 @@ modes    = ["func"]
 input_ns = [0.0, 0.35]
 driver   = "BUFx2_ASAP7_75t_L"
 
-# Synchronized core reset from the strip's centre
+# Synchronized core reset, from the synchronizer by the top region to the
+# partition's reset register
 [[timing.port]]
 name     = ["rst_n"]
 modes    = ["func"]
-input_ns = [0.0, 0.28]
+input_ns = [0.0, 0.41]
 driver   = "BUFx2_ASAP7_75t_L"
 
 # Credit return into the sender's counter

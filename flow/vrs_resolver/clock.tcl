@@ -4,10 +4,11 @@
 # ============================================================================
 
 # Port budgets count from the mean arrival of the built tree, so the
-# constraints are read again once the tree exists. SDC_FILE is unset in
-# this stage, hence the name of the level's own copy.
+# committed constraints are read again once the tree exists. SDC_FILE is
+# unset in this stage, and the flow's written copy has lost the mean-arrival
+# reference, hence the path of the source.
 set ::clock_tree_built 1
-read_sdc $::env(RESULTS_DIR)/2_floorplan.sdc
+read_sdc constraints/$::env(DESIGN_NAME).sdc
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
