@@ -134,9 +134,12 @@ top: top-place top-report
 
 top-synth: $(BUILD)/$(TOP)/synth.v
 
+# The netlist alone needs no partition view, so CI can synthesize the top
+# without placing the partition. The database that links it to the views
+# is made at the floorplan.
 $(BUILD)/$(TOP)/synth.v: $(PLATFORM)/.ready $(wildcard rtl/*.sv) $(TOP_FLOW) flow/lib/synth.tcl $(TOP_SDC)
 	$(call orfs,$(TOP)) clean_synth
-	$(call orfs,$(TOP)) synth
+	$(call orfs,$(TOP)) $(TOP_RES)/1_2_yosys.v
 	cp $(call reports,$(TOP))/synth_stat.txt $(BUILD)/$(TOP)/synth_stat.txt
 	cp $(TOP_RES)/1_2_yosys.v $@
 
@@ -145,6 +148,7 @@ top-floorplan: $(BUILD)/$(TOP)/floorplan.odb
 # The top is placed on the partition's views, and its length follows the
 # partition's width.
 $(BUILD)/$(TOP)/floorplan.odb: $(BUILD)/$(TOP)/synth.v $(BUILD)/$(PART)/views/$(PART).lef $(TOP_SDC) $(FLOORPLAN_TCL) flow/$(TOP)/floorplan.tcl flow/$(TOP)/pdn.tcl flow/$(TOP)/setup.tcl
+	$(call orfs,$(TOP)) $(TOP_RES)/1_synth.odb
 	cp $(TOP_SDC) $(TOP_RES)/1_synth.sdc
 	$(call orfs,$(TOP)) clean_floorplan do-floorplan
 	cp $(TOP_RES)/2_floorplan.odb $@
