@@ -105,7 +105,7 @@ var
   stray_busy : boolean;        -- ghost: a stray retire is on its way
 
 -- ----------------------------------------------------------------------------
--- Helpers
+-- Functions
 -- ----------------------------------------------------------------------------
 
 function is_far(p: part_t): boolean;

@@ -66,7 +66,7 @@ module vrs_scoreboard
   localparam int TAG_LSB    = 6;
   localparam int HELD_BIT   = 15;
 
-  // An issue leaves one entry free for a release by a retire
+  // Issuing an operation leaves one entry free for a release by a retire
   localparam logic [EXPAND_CNT_W-1:0] ROOM_IDLE   = EXPAND_CNT_W'(EXPAND_DEPTH - 2);
   localparam logic [EXPAND_CNT_W-1:0] ROOM_BUSY   = EXPAND_CNT_W'(EXPAND_DEPTH - 3);
   localparam logic [EXPAND_CNT_W-1:0] EXPAND_FULL = EXPAND_CNT_W'(EXPAND_DEPTH);

@@ -17,7 +17,9 @@ and partition views and 33 ps of setup uncertainty, with ideal clocks and
 placement parasitics. Hold is at FF before the clock tree. Overflow and DRC
 counts come from global and detailed routing, which no run has reached yet.
 Area is the standard-cell area without taps and macros. The records of the
-runs are in ``synthesis.rst`` and ``placement.rst``.
+runs are in ``synthesis.rst``, ``placement.rst`` and
+``clock_tree_trial.rst``. C1 stopped in its hold repair, so it has no
+setup figure.
 
 =====  ==========  ===========  =======  ========  ========  ========  =====  ========
 Run    Level       Stage        WNS ps   TNS ps    Hold ps   Overflow  DRC    Area um2
@@ -38,6 +40,7 @@ T2     top         placement    -307.8   -2,253    -8.4      --        --     --
 T3     top         placement    -171.0   -639.4    -9.5      --        --     --
 T4     top         placement    -97.8    -471.5    -8.5      --        --     3,411.6
 T5     top         placement    -3.2     -3.2      -9.6      --        --     3,410.4
+C1     partition   clock tree   --       --        -51.6     --        --     --
 =====  ==========  ===========  =======  ========  ========  ========  =====  ========
 
 S1 to S3 and S5 have hold-queue depths of 12, 8, 16 and 16. Synthesis areas
@@ -58,7 +61,16 @@ Check                  Level       Result
 bench                  both        12 of 12 runs pass; forward_cycles 1,
                                    first_write_cycles 7, px_per_cycle 16.000
 coverage               both        pass
-mutants                top         27 of 30 and 18 of 20 caught, pass
-mutants                partition   25 of 30 (83.3%, at least 85) and 18 of 20
-                                   caught, open
+mutants                top         28 of 30 and 20 of 20 caught, pass
+mutants                partition   28 of 30 and 18 of 20 caught, pass
 =====================  ==========  =============================================
+
+The mutant figures come from ``signoff run --only
+lock,design,bench,coverage,mutants`` at both levels on the committed bench
+and RTL. The partition first caught
+25 of 30, below its bar of 85%. The bench then gained the order-index wrap
+of two held 2x2 quads, the sweep check on ``ropN_rt_ready``, retires held
+back and let go together, a fine head at a count of 63, and an ROP that
+raises ``wr_ready`` only after ``wr_valid``. The survivors left change
+nothing that the interface specification defines at the ports, and
+``doc/verification.rst`` gives the reason for each.

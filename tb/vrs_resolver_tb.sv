@@ -310,6 +310,25 @@ module vrs_resolver_tb;
     reset_edges = rst_n ? 0 : reset_edges + 1;
   end
 
+  // Retire ready stays low through the 128-cycle sweep after each release
+  int sweep_edges;
+
+  initial begin
+    sweep_edges = -1;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_edges = 0;
+    end else if (sweep_edges >= 0) begin
+      sweep_edges++;
+      if (sweep_edges <= 128 && rop_rt_ready != 4'd0) begin
+        report_error("reset", $sformatf("rt_ready %b high %0d cycles after the core reset release, within the sweep",
+                                        rop_rt_ready, sweep_edges));
+      end
+    end
+  end
+
   always @(posedge pclk) begin
     if (reset_check_enable && !presetn) begin
       apb_reset_cycles++;
@@ -505,6 +524,62 @@ module vrs_resolver_tb;
   function automatic int rop_pending();
     return u_rop0.pending_retires() + u_rop1.pending_retires() + u_rop2.pending_retires() +
            u_rop3.pending_retires();
+  endfunction
+
+  function automatic int port_pending(int port);
+    case (port)
+      0:       return u_rop0.pending_retires();
+      1:       return u_rop1.pending_retires();
+      2:       return u_rop2.pending_retires();
+      default: return u_rop3.pending_retires();
+    endcase
+  endfunction
+
+  function automatic void gate_retires(int port, logic hold);
+    case (port)
+      0:       if (hold) u_rop0.hold_retires(); else u_rop0.open_retires();
+      1:       if (hold) u_rop1.hold_retires(); else u_rop1.open_retires();
+      2:       if (hold) u_rop2.hold_retires(); else u_rop2.open_retires();
+      default: if (hold) u_rop3.hold_retires(); else u_rop3.open_retires();
+    endcase
+  endfunction
+
+  function automatic void free_retire(int port, int serial);
+    case (port)
+      0:       u_rop0.free_retire(serial);
+      1:       u_rop1.free_retire(serial);
+      2:       u_rop2.free_retire(serial);
+      default: u_rop3.free_retire(serial);
+    endcase
+  endfunction
+
+  function automatic void ready_after_valid(logic enable);
+    u_rop0.ready_waits_valid = enable;
+    u_rop1.ready_waits_valid = enable;
+    u_rop2.ready_waits_valid = enable;
+    u_rop3.ready_waits_valid = enable;
+  endfunction
+
+  task automatic wait_port_pending(int port, int count, int limit, string what);
+    int waited;
+    waited = 0;
+    while (port_pending(port) < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        report_error("bench", $sformatf("%s: %0d retires pending on rop%0d after %0d cycles, expected %0d",
+                                        what, port_pending(port), port, limit, count));
+        end_run();
+      end
+    end
+  endtask
+
+  // First tile (tile_x, tile_y) at or after tile_x that belongs to partition part
+  function automatic int partition_tile_x(int tile_x, int tile_y, int part);
+    while (tile_partition(6'(tile_x), 6'(tile_y)) != 2'(part)) begin
+      tile_x++;
+    end
+    return tile_x;
   endfunction
 
   // Wait until every quad is released and every retire has been sent
@@ -874,6 +949,88 @@ module vrs_resolver_tb;
     end
   endtask
 
+  // Empty fine quads, which owe nothing, until the next quad gets order index
+  // order
+  task automatic pad_to_order(int order);
+    while (next_serial() % 512 != order) begin
+      void'(send(make_fine(40, 40, 0, 16'h0000, new_tag(), new_export())));
+      if (u_arbiter.waiting() > 64) begin
+        while (u_arbiter.waiting() > 16) begin
+          @(posedge clk);
+        end
+      end
+    end
+  endtask
+
+  // A fine quad and two 2x2 quads held behind it, the second with order
+  // index order. Both 2x2 quads are released back to back, and the second
+  // release must clear the held state of the tile, so a 2x2 quad sent once
+  // the tile is idle is not held.
+  task automatic held_pair(int tile_x, int tile_y, int order);
+    wait_idle(5000);
+    pad_to_order((order + 510) % 512);
+    void'(send(make_fine(tile_x, tile_y, 0, 16'hFFFF, new_tag(), new_export())));
+    void'(send(make_coarse2(tile_x, tile_y, {64{1'b1}}, new_tag(), new_export())));
+    void'(send(make_coarse2(tile_x, tile_y, {64{1'b1}}, new_tag(), new_export())));
+    wait_idle(5000);
+    void'(send(make_coarse2(tile_x, tile_y, 64'h8000_0000_0000_0001, new_tag(), new_export())));
+    wait_idle(5000);
+    forward_holds += 2;
+  endtask
+
+  // Forty fine quads on one tile of each partition with their retires held
+  // back, then all retires at once. Retires on one tile meet in the forward
+  // loop and never wait, so rt_ready stays high through the burst.
+  int   burst_stalls [4];
+  logic burst_watch;
+
+  initial begin
+    burst_watch = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (burst_watch) begin
+      for (int port = 0; port < 4; port++) begin
+        if (rop_rt_valid[port] && !rop_rt_ready[port]) begin
+          burst_stalls[port]++;
+        end
+      end
+    end
+  end
+
+  task automatic retire_burst(int tile_y);
+    int tile_x [4];
+
+    wait_idle(5000);
+    set_all_rops(1, 1, 100, 100);
+    for (int port = 0; port < 4; port++) begin
+      tile_x[port]       = partition_tile_x(20, tile_y, port);
+      burst_stalls[port] = 0;
+      gate_retires(port, 1'b1);
+    end
+    for (int i = 0; i < 40; i++) begin
+      for (int port = 0; port < 4; port++) begin
+        void'(send(make_fine(tile_x[port], tile_y, i % 4, 16'hFFFF, new_tag(), new_export())));
+      end
+    end
+    for (int port = 0; port < 4; port++) begin
+      wait_port_pending(port, 40, 2000, "retire burst");
+    end
+    clocks(4);
+    burst_watch = 1'b1;
+    for (int port = 0; port < 4; port++) begin
+      gate_retires(port, 1'b0);
+    end
+    wait_idle(5000);
+    burst_watch = 1'b0;
+    for (int port = 0; port < 4; port++) begin
+      if (burst_stalls[port] != 0) begin
+        report_error("forward", $sformatf("rop%0d_rt_ready low in %0d cycles of a retire burst on one tile",
+                                          port, burst_stalls[port]));
+      end
+    end
+  endtask
+
   task automatic run_forward();
     int serials[$];
     int tile;
@@ -917,6 +1074,16 @@ module vrs_resolver_tb;
       void'(send(make_fine(6, 9, 1, 16'hFFFF, new_tag(), new_export())));
     end
     wait_idle(5000);
+
+    // Held quads released back to back, on every partition, with the second
+    // at order index 511 and then 0
+    set_all_rops(60, 80, 100, 100);
+    for (int part = 0; part < 4; part++) begin
+      held_pair(partition_tile_x(24, 12, part), 12, 511);
+      held_pair(partition_tile_x(24, 16, part), 16, 0);
+    end
+
+    retire_burst(20);
 
     check_counters(forward_holds);
     $display("FIGURE forward_cycles %0d", forward_cycles);
@@ -1036,7 +1203,41 @@ module vrs_resolver_tb;
   // ---------------------------------------------------------------------------
   // limits: count at 63, full hold queue, long holds past 512 quads
   // ---------------------------------------------------------------------------
+  // A fine quad, a 2x2 quad held behind it and 72 fine quads on one slot,
+  // all retires held back. Once the first fine quad retires, the fine quads
+  // are released from the hold queue until the slot count reaches 63, and
+  // the next release waits until retires resume.
+  task automatic full_slot_release(int part);
+    int tile_x;
+    int first;
+
+    wait_idle(20000);
+    tile_x = partition_tile_x(4, 24, part);
+    gate_retires(part, 1'b1);
+    first = send(make_fine(tile_x, 24, 2, 16'hFFFF, new_tag(), new_export()));
+    void'(send(make_coarse2(tile_x, 24, {64{1'b1}}, new_tag(), new_export())));
+    for (int i = 0; i < 72; i++) begin
+      void'(send(make_fine(tile_x, 24, 2, 16'hFFFF, new_tag(), new_export())));
+    end
+    wait_port_pending(part, 1, 2000, "slot count 63");
+    free_retire(part, first);
+    wait_port_pending(part, 64, 5000, "slot count 63");
+    clocks(50);
+    if (port_pending(part) != 64) begin
+      report_error("limits", $sformatf("rop%0d: %0d fine writes with the slot count at 63, expected 63",
+                                       part, port_pending(part) - 1));
+    end
+    gate_retires(part, 1'b0);
+    wait_idle(5000);
+  endtask
+
   task automatic run_limits();
+    // Fine heads released into a full slot count, on every partition
+    set_all_rops(5, 10, 100, 100);
+    for (int part = 0; part < 4; part++) begin
+      full_slot_release(part);
+    end
+
     // Slot count at 63 on partition 1
     set_all_rops(5, 10, 100, 100);
     set_rop(1, 200, 220, 100, 100);
@@ -1145,6 +1346,16 @@ module vrs_resolver_tb;
     end
     random_traffic(600, 16, 30, 30, 0, 80, 0, 1'b0);
     wait_idle(40000);
+    check_counters(-1);
+
+    // ROPs that raise wr_ready only after seeing wr_valid
+    ready_after_valid(1'b1);
+    for (int port = 0; port < 4; port++) begin
+      set_rop(port, 2, 20, 30 + 20 * port, 90);
+    end
+    random_traffic(400, 16, 40, 30, 0, 70, 5, 1'b0);
+    wait_idle(20000);
+    ready_after_valid(1'b0);
     check_counters(-1);
   endtask
 

@@ -53,6 +53,13 @@ module vrs_rop_model
   int            pending_sequence[$];
   logic [21:0]   injected[$];
 
+  // Retire gate, so that a run can hold back chosen retires
+  logic          retire_gate;
+  bit            retire_free[int];
+
+  // Ready raised only in the cycle after a write was seen
+  logic          ready_waits_valid;
+
   // ---------------------------------------------------------------------------
   // Per-tile order state
   // ---------------------------------------------------------------------------
@@ -67,6 +74,7 @@ module vrs_rop_model
     wr_ready          = 1'b0;
     rt_valid          = 1'b0;
     rt_data           = '0;
+    ready_waits_valid = 1'b0;
     clear_state();
   end
 
@@ -83,6 +91,8 @@ module vrs_rop_model
     pending_due.delete();
     pending_sequence.delete();
     injected.delete();
+    retire_gate       = 1'b0;
+    retire_free.delete();
     pixel_fine_sequence.delete();
     tile_write_sequence.delete();
     tile_coarse_sequence.delete();
@@ -97,6 +107,21 @@ module vrs_rop_model
   // Retire that the ROP never owed, for the error runs
   function automatic void inject_retire(logic [21:0] word);
     injected.push_back(word);
+  endfunction
+
+  // Gated retires wait until freed by acceptance serial or until the gate opens
+  function automatic void hold_retires();
+    retire_gate = 1'b1;
+    retire_free.delete();
+  endfunction
+
+  function automatic void free_retire(int serial);
+    retire_free[serial] = 1'b1;
+  endfunction
+
+  function automatic void open_retires();
+    retire_gate = 1'b0;
+    retire_free.delete();
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -230,7 +255,7 @@ module vrs_rop_model
       return;
     end
     foreach (pending_due[i]) begin
-      if (pending_due[i] <= cycle) begin
+      if (pending_due[i] <= cycle && (!retire_gate || retire_free.exists(pending_sequence[i]))) begin
         due.push_back(i);
       end
     end
@@ -251,7 +276,7 @@ module vrs_rop_model
   // Cycle
   // ---------------------------------------------------------------------------
   always @(posedge clk) begin
-    wr_ready <= (int'($urandom_range(99, 0)) < ready_percent);
+    wr_ready <= (!ready_waits_valid || wr_valid) && (int'($urandom_range(99, 0)) < ready_percent);
 
     if (!rst_n) begin
       clear_state();

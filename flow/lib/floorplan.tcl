@@ -1,6 +1,6 @@
 # ============================================================================
 # floorplan.tcl
-# Port, macro and keep-out placement helpers
+# Port, macro and keep-out placement procedures
 # ============================================================================
 
 proc um_to_dbu { value } {

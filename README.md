@@ -34,7 +34,7 @@ still to come.
 | Protocol models | both run clean under `make model` (5.6 million and 3.5 million states) |
 | RTL of both levels | complete at full size, lint clean |
 | Testbench | 12 of 12 runs pass at both levels, coverage passes |
-| Mutants | top 27 of 30 and 18 of 20 caught; partition 25 of 30 (85% needed) and 18 of 20, open |
+| Mutants | top 28 of 30 and 20 of 20 caught; partition 28 of 30 and 18 of 20; both pass |
 | Partition placement | WNS +64.8 ps at SS, 54.1% utilization (P6) |
 | Top placement | WNS -3.2 ps at SS, within the 55 ps allowed at this stage (T5) |
 | Early sign-off (constraints, taps) | passes at both levels |
