@@ -22,9 +22,10 @@ west end, then partitions 0 to 3.
 
 ## Status
 
-All figures below come from commit f3d4c8e (RTL, constraints and flow), runs
-P6 and T5 of `runs/runs.rst`, and the sign-off command's function runs on
-that RTL. The design is not signed off: it has been carried through
+The layout figures below come from commit f3d4c8e (RTL, constraints and
+flow), runs P6 and T5 of `runs/runs.rst`. The function figures come from the
+sign-off command's runs on the RTL and bench of commit 685404c, whose RTL
+differs from f3d4c8e in comments only. The design is not signed off: it has been carried through
 placement, and the clock tree, routing, GDS and the full sign-off run are
 still to come.
 
@@ -39,7 +40,8 @@ still to come.
 | Top placement | WNS -3.2 ps at SS, within the 55 ps allowed at this stage (T5) |
 | Early sign-off (constraints, taps) | passes at both levels |
 | Floorplan and scan target script | passes at both placed levels |
-| Clock tree, routing, GDS, sign-off | not run |
+| Clock tree | one trial on the partition (C1) stopped in its hold repair |
+| Routing, GDS, full sign-off | not run |
 | Scan shift simulation, four-state simulation, flat timing | not written |
 
 The open items of the sign-off command stand in `signoff/pending`, each
