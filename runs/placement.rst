@@ -241,6 +241,8 @@ fails: a relay lane's read pointer fans out to the output multiplexer of
 channel, so a 199 ps wire segment and a 240 ps OA211 on 35 fF remain
 (``u_relay.g_lane[0].u_lane.read_ptr[0]`` to ``out_data[33]``, -3.2 ps).
 Both levels are within the 55 ps (5% of the period) that this stage allows.
+A ``make flow`` on a clean clone of commit 685404c (6 threads instead of 8)
+rebuilt both runs with the same cell counts, slack and utilization.
 ``make check-targets`` with ``TARGET_STAGE=place`` passes at both levels,
 with channels of 9.98, 9.94 and 9.94 um (the floorplan now places the
 partitions one site under 10 um apart, because ``place_macro`` snaps to the
