@@ -19,7 +19,7 @@ counts come from global and detailed routing, which no run has reached yet.
 Area is the standard-cell area without taps and macros. The records of the
 runs are in ``synthesis.rst``, ``placement.rst`` and
 ``clock_tree_trial.rst``. C1 stopped in its hold repair, so it has no
-setup figure.
+setup figure. C1 and C2 are trials outside ``make flow``.
 
 =====  ==========  ===========  =======  ========  ========  ========  =====  ========
 Run    Level       Stage        WNS ps   TNS ps    Hold ps   Overflow  DRC    Area um2
@@ -41,6 +41,7 @@ T3     top         placement    -171.0   -639.4    -9.5      --        --     --
 T4     top         placement    -97.8    -471.5    -8.5      --        --     3,411.6
 T5     top         placement    -3.2     -3.2      -9.6      --        --     3,410.4
 C1     partition   clock tree   --       --        -51.6     --        --     --
+C2     partition   global rte   +9.0     0         +20.1     0         --     --
 =====  ==========  ===========  =======  ========  ========  ========  =====  ========
 
 S1 to S3 and S5 have hold-queue depths of 12, 8, 16 and 16. Synthesis areas

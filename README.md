@@ -40,7 +40,7 @@ still to come.
 | Top placement | WNS -3.2 ps at SS, within the 55 ps allowed at this stage (T5) |
 | Early sign-off (constraints, taps) | passes at both levels |
 | Floorplan and scan target script | passes at both placed levels |
-| Clock tree | one trial on the partition (C1) stopped in its hold repair |
+| Clock tree | trials on the partition outside `make flow`: C1 stopped in its hold repair; C2 reached global route with no overflow, +9.0 ps setup at SS and +20.1 ps hold at FF |
 | Routing, GDS, full sign-off | not run |
 | Scan shift simulation, four-state simulation, flat timing | not written |
 
