@@ -19,30 +19,31 @@ counts come from global and detailed routing, which no run has reached yet.
 Area is the standard-cell area without taps and macros. The records of the
 runs are in ``synthesis.rst``, ``placement.rst`` and
 ``clock_tree_trial.rst``. C1 stopped in its hold repair, so it has no
-setup figure. C1 and C2 are trials outside ``make flow``.
+setup figure. C1 and C2 are trials outside ``make flow``, and their hold
+figures are after the tree and its hold repair.
 
-=====  ==========  ===========  =======  ========  ========  ========  =====  ========
-Run    Level       Stage        WNS ps   TNS ps    Hold ps   Overflow  DRC    Area um2
-=====  ==========  ===========  =======  ========  ========  ========  =====  ========
-S1     partition   synthesis    --       --        --        --        --     1,294.5
-S2     partition   synthesis    --       --        --        --        --     1,126.0
-S3     partition   synthesis    --       --        --        --        --     1,482.7
-S4     top         synthesis    --       --        --        --        --     2,854.3
-S5     partition   synthesis    --       --        --        --        --     1,482.7
-P1     partition   placement    +81.3    0         -7.8      --        --     --
-P2     partition   placement    +105.0   0         -9.4      --        --     1,493.7
-P3     partition   placement    +90.1    0         -9.1      --        --     --
-P4     partition   placement    +83.1    0         -9.5      --        --     --
-P5     partition   placement    +116.5   0         -9.3      --        --     1,709.8
-P6     partition   placement    +64.8    0         -8.5      --        --     1,706.1
-T1     top         placement    -160.9   -2,850    --        --        --     --
-T2     top         placement    -307.8   -2,253    -8.4      --        --     --
-T3     top         placement    -171.0   -639.4    -9.5      --        --     --
-T4     top         placement    -97.8    -471.5    -8.5      --        --     3,411.6
-T5     top         placement    -3.2     -3.2      -9.6      --        --     3,410.4
-C1     partition   clock tree   --       --        -51.6     --        --     --
-C2     partition   global rte   +9.0     0         +20.1     0         --     --
-=====  ==========  ===========  =======  ========  ========  ========  =====  ========
+=====  ==========  ============  =======  ========  ========  ========  =====  ========
+Run    Level       Stage         WNS ps   TNS ps    Hold ps   Overflow  DRC    Area um2
+=====  ==========  ============  =======  ========  ========  ========  =====  ========
+S1     partition   synthesis     --       --        --        --        --     1,294.5
+S2     partition   synthesis     --       --        --        --        --     1,126.0
+S3     partition   synthesis     --       --        --        --        --     1,482.7
+S4     top         synthesis     --       --        --        --        --     2,854.3
+S5     partition   synthesis     --       --        --        --        --     1,482.7
+P1     partition   placement     +81.3    0         -7.8      --        --     --
+P2     partition   placement     +105.0   0         -9.4      --        --     1,493.7
+P3     partition   placement     +90.1    0         -9.1      --        --     --
+P4     partition   placement     +83.1    0         -9.5      --        --     --
+P5     partition   placement     +116.5   0         -9.3      --        --     1,709.8
+P6     partition   placement     +64.8    0         -8.5      --        --     1,706.1
+T1     top         placement     -160.9   -2,850    --        --        --     --
+T2     top         placement     -307.8   -2,253    -8.4      --        --     --
+T3     top         placement     -171.0   -639.4    -9.5      --        --     --
+T4     top         placement     -97.8    -471.5    -8.5      --        --     3,411.6
+T5     top         placement     -3.2     -3.2      -9.6      --        --     3,410.4
+C1     partition   clock tree    --       --        -51.6     --        --     --
+C2     partition   global route  +9.0     0         +20.1     0         --     --
+=====  ==========  ============  =======  ========  ========  ========  =====  ========
 
 S1 to S3 and S5 have hold-queue depths of 12, 8, 16 and 16. Synthesis areas
 are the Liberty areas without the SRAMs. P1 to P3 have a depth of 12, and P4
