@@ -16,7 +16,9 @@ Each was fixed in the architecture, and no target was relaxed. A later change
 to the architecture is reviewed in the same way and its findings are added
 here. Findings R15 to R20 came later, from the Murphi models and from writing
 them (``doc/models.rst``, sections 6 and 7), and are fixed in the design as
-built. R21 came from the first placement of the top.
+built. R21 came from the first placement of the top. R22 to R25 came from a
+second review of the plan. The design as built already handled R22 to R24,
+and R25 was fixed in the RTL.
 
 1. Findings
 ===========
@@ -87,6 +89,19 @@ R20   a stray retire in traffic        moderate  4.6       errors, vrs_link,
 R21   the reset gating of the ROP      serious   8.2       placement runs T4
       ports misses 900 MHz from one                        and T5, core_reset
       synchronizer
+R22   a younger lookup passes one      serious   4.5       limits (retry order)
+      that left for a retry and
+      writes before it
+R23   a re-check in flight releases    serious   4.3       forward (head
+      the next hold-queue head                             handover)
+R24   a full expander queue stops a    serious   4.5       backpressure (full
+      retire that must release a                           expander)
+      coarse head, and the ROP
+      deadlocks with the partition
+R25   an APB reset asserted between    moderate  8.2       apb_reset (reset at
+      ``pclk`` edges sends the core a                      a send) and the
+      hold limit with mixed bits                           reset assertion in
+                                                           ``vrs_resolver``
 ====  ===============================  ========  ========  ====================
 
 2. Failing Cases
@@ -276,3 +291,54 @@ the first clock edge of the reset together with the logic behind them,
 while ``quad_ready`` and ``rel_valid`` still fall at once. Run T5 met the
 placement target (-3.2 ps) and the ``core_reset`` run checks the port
 states from the second edge of the reset on.
+
+**R22.** The hold queue is at its limit and tile T has a count of 1 in slot 0.
+A 2x2 quad C on T is read in cycle N, directly followed by a fine quad F on
+slot 1 of T. In N+1, C is to be held, finds no room and leaves for a retry
+without writing its word. F, read in N+1, finds no ``held`` bit in N+2 and is
+sent, and C is sent later, so its coarse write covers F's younger fine write.
+This is the fault of R15 with a fine quad behind the retried one, and the fix
+of R15 holds it: the lookup in the read stage is cancelled and every younger
+lookup is replayed from the FIFO in order. The ``limits`` run plays this pair
+on every partition with the hold limit at 1.
+
+**R23.** The hold queue holds 2x2 quad C on tile T and then 2x2 quad D on tile
+V. T and V each have one fine write outstanding. C becomes the head in cycle
+1, while the retire of T's last fine write is in the decision stage and a
+re-check for C is issued behind it. The retire releases C, and the re-check,
+which finds T's four counts at zero in the forwarded word, releases the new
+head D in cycle 2, ahead of V's fine write. A head operation in the read
+stage is now cancelled when the decision stage releases or defers its head
+(the fix of R18), and head operations are started only while the head is
+pending, so a fine head cannot get a second release either. The ``forward``
+run plays the case, and the same case with a fine head behind C, on every
+partition.
+
+**R24.** The ROP holds ``wr_ready`` low while its retire buffer is full, and
+the partition's write port and expander queue are full. The retire that
+takes the last count of tile T to zero finds a coarse head on T and no
+expander entry. A retire that waits for the entry stops ``rop_rt_ready``, the
+ROP never frees its buffer, and both sides wait for ever. A lookup that must
+enter a full expander queue closes the same loop. Lookups and head operations
+now enter only with an entry free beyond the one kept for a release by a
+retire, and a retire that finds the queue full completes and leaves its head
+to a re-check. The ROP model of the ``backpressure`` run holds ``wr_ready``
+low while eight retires are owed, with three as its buffer, and a retire must
+then release a head into a full queue on every partition.
+
+**R25.** ``CONTROL`` resets to the full depth and a write of 3 sets the held
+value and the request at one ``pclk`` edge. ``presetn`` falls just before that
+edge, and the asynchronously asserted reset reaches the flops at different
+times, so some bits of the held value take the reset value (16), the others
+the written value, and the request is still set. The core, which is not in
+reset, takes a value that was never written, such as 0 or 19, and the
+partitions clamp it to 1 or 16. The APB registers now take
+``presetn`` through a two-flop synchronizer, so their reset is asserted at a
+``pclk`` edge, and only ``apb_pready`` is forced low at once. The core keeps
+the asynchronously asserted reset, because a core reset also resets the ROP
+and the arbiter, every core flop is reset again at the following edges, and
+what crosses to ``pclk`` is checked there (specification, section 8.2). An
+assertion in ``vrs_resolver`` fails when the reset of the APB registers
+changes while ``pclk`` is low, and the ``apb_reset`` run drops ``presetn``
+0.1 ns before the edge that starts a ``CONTROL`` send.
+

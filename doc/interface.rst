@@ -292,13 +292,14 @@ Accesses to core registers end with ``apb_pslverr`` until the core is ready.
 -------------
 
 ``presetn`` is asserted asynchronously and released through a synchronizer.
-It must stay asserted for at least four ``pclk`` cycles.
-While it is asserted ``apb_pready`` is low. An APB reset alone returns the
-APB registers to their reset values. Core traffic continues with the last
-hold limit that reached the core. An APB reset within about two ``clk``
-cycles of a ``CONTROL`` write can instead leave the core with the reset
-value, or with a mix of the two values' bits, which the partitions clamp to
-1 to HOLD_DEPTH.
+It must stay asserted for at least four ``pclk`` cycles. ``apb_pready`` falls
+as soon as it is asserted and stays low until the release has passed the
+synchronizer. The APB registers take their reset values at the second or
+third ``pclk`` edge after the assertion. An APB reset alone leaves core
+traffic running with the last hold limit that reached the core. A
+``CONTROL`` write whose access ends shortly before ``presetn`` is asserted
+may still be sent. The core then ends with the last hold limit that reached
+it or with the written one, and never with a mix of the two values' bits.
 
 8. Partition Ports
 ==================

@@ -568,12 +568,15 @@ when it leaves the input stage, ``REL_COUNT`` counts ``rel_valid``, and
 8.2 Resets
 ----------
 
-Each reset input has its own synchronizer (``vrs_reset_sync``), with
-asynchronous assertion and synchronized release. Every other flop has a
-synchronous reset, because the ASAP7 scan flops have no reset pin.
-``quad_ready`` and ``rel_valid`` are gated by the synchronized core reset,
-and ``apb_pready`` by the synchronized APB reset, so each falls as soon as
-its reset is asserted. Each partition and the relay station take the
+``rst_n`` has its own synchronizer (``vrs_reset_sync``), with asynchronous
+assertion and synchronized release, and the core's flops take that reset.
+``presetn`` passes through a two-flop synchronizer (``vrs_sync``), so the APB
+registers take their reset at the second or third ``pclk`` edge after it is
+asserted, all of them at the same edge. Every flop outside the synchronizers
+has a synchronous reset, because the ASAP7 scan flops have no reset pin.
+``quad_ready`` and ``rel_valid`` are gated by the synchronized core reset, and
+``apb_pready`` by ``presetn`` together with its synchronizer, so each falls as
+soon as its reset is asserted. Each partition and the relay station take the
 synchronized core reset through one register of their own, because the
 synchronizer's output cannot reach the far end of the strip and a ROP port
 within one cycle (run T4 missed by 98 ps on that path). The partition's
@@ -599,13 +602,26 @@ a read under way when the core reset arrives ends with ``apb_pslverr`` and
 
 An APB reset alone returns the APB registers to their reset values, holds
 ``apb_pready`` low while it lasts, sends nothing to the core, and leaves core
-traffic running with the last hold limit that reached the core. If
-``presetn`` is asserted within about two core cycles of a ``CONTROL`` send,
-the held value can change while the core samples it, and the core can take
-the value sent, the reset value or a mix of their bits. The partition's
-clamp keeps any such limit within 1 to ``HOLD_DEPTH``, so only the hold
-limit is affected. The port states during each reset are given in the
-interface specification, section 7.
+traffic running with the last hold limit that reached the core. The APB
+registers go on for one or two ``pclk`` edges after ``presetn`` is asserted.
+A ``CONTROL`` send that starts in that time completes, because its request
+stays up for at least one ``pclk`` cycle with the value held, and the core
+takes the value within three ``clk`` cycles. The core therefore ends with the
+last hold limit that reached it or the value written, and never with a mix
+of their bits. The port states during each reset are given in the interface
+specification, section 7.
+
+The two resets are asserted differently because of what stays out of reset.
+An APB reset alone leaves the core running, and the core takes the
+``CONTROL`` value from the APB registers. Asserted between ``pclk`` edges,
+the reset could reach some of their flops before an edge and others after
+it, and a send could leave with some bits reset and others written. A core
+reset alone also resets the ROP and the arbiter and lasts at least four
+``clk`` cycles, so a core flop that takes a wrong value at the first edge is
+reset at the next one. What leaves the core for ``pclk`` is synchronized and
+checked there, and a read that meets a core reset ends with
+``apb_pslverr``. The core therefore keeps the asynchronously asserted
+reset.
 
 8.3 Scan
 --------

@@ -121,7 +121,7 @@ all due retires, so retires of one port return in any order. A retire, once
 offered, stays offered until ``rt_ready`` is seen. A core reset drops every
 write, retire and order state.
 
-Two controls let a run shape the port beyond these percentages.
+Three controls let a run shape the port beyond these percentages.
 
 - A retire gate holds back every due retire of the port, except those of
   quads that the run frees one at a time by acceptance number. Opening the
@@ -131,6 +131,11 @@ Two controls let a run shape the port beyond these percentages.
   one with ``wr_valid`` high. Section 1 of the interface specification lets
   ready be low while valid is low, so the block must offer a write without
   waiting for ready, or such a port would stop.
+- A retire buffer of N entries holds ``wr_ready`` low while N or more retires
+  are owed and not yet taken, counting the one on offer, as a ROP does whose
+  retire buffer is full. Section 4.3 of the interface specification lets the
+  ROP hold off writes for any time, because ``ropN_rt_ready`` never depends
+  on the write port.
 
 The model checks the write port as follows.
 
@@ -166,7 +171,8 @@ the queue.
 3.3 Port Checks in the Top
 --------------------------
 
-The top checks the following in every cycle.
+The top checks the following in every cycle, and one assertion in the RTL
+(section 3.4) checks the APB reset.
 
 - While ``rst_n`` is asserted, ``quad_ready`` and ``rel_valid`` are low, and
   every ``ropN_wr_valid`` and ``ropN_rt_ready`` is low from the second
@@ -182,6 +188,17 @@ The top checks the following in every cycle.
   cycles and the retire ports are closed during it (interface specification,
   sections 4.3 and 7.1).
 
+3.4 Reset Assertion
+-------------------
+
+``vrs_resolver`` holds an immediate assertion on the reset of the APB
+registers. It fails when that reset changes while ``pclk`` is low, outside
+test mode. A reset taken from a flop of the ``pclk`` domain changes only in
+the time step of a rising edge, with ``pclk`` high. One asserted at once by
+``presetn`` changes whenever ``presetn`` falls, which the ``apb_reset`` run
+does 0.1 ns before a rising edge. Synthesis ignores the assertion, and the
+bench sees it as a failed run.
+
 4. Runs
 =======
 
@@ -194,27 +211,30 @@ Run                Content                                          Covers
 =================  ===============================================  ===============
 smoke              every rate on every partition, partial masks,    4.1, 5.3
                    a reserved-rate quad, 200 random quads
-forward            same-tile sequences at distances 1 and 2: FF     R3, R4, 5.2
-                   on one slot, FF on two slots, FC, CF, F then
+forward            same-tile sequences at distances 1 and 2: FF     R3, R4, R23,
+                   on one slot, FF on two slots, FC, CF, F then     5.2
                    4x4, 4x4 then F, F C F F C twice, CC, with
                    ROP latency 60 to 80, then back-to-back fine
                    quads on one slot with latency 2 to 4, held
-                   pairs on every partition, a retire burst on
-                   one tile of every partition
+                   pairs on every partition, head handovers on
+                   every partition, a retire burst on one tile of
+                   every partition
 latency            2x2 quads on 16 tiles (all partitions), 4x4      R11, latency
                    quads, one at a time, then a core reset and a
                    4x4 quad offered before ``quad_ready`` rises
 workload           sustained coarse-rate workload (section 5)       R10, R12
-limits             fine quads released from the hold queue into     R1, R5, 5.2
-                   a slot count of 63 on every partition, 100
+limits             fine quads released from the hold queue into     R1, R5, R22,
+                   a slot count of 63 on every partition, 100       5.2
                    fine quads on one slot with ROP latency 200
                    (count at 63), a full hold queue with the
                    limit lowered while held, two rounds of long
-                   holds over 700 quads each
-backpressure       random traffic with random ``wr_ready``,         1, 4.3, 5.1
-                   retire gaps, quad gaps and idle noise, one
+                   holds over 700 quads each, a retry order
+                   pair on every partition at a hold limit of 1
+backpressure       random traffic with random ``wr_ready``,         1, 4.3, 5.1,
+                   retire gaps, quad gaps and idle noise, one       R24
                    port nearly stalled, then 400 quads with every
-                   ROP in ready-after-valid mode
+                   ROP in ready-after-valid mode, then a retire
+                   into a full expander queue on every partition
 errors             reserved rate (count saturates at 255), empty    R2, R7, R8, 5.2
                    fine, 2x2 and partly empty 4x4 quads, three
                    fine stray retires and one coarse retire for
@@ -225,9 +245,11 @@ core_reset         core reset alone with 100 or more quads          R2, R11, 7.1
                    outstanding, core-register errors in reset
                    and during the sweep, first quad in the first
                    ready cycle, hold limit copied again
-apb_reset          APB reset alone in mid-traffic, an access in     R9, 7.2
+apb_reset          APB reset alone in mid-traffic, an access in     R9, R25, 7.2
                    the first ``pclk`` cycle after release, reset
-                   values, core keeps its hold limit
+                   values, core keeps its hold limit, then an
+                   APB reset just before a ``CONTROL`` send, and
+                   one in test mode
 apb                reset values, read and write, ignored address    6
                    bits, unmapped addresses, writes to read-only
                    registers, effective hold limit for 21, 0, 17
@@ -250,8 +272,8 @@ In the forward run ``HOLD_COUNT`` must equal the holds that the rules imply:
 one for each coarse fragment that follows an open fine fragment on its tile,
 one for each fragment that follows a held one on its tile, and none for the
 others. The two F C F F C sequences give four each and FC and F then 4x4 give
-one each, 20 in all over both distances. The held pairs add two each, 36 in
-all.
+one each, 20 in all over both distances. The held pairs add two each and the
+head handovers three each, 60 in all.
 
 4.1 Added Sequences
 -------------------
@@ -301,6 +323,52 @@ ready after valid      backpressure  A valid output does not wait for ready
                                      limit if a write waits for ``wr_ready``.
 sweep                  every run     ``ropN_rt_ready`` is low during the sweep
                                      (section 3.3 above).
+retry order            limits        A lookup that leaves for a retry is not
+                                     passed by a younger one (specification,
+                                     section 4.5). With the hold limit at 1 and
+                                     the queue full, a 2x2 quad on a tile with
+                                     an open fine quad on slot 0 fails, and a
+                                     fine quad on slot 1 of that tile,
+                                     accepted in the next cycle, is looked up
+                                     right behind it. The coarse write must
+                                     come before the younger fine write. This
+                                     runs on every partition.
+head handover          forward       One release for each hold-queue head
+                                     (specification, section 4.3). 2x2 quads
+                                     are held on tiles U, T and V behind open
+                                     fine quads, and the retires on U and T
+                                     enter back to back. The retire on T
+                                     releases its head in the cycle in which
+                                     it becomes the head, while a re-check for
+                                     it is in the read stage, and the head on
+                                     V must wait for the retire on V. A second
+                                     form holds a fine quad behind the 2x2
+                                     quad on T. Both run on every partition.
+full expander          backpressure  A retire never waits for the expander
+                                     (specification, section 4.5). The ROP
+                                     holds ``wr_ready`` low while three or
+                                     more retires are owed and keeps eight.
+                                     Fine quads on six tiles fill the write
+                                     port and the expander queue, and the last
+                                     waits in the input FIFO. The retire on T1
+                                     releases a 2x2 head into the fourth
+                                     entry, and the retire on T2 then finds
+                                     the queue full. ``rt_ready`` must stay
+                                     up and the head on T2 must follow once
+                                     writes move. This runs on every
+                                     partition.
+reset at a send        apb_reset     The core never takes a hold limit with
+                                     mixed bits (specification, section 8.2).
+                                     With 12 in the core, ``CONTROL`` is
+                                     written to 3 and ``presetn`` falls 0.1 ns
+                                     before the ``pclk`` edge that starts the
+                                     send. The probe must then find 12 or 3,
+                                     and the assertion of section 3.4 must
+                                     hold. Then, with ``test_mode`` high,
+                                     ``presetn`` reaches the APB registers
+                                     directly, so a read in the first
+                                     ``pclk`` cycle after an APB reset must
+                                     end with no wait state.
 =====================  ============  ============================================
 
 5. Sustained Workload
@@ -364,24 +432,27 @@ the figure with the specification's limit.
 
 The table below gives the result of each run on the RTL in ``rtl/`` as built
 by Verilator 5.046 with ``+period_ns=1.111``, from the sign-off bench check
-of run ``build/tb2/top``. Times are the simulator's wall-clock seconds for
-the run alone, without the build. The twelve runs take 2.4 s together.
+of run ``build/review/sr_top``. Times are the simulator's wall-clock seconds
+for the run alone, without the build, on a shared machine under load. The
+twelve runs take 7.5 s together (2.4 s in the earlier run ``build/tb2/top``,
+before the sequences of R22 to R25).
 
 =================  ========  ======  ========================================
 Run                Result    Time    Figure or remark
 =================  ========  ======  ========================================
-smoke              pass      0.02
-forward            pass      0.21    forward_cycles 1, ``HOLD_COUNT`` 36
-latency            pass      0.04    first_write_cycles 7
-workload           pass      0.20    px_per_cycle 16.000
-limits             pass      0.20    511 quads outstanding at most
-backpressure       pass      0.83
-errors             pass      0.07
-core_reset         pass      0.10
-apb_reset          pass      0.08
-apb                pass      0.09
-random (seed 1)    pass      0.26
-random (seed 2)    pass      0.33
+smoke              pass      0.14
+forward            pass      0.90    forward_cycles 1, ``HOLD_COUNT`` 60
+latency            pass      0.13    first_write_cycles 7
+workload           pass      0.48    px_per_cycle 16.000
+limits             pass      0.92    511 quads outstanding at most
+backpressure       pass      1.95
+errors             pass      0.26
+core_reset         pass      0.29
+apb_reset          pass      0.35    hold limit 3 after the APB reset at a
+                                     send
+apb                pass      0.38
+random (seed 1)    pass      0.77
+random (seed 2)    pass      0.92
 =================  ========  ======  ========================================
 
 Two faults were found in earlier versions of the RTL and fixed there before
@@ -395,23 +466,25 @@ offsets with nonzero ``apb_paddr[1:0]`` (0x03, 0x05, 0x06) ended with
 7.1 Mutants
 -----------
 
-The sign-off mutant check was run at both levels with the lock, design,
-bench, coverage and mutants groups (runs ``build/tb2/part`` and
-``build/tb2/top``). The partition's mutants sit in ``u_part0``, which the
-top-level bench drives as one of its four partitions. The table below gives
-the counts.
+The sign-off mutant check was run at both levels with the design, bench,
+coverage and mutants groups (runs ``build/review/sr_part`` and
+``build/review/sr_top``). The partition's mutants sit in ``u_part0``, which
+the top-level bench drives as one of its four partitions. The table below
+gives the counts and the coverage of the same runs. The change to
+``vrs_resolver.sv`` moved part of the top's draw, so its mutants 30 and 93
+are not those of the earlier run ``build/tb2/top``.
 
-==========  ==========  ===============  ===============  =====================
-Level       Draw        Caught           Bar              Survivors
-==========  ==========  ===============  ===============  =====================
-partition   all         28 of 30         26 of 30         11, 28
-partition   control     18 of 20         14 of 20         90, 103
-top         all         28 of 30         26 of 30         7, 30
-top         control     20 of 20         14 of 20         none
-==========  ==========  ===============  ===============  =====================
+==========  ==========  ========  ========  ==========  =========  ========
+Level       Draw        Caught    Bar       Survivors   Lines      Branches
+==========  ==========  ========  ========  ==========  =========  ========
+partition   all         28 of 30  26 of 30  11, 28      100.0%     100.0%
+partition   control     18 of 20  14 of 20  90, 103
+top         all         29 of 30  26 of 30  7           98.0%      97.8%
+top         control     20 of 20  14 of 20  none
+==========  ==========  ========  ========  ==========  =========  ========
 
 The sequences of section 4.1 catch the following mutants, which survived the
-bench before they were added.
+bench before they were added. Top 93 is of the later draw.
 
 =========  =====  ==============================================  ============
 Level      No.    Change                                          Caught by
@@ -425,6 +498,8 @@ top        8      skid buffer free only with ``wr_ready``         backpressure
 top        100    retire on the tile being written back not       forward
                   forwarded
 top        109    fine head in a full slot not tried again        limits
+top        93     ``test_mode`` ignored for the APB registers'    apb_reset
+                  reset                                           (test mode)
 =========  =====  ==============================================  ============
 
 The remaining survivors change nothing that the specification defines at the
@@ -445,15 +520,44 @@ further.
   push in both cases. Both survive because the only difference is
   ``ropN_wr_data`` while ``ropN_wr_valid`` is low, which the interface
   specification leaves undefined.
-- Top 30 (``vrs_retire_port.sv`` line 81) leaves retire-buffer entry 2 of
-  partition 1 unreset. The entry at the write pointer takes the port data in
-  every cycle while ``rt_ready`` is high, and a retire is pushed only in such
-  a cycle, so the scoreboard never takes the stale value. The mutant
-  survives because no output depends on it.
-- Top 7 (``vrs_apb_regs.sv`` line 160) can set ``apb_pslverr`` while no
+- Top 30 of the earlier draw (``vrs_retire_port.sv`` line 81), which is not
+  drawn now, leaves retire-buffer entry 2 of partition 1 unreset. The entry
+  at the write pointer takes the port data in every cycle while ``rt_ready``
+  is high, and a retire is pushed only in such a cycle, so the scoreboard
+  never takes the stale value and no output depends on it.
+- Top 7 (``vrs_apb_regs.sv`` line 161) can set ``apb_pslverr`` while no
   access is completing. The value at the completing cycle is unchanged.
   The mutant survives because ``apb_pslverr`` is defined only with
   ``apb_pready`` high (interface specification, section 2).
+
+7.2 Sequences Seen to Fail
+--------------------------
+
+The four sequences of R22 to R25 (section 4.1) pass on the RTL as it stood
+before them for R22 to R24. Each was run once against a copy of that RTL
+with its fault put back, built under ``build/review/``, and failed as listed
+below. The copy also printed the internal event of each case, which showed
+that the sequences reach it on every partition: one head operation cancelled
+by a retire release in each head handover, a lookup cancelled behind the
+failed lookup in each retry order pair, and one release deferred with four
+expander entries in each full expander sequence.
+
+=============  =============================  ==================================
+Sequence       Fault in the copy              Result
+=============  =============================  ==================================
+retry order    the lookup behind a failed     limits fails, and the pair alone
+               one is not cancelled           fails with a 2x2 write before the
+                                              retire of the older fine quad
+head handover  a head operation is not        forward fails first in this
+               cancelled when its head is     sequence, with the 2x2 quad on V
+               released                       written before the retire on V
+full expander  a fine retire waits while the  backpressure fails in this
+               expander queue is full and     sequence, with ``rop0_rt_ready``
+               the head is on its tile        low for more than 8 cycles
+reset at a     the APB registers take the     apb_reset fails by the assertion
+send           asynchronously asserted        at the drop 0.1 ns before the
+               reset, as before R25           ``pclk`` edge
+=============  =============================  ==================================
 
 8. Not Checked
 ==============
@@ -478,3 +582,10 @@ The bench leaves the following unchecked.
   the reset empties the completion table. The specification does not state
   it in so many words.
 - The gate-level and four-state behaviour, which other checks cover.
+- A change of the APB registers' reset in the high phase of ``pclk``, which
+  the assertion of section 3.4 takes for a change at the edge.
+- The assertion of the core reset. The core keeps the asynchronously
+  asserted reset (specification, section 8.2), so no check holds it to the
+  ``clk`` edges.
+- Test mode beyond the APB reset bypass. Every other run holds
+  ``test_mode`` low.

@@ -8,6 +8,7 @@ module vrs_apb_regs
 (
   input  logic                    pclk,
   input  logic                    rst_n,
+  input  logic                    ready_rst_n,
 
   // APB port
   input  logic                    psel,
@@ -245,8 +246,8 @@ module vrs_apb_regs
     end
   end
 
-  // Ready is held low while the APB reset is asserted
-  assign pready  = pready_q & rst_n;
+  // Ready falls as soon as presetn is asserted, before the registers reset
+  assign pready  = pready_q & ready_rst_n;
   assign pslverr = pslverr_q;
   assign prdata  = prdata_q;
 

@@ -81,8 +81,15 @@ module vrs_resolver
   // ==========================================================================
   // Reset synchronizers
   // ==========================================================================
+  // The APB registers take presetn through a two-flop synchronizer, so that
+  // their reset is asserted at a pclk edge as well as released at one.
+  // Asserted between edges, it could reach some bits of a CONTROL send and
+  // not others while the core, still out of reset, takes the value. Only
+  // apb_pready is forced low at once.
   logic core_rst_n;
   logic apb_rst_n;
+  logic apb_reset_level;
+  logic apb_register_rst_n;
 
   vrs_reset_sync u_core_reset_sync (
     .clk       (clk),
@@ -91,12 +98,21 @@ module vrs_resolver
     .rst_out_n (core_rst_n)
   );
 
-  vrs_reset_sync u_apb_reset_sync (
-    .clk       (pclk),
-    .rst_in_n  (presetn),
-    .test_mode (test_mode),
-    .rst_out_n (apb_rst_n)
+  vrs_sync u_apb_reset_sync (
+    .clk      (pclk),
+    .async_in (presetn),
+    .sync_out (apb_reset_level)
   );
+
+  // Test mode bypass, as in vrs_reset_sync
+  assign apb_register_rst_n = test_mode ? presetn : apb_reset_level;
+  assign apb_rst_n          = presetn & apb_register_rst_n;
+
+  // APB register reset changes only at a pclk edge
+  always @(apb_register_rst_n) begin
+    assert (test_mode || pclk || $time == 0)
+      else $error("APB register reset changed between pclk edges");
+  end
 
   // ==========================================================================
   // Partition-facing nets
@@ -290,7 +306,8 @@ module vrs_resolver
 
   vrs_apb_regs u_apb_regs (
     .pclk            (pclk),
-    .rst_n           (apb_rst_n),
+    .rst_n           (apb_register_rst_n),
+    .ready_rst_n     (apb_rst_n),
     .psel            (apb_psel),
     .penable         (apb_penable),
     .pwrite          (apb_pwrite),

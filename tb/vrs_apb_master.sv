@@ -22,6 +22,7 @@ module vrs_apb_master (
   localparam int TIMEOUT_CYCLES = 200;
 
   logic timed_out;
+  int   wait_states;
 
   initial begin
     psel        = 1'b0;
@@ -30,6 +31,7 @@ module vrs_apb_master (
     paddr       = '0;
     pwdata      = '0;
     timed_out   = 1'b0;
+    wait_states = 0;
   end
 
   // ---------------------------------------------------------------------------
@@ -65,6 +67,7 @@ module vrs_apb_master (
     read_data   = prdata;
     error       = pslverr;
     timed_out   = !pready;
+    wait_states = waited - 1;
     if (timed_out) begin
       error = 1'bx;
     end

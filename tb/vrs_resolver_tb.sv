@@ -19,6 +19,7 @@ module vrs_resolver_tb;
   logic    pclk;
   logic    rst_n;
   logic    presetn;
+  logic    test_mode;
   longint  cycle;
 
   initial begin
@@ -27,10 +28,11 @@ module vrs_resolver_tb;
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       $display("clk period %0.3f ns", period_ns);
     end
-    clk     = 1'b0;
-    pclk    = 1'b0;
-    rst_n   = 1'b1;
-    presetn = 1'b1;
+    clk       = 1'b0;
+    pclk      = 1'b0;
+    rst_n     = 1'b1;
+    presetn   = 1'b1;
+    test_mode = 1'b0;
   end
 
   // High phase rounded to 1 ps, so the period stays exact
@@ -142,7 +144,7 @@ module vrs_resolver_tb;
     .apb_pready    (apb_pready),
     .apb_pslverr   (apb_pslverr),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (43'd0),
     .scan_out      (scan_out)
   );
@@ -553,6 +555,15 @@ module vrs_resolver_tb;
     endcase
   endfunction
 
+  function automatic void set_retire_buffer(int port, int size);
+    case (port)
+      0:       u_rop0.retire_buffer = size;
+      1:       u_rop1.retire_buffer = size;
+      2:       u_rop2.retire_buffer = size;
+      default: u_rop3.retire_buffer = size;
+    endcase
+  endfunction
+
   function automatic void ready_after_valid(logic enable);
     u_rop0.ready_waits_valid = enable;
     u_rop1.ready_waits_valid = enable;
@@ -572,6 +583,36 @@ module vrs_resolver_tb;
         end_run();
       end
     end
+  endtask
+
+  task automatic wait_port_drained(int port, int count, int limit, string what);
+    int waited;
+    waited = 0;
+    while (port_pending(port) > count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        report_error("bench", $sformatf("%s: %0d retires pending on rop%0d after %0d cycles, expected %0d",
+                                        what, port_pending(port), port, limit, count));
+        end_run();
+      end
+    end
+  endtask
+
+  // Returns in the middle of the first cycle in which the port offers a
+  // retire, so that a retire freed now is offered right behind it
+  task automatic wait_retire_offered(int port, int limit, string what);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      #(period_ns * 0.25);
+      waited++;
+      if (waited > limit) begin
+        report_error("bench", $sformatf("%s: no retire offered on rop%0d in %0d cycles", what, port, limit));
+        end_run();
+      end
+    end while (!rop_rt_valid[port]);
   endtask
 
   // First tile (tile_x, tile_y) at or after tile_x that belongs to partition part
@@ -742,6 +783,16 @@ module vrs_resolver_tb;
   // Twenty 2x2 quads behind it on that tile are all to be held, so exactly
   // the effective limit of them is held while the fine quad is open.
   task automatic probe_hold_limit(int expected, string what);
+    int held;
+    measure_hold_limit(held);
+    if (held != expected) begin
+      report_error("hold", $sformatf("%s: %0d fragments held with the fine quad open, expected %0d",
+                                     what, held, expected));
+    end
+  endtask
+
+  // Held count of the probe, or -1 when HOLD_COUNT could not be read
+  task automatic measure_hold_limit(output int held);
     logic [31:0] held_before;
     logic [31:0] held_after;
     logic        error;
@@ -762,10 +813,7 @@ module vrs_resolver_tb;
     latency_max[0] = saved_max;
     clocks(90);
     apb_read(REG_HOLD_COUNT, held_after, error);
-    if (error || held_after - held_before != 32'(expected)) begin
-      report_error("hold", $sformatf("%s: %0d fragments held with the fine quad open, expected %0d",
-                                     what, held_after - held_before, expected));
-    end
+    held = error ? -1 : int'(held_after - held_before);
     wait_idle(20000);
   endtask
 
@@ -1031,6 +1079,56 @@ module vrs_resolver_tb;
     end
   endtask
 
+  // Coarse quads held on tiles U, T and V of one partition, in that order,
+  // behind open fine quads. The retires of the fine quads on U and T enter
+  // back to back. The first releases the head on U, and the second releases
+  // the head on T in the cycle in which it becomes the head, while a re-check
+  // for that head is in the read stage. Exactly one release may follow, so
+  // the head on V waits for the retire on V. With fine_head set, a fine quad
+  // is held on T behind the coarse quad there, so a fine head follows the
+  // head released by the retire on T.
+  task automatic head_handover(int part, logic fine_head);
+    int row;
+    int tile_u;
+    int tile_t;
+    int tile_v;
+    int first_u;
+    int first_t;
+
+    wait_idle(5000);
+    row    = 46;
+    tile_u = partition_tile_x(0, row, part);
+    tile_t = tile_u + 4;
+    tile_v = tile_u + 8;
+    set_rop(part, 2, 4, 100, 100);
+    gate_retires(part, 1'b1);
+    first_u = send(make_fine(tile_u, row, 0, 16'hFFFF, new_tag(), new_export()));
+    first_t = send(make_fine(tile_t, row, 0, 16'hFFFF, new_tag(), new_export()));
+    void'(send(make_fine(tile_v, row, 0, 16'hFFFF, new_tag(), new_export())));
+    if (fine_head) begin
+      void'(send(make_coarse2(tile_t, row, {64{1'b1}}, new_tag(), new_export())));
+      void'(send(make_fine(tile_t, row, 0, 16'hFFFF, new_tag(), new_export())));
+    end else begin
+      void'(send(make_coarse2(tile_u, row, {64{1'b1}}, new_tag(), new_export())));
+      void'(send(make_coarse2(tile_t, row, {64{1'b1}}, new_tag(), new_export())));
+    end
+    void'(send(make_coarse2(tile_v, row, {64{1'b1}}, new_tag(), new_export())));
+    forward_holds += 3;
+    wait_port_pending(part, 3, 2000, "head handover");
+    clocks(20);
+
+    if (!fine_head) begin
+      @(posedge clk);
+      #(period_ns * 0.25);
+      free_retire(part, first_u);
+      wait_retire_offered(part, 200, "head handover");
+    end
+    free_retire(part, first_t);
+    clocks(100);
+    gate_retires(part, 1'b0);
+    wait_idle(5000);
+  endtask
+
   task automatic run_forward();
     int serials[$];
     int tile;
@@ -1081,6 +1179,12 @@ module vrs_resolver_tb;
     for (int part = 0; part < 4; part++) begin
       held_pair(partition_tile_x(24, 12, part), 12, 511);
       held_pair(partition_tile_x(24, 16, part), 16, 0);
+    end
+
+    // One release for each head when a retire and a head operation meet
+    for (int part = 0; part < 4; part++) begin
+      head_handover(part, 1'b0);
+      head_handover(part, 1'b1);
     end
 
     retire_burst(20);
@@ -1231,6 +1335,48 @@ module vrs_resolver_tb;
     wait_idle(5000);
   endtask
 
+  // With the hold limit at 1 and the queue full, a 2x2 quad C on tile T,
+  // where a fine quad is open on slot 0, must be held and fails. A fine quad
+  // F on slot 1 of T, accepted in the next cycle, is looked up right behind
+  // it and must not pass it. C then waits in the input FIFO until the queue
+  // has room, and writes after the fine quad on slot 0 and before F.
+  task automatic retry_order(int part);
+    int row;
+    int tile_u;
+    int tile_t;
+    int first_u;
+    int first_t;
+    int coarse;
+    int fine;
+
+    wait_idle(20000);
+    row    = 44;
+    tile_u = partition_tile_x(0, row, part);
+    tile_t = tile_u + 4;
+    set_rop(part, 2, 4, 100, 100);
+    gate_retires(part, 1'b1);
+    first_u = send(make_fine(tile_u, row, 0, 16'hFFFF, new_tag(), new_export()));
+    void'(send(make_coarse2(tile_u, row, {64{1'b1}}, new_tag(), new_export())));
+    first_t = send(make_fine(tile_t, row, 0, 16'hFFFF, new_tag(), new_export()));
+    wait_port_pending(part, 2, 2000, "retry order");
+    clocks(20);
+
+    coarse = send(make_coarse2(tile_t, row, {64{1'b1}}, new_tag(), new_export()));
+    fine   = send(make_fine(tile_t, row, 1, 16'hFFFF, new_tag(), new_export()));
+    clocks(100);
+    free_retire(part, first_u);
+    clocks(100);
+    free_retire(part, first_t);
+    clocks(100);
+    gate_retires(part, 1'b0);
+    wait_idle(5000);
+    if (u_reference.accept_cycle[fine] - u_reference.accept_cycle[coarse] != 1) begin
+      report_error("limits", $sformatf("retry order: quads %0d and %0d accepted %0d cycles apart, not 1",
+                                       coarse, fine,
+                                       u_reference.accept_cycle[fine] - u_reference.accept_cycle[coarse]));
+    end
+  endtask
+
   task automatic run_limits();
     // Fine heads released into a full slot count, on every partition
     set_all_rops(5, 10, 100, 100);
@@ -1302,6 +1448,13 @@ module vrs_resolver_tb;
     if (u_reference.outstanding_max != OUTSTANDING_MAX) begin
       $display("note: at most %0d quads were outstanding", u_reference.outstanding_max);
     end
+
+    // Retried lookup with a younger one right behind it
+    expect_write(REG_CONTROL, 32'd1, 1'b0, "hold limit 1");
+    clocks(100);
+    for (int part = 0; part < 4; part++) begin
+      retry_order(part);
+    end
     check_counters(-1);
   endtask
 
@@ -1329,6 +1482,48 @@ module vrs_resolver_tb;
   // ---------------------------------------------------------------------------
   // backpressure: every port stalls at random
   // ---------------------------------------------------------------------------
+  // The ROP holds wr_ready low while eight retires are owed, three being
+  // its retire buffer. Fine quads on tiles T1 and T2 are among them, and
+  // 2x2 quads on T1 and T2 are held behind them. Fine quads on six more
+  // tiles fill the write port and the expander queue, and the last of them
+  // waits in the input FIFO. The retire on T1 releases its head into the
+  // fourth expander entry, and the retire on T2 then finds the queue full.
+  // Both retires must complete, and the head on T2 must be released once
+  // the writes move again.
+  task automatic full_expander(int part);
+    int row;
+    int tile_x;
+    int first [8];
+
+    wait_idle(20000);
+    row    = 48;
+    tile_x = partition_tile_x(0, row, part);
+    set_rop(part, 1, 4, 100, 100);
+    gate_retires(part, 1'b1);
+    for (int i = 0; i < 8; i++) begin
+      first[i] = send(make_fine(tile_x + 4 * i, row, 0, 16'hFFFF, new_tag(), new_export()));
+    end
+    wait_port_pending(part, 8, 2000, "full expander");
+    set_retire_buffer(part, 3);
+    clocks(4);
+
+    void'(send(make_coarse2(tile_x, row, {64{1'b1}}, new_tag(), new_export())));
+    void'(send(make_coarse2(tile_x + 4, row, {64{1'b1}}, new_tag(), new_export())));
+    for (int i = 0; i < 6; i++) begin
+      void'(send(make_fine(tile_x + 4 * i, row + 4, 1, 16'hFFFF, new_tag(), new_export())));
+    end
+    clocks(40);
+    free_retire(part, first[0]);
+    wait_port_drained(part, 7, 200, "full expander");
+    clocks(10);
+    free_retire(part, first[1]);
+    wait_port_drained(part, 6, 200, "full expander");
+    clocks(40);
+    gate_retires(part, 1'b0);
+    wait_idle(5000);
+    set_retire_buffer(part, 0);
+  endtask
+
   task automatic run_backpressure();
     gap_percent = 30;
     idle_noise  = 1'b1;
@@ -1356,6 +1551,15 @@ module vrs_resolver_tb;
     random_traffic(400, 16, 40, 30, 0, 70, 5, 1'b0);
     wait_idle(20000);
     ready_after_valid(1'b0);
+    check_counters(-1);
+
+    // Retire that must release a coarse head into a full expander queue
+    for (int port = 0; port < 4; port++) begin
+      set_rop(port, 5, 20, 100, 100);
+    end
+    for (int part = 0; part < 4; part++) begin
+      full_expander(part);
+    end
     check_counters(-1);
   endtask
 
@@ -1538,6 +1742,8 @@ module vrs_resolver_tb;
   // apb_reset: APB reset alone in mid-traffic
   // ---------------------------------------------------------------------------
   task automatic run_apb_reset();
+    int held;
+
     expect_write(REG_CONTROL, 32'd8, 1'b0, "hold limit 8");
     expect_read(REG_CONTROL, 32'd8, "hold limit 8");
     clocks(50);
@@ -1570,6 +1776,54 @@ module vrs_resolver_tb;
     random_traffic(200, 16, 40, 30, 0, 70, 5, 1'b0);
     wait_idle(10000);
     check_counters(-1);
+
+    // APB reset asserted 0.1 ns before the pclk edge at which a written limit
+    // of 3 would be sent, with 12 in the core. The core must end with one of
+    // the two, never a mix of their bits such as 15.
+    expect_write(REG_CONTROL, 32'd12, 1'b0, "hold limit 12");
+    clocks(100);
+    probe_hold_limit(12, "limit 12 before the APB reset");
+    fork
+      expect_write(REG_CONTROL, 32'd3, 1'b0, "hold limit 3 at the APB reset");
+      begin
+        @(posedge apb_pready);
+        @(posedge pclk);
+        #(2.0 * pclk_half_ns - 0.1);
+        presetn = 1'b0;
+      end
+    join
+    repeat (6) @(posedge pclk);
+    #2.9;
+    presetn = 1'b1;
+    repeat (2) @(posedge pclk);
+    expect_read(REG_CONTROL, CONTROL_RESET, "CONTROL after the APB reset at a send");
+    clocks(100);
+    measure_hold_limit(held);
+    $display("APB reset at a CONTROL send: hold limit %0d in the core", held);
+    if (held != 12 && held != 3) begin
+      report_error("apb_reset", $sformatf("hold limit %0d after an APB reset at a CONTROL send, expected 12 or 3",
+                                          held));
+    end
+    check_counters(-1);
+
+    // Test mode takes presetn straight to the APB registers, so a read in
+    // the first pclk cycle after the release needs no wait state
+    test_mode = 1'b1;
+    @(posedge pclk);
+    #3.3;
+    presetn = 1'b0;
+    repeat (4) @(posedge pclk);
+    #2.9;
+    presetn = 1'b1;
+    expect_read(REG_ID, ID_VALUE, "ID in test mode after APB reset");
+    if (u_apb.wait_states != 0) begin
+      report_error("apb_reset", $sformatf("read in test mode right after an APB reset took %0d wait states, expected 0",
+                                          u_apb.wait_states));
+    end
+    repeat (2) @(posedge pclk);
+    test_mode = 1'b0;
+    repeat (2) @(posedge pclk);
+    expect_read(REG_ID, ID_VALUE, "ID after test mode");
   endtask
 
   // ---------------------------------------------------------------------------

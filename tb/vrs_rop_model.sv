@@ -60,6 +60,12 @@ module vrs_rop_model
   // Ready raised only in the cycle after a write was seen
   logic          ready_waits_valid;
 
+  // Retire buffer limit, 0 for none. While this many retires are owed and
+  // not yet taken, wr_ready stays low.
+  int            retire_buffer;
+  logic          ready_draw;
+  logic          offering;
+
   // ---------------------------------------------------------------------------
   // Per-tile order state
   // ---------------------------------------------------------------------------
@@ -75,6 +81,7 @@ module vrs_rop_model
     rt_valid          = 1'b0;
     rt_data           = '0;
     ready_waits_valid = 1'b0;
+    retire_buffer     = 0;
     clear_state();
   end
 
@@ -102,6 +109,11 @@ module vrs_rop_model
 
   function automatic int pending_retires();
     return pending_word.size() + injected.size() + (rt_valid ? 1 : 0);
+  endfunction
+
+  // Retires owed after this edge, counting one offered at it
+  function automatic logic buffer_full(logic offered);
+    return retire_buffer > 0 && pending_word.size() + (offered ? 1 : 0) >= retire_buffer;
   endfunction
 
   // Retire that the ROP never owed, for the error runs
@@ -241,7 +253,7 @@ module vrs_rop_model
   // ---------------------------------------------------------------------------
   // Retire choice, any due entry in random order
   // ---------------------------------------------------------------------------
-  function automatic void offer_retire();
+  function automatic void offer_retire(inout logic offered);
     int due[$];
     int pick;
 
@@ -249,6 +261,7 @@ module vrs_rop_model
       rt_valid          <= 1'b1;
       rt_data           <= injected.pop_front();
       offering_injected  = 1'b1;
+      offered            = 1'b1;
       return;
     end
     if (int'($urandom_range(99, 0)) >= retire_percent) begin
@@ -266,6 +279,7 @@ module vrs_rop_model
     rt_valid         <= 1'b1;
     rt_data          <= 22'(pending_word[pick]);
     offering_injected = 1'b0;
+    offered           = 1'b1;
     offered_sequence  = pending_sequence[pick];
     pending_word.delete(pick);
     pending_due.delete(pick);
@@ -276,11 +290,13 @@ module vrs_rop_model
   // Cycle
   // ---------------------------------------------------------------------------
   always @(posedge clk) begin
-    wr_ready <= (!ready_waits_valid || wr_valid) && (int'($urandom_range(99, 0)) < ready_percent);
+    ready_draw = (!ready_waits_valid || wr_valid) && (int'($urandom_range(99, 0)) < ready_percent);
+    offering   = rt_valid;
 
     if (!rst_n) begin
       clear_state();
       rt_valid <= 1'b0;
+      offering  = 1'b0;
     end else begin
       // Acceptance order
       if (quad_valid && quad_ready) begin
@@ -310,11 +326,14 @@ module vrs_rop_model
           close_fine(int'(rt_data[18:9]), offered_sequence);
         end
         rt_valid <= 1'b0;
-        offer_retire();
+        offering  = 1'b0;
+        offer_retire(offering);
       end else if (!rt_valid) begin
-        offer_retire();
+        offer_retire(offering);
       end
     end
+
+    wr_ready <= ready_draw && !buffer_full(offering);
   end
 
 endmodule
