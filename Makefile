@@ -19,7 +19,13 @@ export TMPDIR ?= /tmp
 # The platform assigns DONT_USE_CELLS with '=', so only the command line wins.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# ORFS for one level: $(call orfs,LEVEL) TARGET
+# From the clock tree on, the kit's HB delay cells are free for hold repair,
+# which the platform's *xp* pattern would bar with the small logic cells.
+XP_CELLS      := A2O1A1 AOI FILLER HA INV MAJI NAND NOR O2A1O1I OAI XNOR2 XOR2
+DONT_USE_LATE := *x1p*_ASAP7* $(foreach cell,$(XP_CELLS),$(cell)*xp*_ASAP7*) SDF* ICG* DFFHQx4*
+
+# ORFS for one level: $(call orfs,LEVEL) TARGET, or $(call orfs_late,LEVEL)
+# from the clock tree on
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=flow/$(1)/config.mk \
          WORK_HOME=$(BUILD)/$(1) \
@@ -27,7 +33,8 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          PLATFORM_HOME=$(BUILD)/platform \
          NUM_CORES=$(NUM_CORES) \
          $(if $(HOLD_DEPTH),HOLD_DEPTH=$(HOLD_DEPTH)) \
-         DONT_USE_CELLS="$(DONT_USE)"
+         DONT_USE_CELLS="$(or $(2),$(DONT_USE))"
+orfs_late = $(call orfs,$(1),$(DONT_USE_LATE))
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 logs    = $(BUILD)/$(1)/logs/asap7/$(1)/base
@@ -35,19 +42,39 @@ reports = $(BUILD)/$(1)/reports/asap7/$(1)/base
 
 sdc_of = constraints/$(1).sdc
 
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# The checkout is laid anew while build/ can survive, so a stage follows the
+# content of its inputs, not their dates: build/stamps/NAME is rewritten only
+# when the digest of its files changes. $(call stamp,NAME,FILES)
+define stamp
+$(BUILD)/stamps/$(1): FORCE
+	@mkdir -p $$(@D)
+	@md5sum $$(sort $(2)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
+endef
+stamp_of = $(BUILD)/stamps/$(1)
+
+.PHONY: FORCE
+FORCE:
+
 # Library files read by each stage
 FLOORPLAN_TCL := flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/scan_replace.tcl
 GLOBAL_TCL    := flow/lib/scan.tcl flow/lib/scan_stitch.tcl
 PLACE_TCL     := flow/lib/place_repair.tcl flow/lib/place_legal_repair.tcl
+ROUTE_TCL     := flow/lib/route_constraints.tcl
 
-# Layout picture of a placed level, drawn headless
-picture = QT_QPA_PLATFORM=offscreen LEVEL=$(1) openroad -no_init -exit flow/lib/picture.tcl \
-            > $(BUILD)/$(1)/picture.log 2>&1 \
-          && convert $(BUILD)/$(1)/place.png -resize 1000x1000 -colors 16 PNG8:$(BUILD)/$(1)/place_small.png
+# Layout picture of a level at a stage, drawn headless
+picture = QT_QPA_PLATFORM=offscreen LEVEL=$(1) STAGE=$(2) openroad -no_init -exit flow/lib/picture.tcl \
+            > $(BUILD)/$(1)/picture_$(2).log 2>&1 \
+          && convert $(BUILD)/$(1)/$(2).png -resize 1000x1000 -colors 16 PNG8:$(BUILD)/$(1)/$(2)_small.png
 
 .PHONY: flow partition top setup clean-partition clean-top
-.PHONY: partition-synth partition-floorplan partition-place partition-views partition-report
-.PHONY: top-synth top-floorplan top-place top-report ci-place
+.PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route partition-final
+.PHONY: partition-views partition-report
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-report ci-place
 
 flow: partition top
 
@@ -57,9 +84,11 @@ flow: partition top
 
 setup: $(PLATFORM)/.ready
 
+$(eval $(call stamp,platform,macros/fakeram7_128x64.v macros/fakeram7_256x32.v flow/lib/platform.tcl))
+
 # The 256x64 views are withdrawn, and the kit's SRAM models are stubs or
 # OR their writes, so the project's own models take their place.
-$(PLATFORM)/.ready: macros/fakeram7_128x64.v macros/fakeram7_256x32.v flow/lib/platform.tcl
+$(PLATFORM)/.ready: $(call stamp_of,platform)
 	rm -rf $(PLATFORM)
 	mkdir -p $(dir $(PLATFORM))
 	cp -a $(FLOW_HOME)/platforms/asap7 $(PLATFORM)
@@ -75,98 +104,184 @@ $(PLATFORM)/.ready: macros/fakeram7_128x64.v macros/fakeram7_256x32.v flow/lib/p
 # ============================================================================
 
 PART      := vrs_partition
+PART_DIR  := $(BUILD)/$(PART)
 PART_RES  := $(call results,$(PART))
 PART_SDC  := $(call sdc_of,$(PART))
 PART_FLOW := flow/$(PART)/config.mk flow/lib/common.mk
 
-partition: partition-place partition-views partition-report
+partition: partition-final partition-views partition-report
 
-partition-synth: $(BUILD)/$(PART)/synth.v
+# ----------------------------------------------------------------------------
+# Synthesis to placement
+# ----------------------------------------------------------------------------
 
-$(BUILD)/$(PART)/synth.v: $(PLATFORM)/.ready $(wildcard rtl/*.sv) $(PART_FLOW) flow/lib/synth.tcl $(PART_SDC)
+$(eval $(call stamp,$(PART)_synth,$(wildcard rtl/*.sv) $(PART_FLOW) flow/lib/synth.tcl $(PART_SDC)))
+$(eval $(call stamp,$(PART)_floorplan,$(PART_SDC) $(FLOORPLAN_TCL) $(addprefix flow/$(PART)/,floorplan.tcl pdn.tcl setup.tcl)))
+$(eval $(call stamp,$(PART)_global_place,$(GLOBAL_TCL)))
+$(eval $(call stamp,$(PART)_place,$(PLACE_TCL)))
+
+partition-synth: $(PART_DIR)/synth.v
+
+$(PART_DIR)/synth.v: $(PLATFORM)/.ready $(call stamp_of,$(PART)_synth)
 	$(call orfs,$(PART)) clean_synth
 	$(call orfs,$(PART)) synth
-	cp $(call reports,$(PART))/synth_stat.txt $(BUILD)/$(PART)/synth_stat.txt
+	cp $(call reports,$(PART))/synth_stat.txt $(PART_DIR)/synth_stat.txt
 	cp $(PART_RES)/1_2_yosys.v $@
 
-partition-floorplan: $(BUILD)/$(PART)/floorplan.odb
+partition-floorplan: $(PART_DIR)/floorplan.odb
 
-$(BUILD)/$(PART)/floorplan.odb: $(BUILD)/$(PART)/synth.v $(PART_SDC) $(FLOORPLAN_TCL) flow/$(PART)/floorplan.tcl flow/$(PART)/pdn.tcl flow/$(PART)/setup.tcl
+$(PART_DIR)/floorplan.odb: $(PART_DIR)/synth.v $(call stamp_of,$(PART)_floorplan)
 	cp $(PART_SDC) $(PART_RES)/1_synth.sdc
 	$(call orfs,$(PART)) clean_floorplan do-floorplan
 	cp $(PART_RES)/2_floorplan.odb $@
 
-$(BUILD)/$(PART)/global_place.odb: $(BUILD)/$(PART)/floorplan.odb $(GLOBAL_TCL)
+$(PART_DIR)/global_place.odb: $(PART_DIR)/floorplan.odb $(call stamp_of,$(PART)_global_place)
 	$(call orfs,$(PART)) clean_place do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cp $(PART_RES)/3_3_place_gp.odb $@
-	cp $(PART_RES)/scan_chains.txt $(BUILD)/$(PART)/scan_chains.txt
+	cp $(PART_RES)/scan_chains.txt $(PART_DIR)/scan_chains.txt
 
-partition-place: $(BUILD)/$(PART)/place.odb
+partition-place: $(PART_DIR)/place.odb
 
-$(BUILD)/$(PART)/place.odb: $(BUILD)/$(PART)/global_place.odb $(PLACE_TCL)
+$(PART_DIR)/place.odb: $(PART_DIR)/global_place.odb $(call stamp_of,$(PART)_place)
 	$(call orfs,$(PART)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(PART_RES)/3_place.odb $@
 
+# ----------------------------------------------------------------------------
+# Clock tree to GDS
+# ----------------------------------------------------------------------------
+
+$(eval $(call stamp,$(PART)_cts,flow/$(PART)/clock.tcl $(PART_SDC)))
+$(eval $(call stamp,$(PART)_route,$(ROUTE_TCL)))
+
+partition-cts: $(PART_DIR)/cts.odb
+
+$(PART_DIR)/cts.odb: $(PART_DIR)/place.odb $(call stamp_of,$(PART)_cts)
+	$(call orfs_late,$(PART)) clean_cts do-4_1_cts do-4_cts
+	cp $(PART_RES)/4_cts.odb $@
+
+$(PART_DIR)/grt.odb: $(PART_DIR)/cts.odb $(call stamp_of,$(PART)_route)
+	$(call orfs_late,$(PART)) clean_route do-5_1_grt
+	cp $(PART_RES)/5_1_grt.odb $@
+
+partition-route: $(PART_DIR)/route.odb
+
+$(PART_DIR)/route.odb: $(PART_DIR)/grt.odb
+	$(call orfs_late,$(PART)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(PART_RES)/5_route.odb $@
+
+partition-final: $(PART_DIR)/final.odb
+
+$(PART_DIR)/final.odb: $(PART_DIR)/route.odb
+	$(call orfs_late,$(PART)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(PART_RES)/6_final.odb $@
+
+# ----------------------------------------------------------------------------
+# Views and reports
+# ----------------------------------------------------------------------------
+
 # Timing views for the top, one corner a session, from constraints without
 # set_driving_cell, which write_timing_model would count into every arc.
-partition-views: $(BUILD)/$(PART)/views/$(PART).lef
+$(eval $(call stamp,$(PART)_views,flow/lib/views.tcl $(PART_SDC)))
 
-$(BUILD)/$(PART)/views/$(PART).lef: $(BUILD)/$(PART)/place.odb flow/lib/views.tcl
+partition-views: $(PART_DIR)/views/$(PART).lef
+
+$(PART_DIR)/views/$(PART).lef: $(PART_DIR)/final.odb $(call stamp_of,$(PART)_views)
 	grep -v 'set_driving_cell' $(PART_SDC) > $(PART_RES)/views.sdc
-	$(call orfs,$(PART)) CORNERS=slow run RUN_SCRIPT=flow/lib/views.tcl RUN_LOG_NAME_STEM=views_slow
-	$(call orfs,$(PART)) CORNERS=fast run RUN_SCRIPT=flow/lib/views.tcl RUN_LOG_NAME_STEM=views_fast
-	$(call orfs,$(PART)) CORNERS=typical run RUN_SCRIPT=flow/lib/views.tcl RUN_LOG_NAME_STEM=views_typical
+	$(call orfs_late,$(PART)) CORNERS=slow run RUN_SCRIPT=flow/lib/views.tcl RUN_LOG_NAME_STEM=views_slow
+	$(call orfs_late,$(PART)) CORNERS=fast run RUN_SCRIPT=flow/lib/views.tcl RUN_LOG_NAME_STEM=views_fast
+	$(call orfs_late,$(PART)) CORNERS=typical run RUN_SCRIPT=flow/lib/views.tcl RUN_LOG_NAME_STEM=views_typical
 
-partition-report: $(BUILD)/$(PART)/place.odb
-	$(call orfs,$(PART)) run RUN_SCRIPT=flow/lib/report.tcl RUN_LOG_NAME_STEM=place_report
-	$(call picture,$(PART))
+# STAGE is place or final
+STAGE ?= final
+partition-report: $(PART_DIR)/$(STAGE).odb
+	$(call orfs_late,$(PART)) STAGE=$(STAGE) run RUN_SCRIPT=flow/lib/report.tcl RUN_LOG_NAME_STEM=$(STAGE)_report
+	$(call picture,$(PART),$(STAGE))
 
 # ============================================================================
 # Top
 # ============================================================================
 
 TOP      := vrs_resolver
+TOP_DIR  := $(BUILD)/$(TOP)
 TOP_RES  := $(call results,$(TOP))
 TOP_SDC  := $(call sdc_of,$(TOP))
 TOP_FLOW := flow/$(TOP)/config.mk flow/lib/common.mk
 
-top: top-place top-report
+top: top-final top-report
 
-top-synth: $(BUILD)/$(TOP)/synth.v
+# ----------------------------------------------------------------------------
+# Synthesis to placement
+# ----------------------------------------------------------------------------
+
+$(eval $(call stamp,$(TOP)_synth,$(wildcard rtl/*.sv) $(TOP_FLOW) flow/lib/synth.tcl $(TOP_SDC)))
+$(eval $(call stamp,$(TOP)_floorplan,$(TOP_SDC) $(FLOORPLAN_TCL) $(addprefix flow/$(TOP)/,floorplan.tcl pdn.tcl setup.tcl)))
+$(eval $(call stamp,$(TOP)_global_place,$(GLOBAL_TCL)))
+$(eval $(call stamp,$(TOP)_place,$(PLACE_TCL)))
+
+top-synth: $(TOP_DIR)/synth.v
 
 # The netlist alone needs no partition view, so CI can synthesize the top
 # without placing the partition. The database that links it to the views
 # is made at the floorplan.
-$(BUILD)/$(TOP)/synth.v: $(PLATFORM)/.ready $(wildcard rtl/*.sv) $(TOP_FLOW) flow/lib/synth.tcl $(TOP_SDC)
+$(TOP_DIR)/synth.v: $(PLATFORM)/.ready $(call stamp_of,$(TOP)_synth)
 	$(call orfs,$(TOP)) clean_synth
 	$(call orfs,$(TOP)) $(TOP_RES)/1_2_yosys.v
-	cp $(call reports,$(TOP))/synth_stat.txt $(BUILD)/$(TOP)/synth_stat.txt
+	cp $(call reports,$(TOP))/synth_stat.txt $(TOP_DIR)/synth_stat.txt
 	cp $(TOP_RES)/1_2_yosys.v $@
 
-top-floorplan: $(BUILD)/$(TOP)/floorplan.odb
+top-floorplan: $(TOP_DIR)/floorplan.odb
 
 # The top is placed on the partition's views, and its length follows the
 # partition's width.
-$(BUILD)/$(TOP)/floorplan.odb: $(BUILD)/$(TOP)/synth.v $(BUILD)/$(PART)/views/$(PART).lef $(TOP_SDC) $(FLOORPLAN_TCL) flow/$(TOP)/floorplan.tcl flow/$(TOP)/pdn.tcl flow/$(TOP)/setup.tcl
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth.v $(PART_DIR)/views/$(PART).lef $(call stamp_of,$(TOP)_floorplan)
 	$(call orfs,$(TOP)) $(TOP_RES)/1_synth.odb
 	cp $(TOP_SDC) $(TOP_RES)/1_synth.sdc
 	$(call orfs,$(TOP)) clean_floorplan do-floorplan
 	cp $(TOP_RES)/2_floorplan.odb $@
 
-$(BUILD)/$(TOP)/global_place.odb: $(BUILD)/$(TOP)/floorplan.odb $(GLOBAL_TCL)
+$(TOP_DIR)/global_place.odb: $(TOP_DIR)/floorplan.odb $(call stamp_of,$(TOP)_global_place)
 	$(call orfs,$(TOP)) clean_place do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cp $(TOP_RES)/3_3_place_gp.odb $@
-	cp $(TOP_RES)/scan_chains.txt $(BUILD)/$(TOP)/scan_chains.txt
+	cp $(TOP_RES)/scan_chains.txt $(TOP_DIR)/scan_chains.txt
 
-top-place: $(BUILD)/$(TOP)/place.odb
+top-place: $(TOP_DIR)/place.odb
 
-$(BUILD)/$(TOP)/place.odb: $(BUILD)/$(TOP)/global_place.odb $(PLACE_TCL)
+$(TOP_DIR)/place.odb: $(TOP_DIR)/global_place.odb $(call stamp_of,$(TOP)_place)
 	$(call orfs,$(TOP)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(TOP_RES)/3_place.odb $@
 
-top-report: $(BUILD)/$(TOP)/place.odb
-	$(call orfs,$(TOP)) run RUN_SCRIPT=flow/lib/report.tcl RUN_LOG_NAME_STEM=place_report
-	$(call picture,$(TOP))
+# ----------------------------------------------------------------------------
+# Clock tree to GDS
+# ----------------------------------------------------------------------------
+
+$(eval $(call stamp,$(TOP)_cts,flow/$(TOP)/clock.tcl $(TOP_SDC)))
+$(eval $(call stamp,$(TOP)_route,$(ROUTE_TCL)))
+
+top-cts: $(TOP_DIR)/cts.odb
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/place.odb $(call stamp_of,$(TOP)_cts)
+	$(call orfs_late,$(TOP)) clean_cts do-4_1_cts do-4_cts
+	cp $(TOP_RES)/4_cts.odb $@
+
+$(TOP_DIR)/grt.odb: $(TOP_DIR)/cts.odb $(call stamp_of,$(TOP)_route)
+	$(call orfs_late,$(TOP)) clean_route do-5_1_grt
+	cp $(TOP_RES)/5_1_grt.odb $@
+
+top-route: $(TOP_DIR)/route.odb
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/grt.odb
+	$(call orfs_late,$(TOP)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TOP_RES)/5_route.odb $@
+
+top-final: $(TOP_DIR)/final.odb
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/route.odb $(PART_DIR)/final.odb
+	$(call orfs_late,$(TOP)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(TOP_RES)/6_final.odb $@
+
+top-report: $(TOP_DIR)/$(STAGE).odb
+	$(call orfs_late,$(TOP)) STAGE=$(STAGE) run RUN_SCRIPT=flow/lib/report.tcl RUN_LOG_NAME_STEM=$(STAGE)_report
+	$(call picture,$(TOP),$(STAGE))
 
 # ============================================================================
 # CI: the partition through global placement
@@ -174,24 +289,23 @@ top-report: $(BUILD)/$(TOP)/place.odb
 
 # Unmatched names in the constraints are warnings in OpenSTA, and are
 # taken as errors here.
-ci-place: $(BUILD)/$(PART)/global_place.odb flow/lib/ci_checks.tcl
+ci-place: $(PART_DIR)/global_place.odb flow/lib/ci_checks.tcl
 	$(call orfs,$(PART)) CHECK_STAGE=3_3_place_gp run RUN_SCRIPT=flow/lib/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
 	! grep -E '\[WARNING STA-[0-9]+\].*not found' $(call logs,$(PART))/ci_checks.log
 	grep -q '^CHECKS PASS' $(call logs,$(PART))/ci_checks.log
-	@echo "placed database: $(BUILD)/$(PART)/global_place.odb"
-
-# Clock tree, routing and GDS follow each level's place.odb in the same way:
-# one rule a stage, its database copied to build/LEVEL/STAGE.odb.
+	@echo "placed database: $(PART_DIR)/global_place.odb"
 
 # ============================================================================
 # Cleaning
 # ============================================================================
 
 clean-partition:
-	rm -rf $(BUILD)/$(PART)/results $(BUILD)/$(PART)/logs $(BUILD)/$(PART)/reports $(BUILD)/$(PART)/objects $(BUILD)/$(PART)/*.odb $(BUILD)/$(PART)/synth.v
+	rm -rf $(PART_DIR)/results $(PART_DIR)/logs $(PART_DIR)/reports $(PART_DIR)/objects $(PART_DIR)/*.odb $(PART_DIR)/synth.v
+	rm -f $(BUILD)/stamps/$(PART)_*
 
 clean-top:
-	rm -rf $(BUILD)/$(TOP)/results $(BUILD)/$(TOP)/logs $(BUILD)/$(TOP)/reports $(BUILD)/$(TOP)/objects $(BUILD)/$(TOP)/*.odb $(BUILD)/$(TOP)/synth.v
+	rm -rf $(TOP_DIR)/results $(TOP_DIR)/logs $(TOP_DIR)/reports $(TOP_DIR)/objects $(TOP_DIR)/*.odb $(TOP_DIR)/synth.v
+	rm -f $(BUILD)/stamps/$(TOP)_*
 
 -include scripts/checks.mk
 -include model/model.mk

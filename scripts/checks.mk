@@ -10,10 +10,11 @@ CHECK_TCL     := openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 CHECKS        := $(BUILD)/checks
 LEVELS        := vrs_partition vrs_resolver
 
-# Mutants are part of the function runs since the testbench passed.
-# SIGNOFF_MUTANTS= (empty) leaves them out while working.
+# Mutants are part of the function runs since the testbench passed, and
+# coverage since RTL freeze. SIGNOFF_MUTANTS= (empty) leaves mutants out
+# while working.
 SIGNOFF_MUTANTS ?= ,mutants
-SIGNOFF_ONLY    := lock,design,bench$(SIGNOFF_MUTANTS)
+SIGNOFF_ONLY    := lock,design,bench,coverage$(SIGNOFF_MUTANTS)
 
 .PHONY: test $(addprefix test-,$(LEVELS))
 .PHONY: check-no-256x64 check-targets check-faults early $(addprefix early-,$(LEVELS)) power-sources
@@ -36,7 +37,9 @@ $(addprefix test-,$(LEVELS)): test-%:
 NO_256X64_VIEWS = $(wildcard $(BUILD)/vrs_*/synth.v $(BUILD)/vrs_*/*.odb \
                     $(BUILD)/vrs_*/*.def $(BUILD)/vrs_*/*.gds \
                     $(BUILD)/vrs_*/views/*.lef $(BUILD)/vrs_*/views/*.lib \
-                    $(BUILD)/vrs_*/results/asap7/vrs_*/base/6_final.gds) \
+                    $(BUILD)/vrs_*/results/asap7/vrs_*/base/6_final.gds \
+                    $(BUILD)/vrs_*/results/asap7/vrs_*/base/6_final.v \
+                    $(BUILD)/signoff/vrs_*/layout/final.v) \
                   $(PLATFORM)/lef $(PLATFORM)/gds $(PLATFORM)/verilog \
                   $(wildcard $(PLATFORM)/lib/NLDM/fake*.lib)
 
@@ -113,3 +116,27 @@ $(addprefix early-,$(LEVELS)): early-%:
 
 power-sources: $(BUILD)/vrs_resolver/floorplan.odb
 	ODB=$< OUT=signoff/vrs_resolver_power.toml $(CHECK_TCL) scripts/power_sources.tcl
+
+# ============================================================================
+# Whole sign-off
+# ============================================================================
+
+# Every level from the committed files to GDS, then the sign-off command
+# at both levels and the project's own checks. A failure of one step is
+# reported at the end, after the others have run.
+.PHONY: signoff own-checks
+
+signoff: flow
+	status=0; \
+	$(SIGNOFF) run signoff/vrs_partition.toml || status=1; \
+	$(SIGNOFF) run signoff/vrs_resolver.toml || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	$(MAKE) check-targets TARGET_LEVELS="$(LEVELS)" TARGET_STAGE=place
+	$(MAKE) check-targets TARGET_LEVELS="$(LEVELS)" TARGET_STAGE=final
+	$(MAKE) check-no-256x64 check-faults
+	$(MAKE) scan-shift four-state flat-timing own-faults
+
+-include scripts/own.mk

@@ -72,7 +72,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]
-reason = "each reset is asserted asynchronously and released through its own synchronizer"
+reason = "rst_n is asserted asynchronously and released through its synchronizer; presetn reaches the APB registers through a two-flop synchronizer, so both edges of their reset fall on pclk edges, and forces apb_pready low directly"
 
 # Test mode takes each reset around its synchronizer, so in shift the raw
 # reset reaches ordinary registers.

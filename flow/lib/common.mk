@@ -66,3 +66,16 @@ export SKIP_REPORT_METRICS    = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(LEVEL_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN      = 20
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/route_constraints.tcl
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# The kit's SRAM views have no layout, so their cells stay empty in the GDS.
+export GDS_ALLOW_EMPTY = fakeram7_.*

@@ -1,12 +1,13 @@
 # ============================================================================
 # picture.tcl
-# Small placement picture of a level
+# Small layout picture of a level
 # ============================================================================
 
 set level $::env(LEVEL)
-read_db build/$level/place.odb
+set stage $::env(STAGE)
+read_db build/$level/$stage.odb
 
-proc save_picture { level } {
+proc save_picture { level stage } {
   # About 3000 pixels across the die, so that single cells are drawn; make
   # scales the picture down afterwards.
   set die [[ord::get_db_block] getDieArea]
@@ -20,8 +21,8 @@ proc save_picture { level } {
   gui::set_display_controls "Shape Types/Pins" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -resolution $resolution build/$level/place.png
+  save_image -resolution $resolution build/$level/$stage.png
 }
 
 # The drawing needs the GUI's event loop, which gui::show starts.
-gui::show "save_picture $level" false
+gui::show "save_picture $level $stage" false

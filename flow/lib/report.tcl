@@ -4,11 +4,24 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-estimate_parasitics -placement
+set stage $::env(STAGE)
+if { $stage eq "place" } {
+  load_design 3_place.odb 3_place.sdc
+  estimate_parasitics -placement
+} else {
+  # The flow's written constraints have lost the mean-arrival reference of
+  # the port budgets, so the committed ones are read against the tree.
+  load_design 6_final.odb 6_final.sdc
+  set ::clock_tree_built 1
+  read_sdc constraints/$::env(DESIGN_NAME).sdc
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+}
 
 set block [ord::get_db_block]
-set out [open $::env(WORK_HOME)/place_report.txt w]
+set out [open $::env(WORK_HOME)/${stage}_report.txt w]
 
 proc line { channel label value } {
   puts $channel [format "%-28s %s" $label $value]
@@ -97,8 +110,8 @@ line $out "hold TNS fast (ps)" [total fast min]
 close $out
 
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
-  -fields {fanout cap slew} -digits 1 > $::env(WORK_HOME)/place_paths.txt
+  -fields {fanout cap slew} -digits 1 > $::env(WORK_HOME)/${stage}_paths.txt
 report_checks -path_delay max -scenes slow -group_path_count 50 -endpoint_path_count 1 \
-  -format end -digits 1 >> $::env(WORK_HOME)/place_paths.txt
+  -format end -digits 1 >> $::env(WORK_HOME)/${stage}_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 \
-  -fields {fanout cap slew} -digits 1 >> $::env(WORK_HOME)/place_paths.txt
+  -fields {fanout cap slew} -digits 1 >> $::env(WORK_HOME)/${stage}_paths.txt

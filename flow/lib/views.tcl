@@ -1,15 +1,17 @@
 # ============================================================================
 # views.tcl
-# Abstract and timing view of a placed level
+# Abstract and timing view of a routed level
 # ============================================================================
 
 # One corner a session (CORNERS holds one name): with several loaded, every
 # view gets the slow clock-to-output, which hides hold at the top.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb views.sdc
-estimate_parasitics -placement
+set ::clock_tree_built 1
+load_design 6_final.odb views.sdc
+set_propagated_clock [all_clocks]
 
 set corner $::env(CORNERS)
+read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 set views $::env(WORK_HOME)/views
 file mkdir $views
 

@@ -10,5 +10,17 @@
 set ::clock_tree_built 1
 read_sdc constraints/$::env(DESIGN_NAME).sdc
 estimate_parasitics -placement
-repair_timing_helper
+
+# ----------------------------------------------------------------------------
+# Setup, hold, setup
+# ----------------------------------------------------------------------------
+
+# The scan chains join neighbouring flops with no logic between them, so
+# about 3,000 shift paths need delay cells. The default cap of 20% of the
+# cells stops the hold repair half way (RSZ-0060).
+repair_timing_helper -setup
+repair_timing_helper -hold -max_buffer_percent 40
+repair_timing_helper -setup
+
 detailed_placement
+check_placement -verbose

@@ -10,5 +10,16 @@
 set ::clock_tree_built 1
 read_sdc constraints/$::env(DESIGN_NAME).sdc
 estimate_parasitics -placement
-repair_timing_helper
+
+# ----------------------------------------------------------------------------
+# Setup, hold, setup
+# ----------------------------------------------------------------------------
+
+# Scan shift paths between neighbouring flops need delay cells, as in the
+# partition, beyond the default cap of 20% of the cells.
+repair_timing_helper -setup
+repair_timing_helper -hold -max_buffer_percent 40
+repair_timing_helper -setup
+
 detailed_placement
+check_placement -verbose

@@ -7,8 +7,9 @@ export DESIGN_NAME     = vrs_resolver
 export DESIGN_NICKNAME = vrs_resolver
 SRAMS                  = fakeram7_256x32
 
-# Partition views, written from the placed partition
+# Partition views and layout, written from the routed partition
 PARTITION_VIEWS        = build/vrs_partition/views
+export ADDITIONAL_GDS  = build/vrs_partition/results/asap7/vrs_partition/base/6_final.gds
 BLOCK_SLOW_VIEWS       = $(PARTITION_VIEWS)/vrs_partition_slow.lib
 BLOCK_FAST_VIEWS       = $(PARTITION_VIEWS)/vrs_partition_fast.lib
 BLOCK_TYPICAL_VIEWS    = $(PARTITION_VIEWS)/vrs_partition_typical.lib
@@ -32,17 +33,18 @@ export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 # ----------------------------------------------------------------------------
 
 # Strip, west to east: the top region, four partitions with 10 um channels
-# and 1 um at the east end, 100 um high. The length follows from the
-# partition's width in its abstract. At 54%, the top's 3,040 um2 of cells
-# outside the channel and its 702 um2 of SRAMs need a 70 um region, but
-# legalization failed there after the placer's routability inflation, so
-# the region is 90 um wide (runs/placement.rst, run T1).
-TOP_REGION       = 90.0
+# and 1 um at the east end. The outline is fixed at 500 x 100 um (5:1), and
+# the top region takes what the partitions leave, 100.9 um at a partition
+# width of 92.016 um. At 54%, the top's 3,040 um2 of cells outside the
+# channel and its 702 um2 of SRAMs would need a 70 um region, but
+# legalization failed there after the placer's routability inflation
+# (runs/placement.rst, run T1).
+STRIP_LENGTH     = 500.000
 PARTITION_WIDTH := $(shell awk '$$1 == "SIZE" { print $$2; exit }' $(PARTITION_VIEWS)/vrs_partition.lef 2>/dev/null)
-STRIP_LENGTH     = $(if $(PARTITION_WIDTH),$(shell awk 'BEGIN { printf "%.3f", $(TOP_REGION) + 4 * $(PARTITION_WIDTH) + 3 * 10.0 + 1.0 }'))
+TOP_REGION       = $(if $(PARTITION_WIDTH),$(shell awk 'BEGIN { printf "%.3f", $(STRIP_LENGTH) - 4 * $(PARTITION_WIDTH) - 3 * 10.0 - 1.0 }'))
 export TOP_REGION
 export DIE_AREA  = 0.000 0.000 $(STRIP_LENGTH) 100.000
-export CORE_AREA = 0.540 1.080 $(if $(STRIP_LENGTH),$(shell awk 'BEGIN { printf "%.3f", $(STRIP_LENGTH) - 0.540 }')) 98.820
+export CORE_AREA = 0.540 1.080 499.460 98.820
 
 # The 1 um halo above and below removes the single rows left between the
 # partitions and the core edge, which no M5 strap could reach.
