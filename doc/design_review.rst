@@ -334,7 +334,7 @@ the written value, and the request is still set. The core, which is not in
 reset, takes a value that was never written, such as 0 or 19, and the
 partitions clamp it to 1 or 16. The APB registers now take
 ``presetn`` through a two-flop synchronizer, so their reset is asserted at a
-``pclk`` edge, and only ``apb_pready`` is forced low at once. The core keeps
+``pclk`` edge, and ``apb_pready`` falls with them. The core keeps
 the asynchronously asserted reset, because a core reset also resets the ROP
 and the arbiter, every core flop is reset again at the following edges, and
 what crosses to ``pclk`` is checked there (specification, section 8.2). An

@@ -292,10 +292,11 @@ Accesses to core registers end with ``apb_pslverr`` until the core is ready.
 -------------
 
 ``presetn`` is asserted asynchronously and released through a synchronizer.
-It must stay asserted for at least four ``pclk`` cycles. ``apb_pready`` falls
-as soon as it is asserted and stays low until the release has passed the
-synchronizer. The APB registers take their reset values at the second or
-third ``pclk`` edge after the assertion. An APB reset alone leaves core
+It must stay asserted for at least four ``pclk`` cycles. The APB registers
+take their reset values at the second or third ``pclk`` edge after the
+assertion, all at the same edge, and ``apb_pready`` is low from then until
+the release has passed the synchronizer. The requester must start no access
+while ``presetn`` is asserted. An APB reset alone leaves core
 traffic running with the last hold limit that reached the core. A
 ``CONTROL`` write whose access ends shortly before ``presetn`` is asserted
 may still be sent. The core then ends with the last hold limit that reached

@@ -574,9 +574,12 @@ assertion and synchronized release, and the core's flops take that reset.
 registers take their reset at the second or third ``pclk`` edge after it is
 asserted, all of them at the same edge. Every flop outside the synchronizers
 has a synchronous reset, because the ASAP7 scan flops have no reset pin.
-``quad_ready`` and ``rel_valid`` are gated by the synchronized core reset, and
-``apb_pready`` by ``presetn`` together with its synchronizer, so each falls as
-soon as its reset is asserted. Each partition and the relay station take the
+``quad_ready`` and ``rel_valid`` are gated by the synchronized core reset, so
+each falls as soon as the core reset is asserted. ``apb_pready`` comes from a
+register and falls with the APB registers' reset. A gate from ``presetn`` to
+``apb_pready`` would be a path from an asynchronous input, bounded to one
+core period, to an output whose budget is 5 ns of the APB period, which no
+timing can meet. Each partition and the relay station take the
 synchronized core reset through one register of their own, because the
 synchronizer's output cannot reach the far end of the strip and a ROP port
 within one cycle (run T4 missed by 98 ps on that path). The partition's
@@ -664,11 +667,13 @@ bypassing the synchronizers, whose flops are on no chain.
 -----------
 
 The block is a strip with the shader array to the north and the ROP to the
-south. The quad arbiter abuts the west edge. The neighbours fix the height,
-and the length is fixed at RTL freeze. From west to east the strip holds the
-top region, then partitions 0 to 3 in R0 with 10 um channels between them,
-and 1 um at the east end. The sizes are derived below, with the partition of
-run P2.
+south. The quad arbiter abuts the west edge. The neighbours fix the height.
+From west to east the strip holds the top region, then partitions 0 to 3 in
+R0 with 10 um channels between them, and 1 um at the east end. The outline
+is fixed at RTL freeze as a 5:1 strip, and the top region takes the length
+that the partitions leave. The partition outline follows from 54%
+utilization at placement (section 9.2, run P6). The table below gives the
+derivation.
 
 ==========================  ==================================  ============
 Quantity                    Derivation                          Value
@@ -676,19 +681,22 @@ Quantity                    Derivation                          Value
 partition core height       348 rows of 0.27 um                 93.96 um
 partition outline height    core plus 1.08 um (4 rows) each     96.12 um
                             side
+partition core width        section 9.2, hold depth 16          90.936 um
+partition outline width     core plus 0.54 um each side         92.016 um
 strip height                set by the neighbours               100 um
-partition to south edge     on the row grid                     1.89 um
-top region width            section 9.3                         90 um
+strip length                5 x 100 um                          500 um
 channels                    three, between partitions           10 um each
-partition outline width     section 9.2, hold depth 12          87.70 um
-strip length                90 + 4 x 87.70 + 3 x 10 + 1         471.8 um
+top region width            500 - 4 x 92.016 - 3 x 10 - 1       100.936 um
 ==========================  ==================================  ============
 
-The strip is then 4.72:1. At hold depth 16 the partition outline grows to
-about 92.1 um (section 9.2), and the strip to about 489 um, or 4.9:1. Both
-fall short of 5:1, which would take a 500 um strip. The partition outline,
-and with it the strip's length and ratio, is fixed at RTL freeze from the
-placement of the frozen RTL.
+The outline of each level is given below.
+
+=============  ==================  ===============  =============
+Level          Width x height      Area             Instances
+=============  ==================  ===============  =============
+vrs_partition  92.016 x 96.12 um   8,844.6 um2      4
+vrs_resolver   500.0 x 100.0 um    50,000.0 um2     1
+=============  ==================  ===============  =============
 
 9.2 Partition
 -------------
@@ -719,7 +727,11 @@ two thirds of the occupied area, so the width moves by only about 2 um for
 each 100 um2 of cells. The placement at hold depth 12 in this outline (run
 P2) gave 7,787 placed cells in an 87.70 x 96.12 um die at 54.2%
 utilization. At depth 16 the cell area is estimated at 1,711 um2, which
-needs a core of about 91.0 um and an outline of about 92.1 um.
+needs a core of about 91.0 um. Run P6 placed hold depth 16 in a core of
+1,684 sites (90.936 um) at 54.1%, and this outline of 92.016 um is the one
+fixed at RTL freeze. The clock tree and the hold repair of the scan shift
+paths add about 3,200 delay cells, so the routed partition stands at about
+60% (run P7).
 
 9.3 Top Region
 --------------
@@ -733,8 +745,9 @@ the west, behind a 2 um soft blockage.
 At 54% the top's own cells outside the channel and its two SRAMs would fit a
 70 um region. In run T1 at 70 um the placer inflated the cells by half for
 routability, the buffers on the long wires across the partitions filled the
-region, and legalization failed on 1,144 cells. The region is therefore
-90 um wide, and run T2 legalizes in it. The plan's 50 um rested on the
+region, and legalization failed on 1,144 cells. The region was therefore
+widened to 90 um, and run T2 legalized in it. With the strip fixed at
+500 um the region is 100.936 um wide. The plan's 50 um rested on the
 planned 12,000 cells, where the top's own logic synthesized to 17,359 cells
 and placed at 22,733 (T2).
 

@@ -177,7 +177,8 @@ The top checks the following in every cycle, and one assertion in the RTL
 - While ``rst_n`` is asserted, ``quad_ready`` and ``rel_valid`` are low, and
   every ``ropN_wr_valid`` and ``ropN_rt_ready`` is low from the second
   ``clk`` edge after the assertion on.
-- While ``presetn`` is asserted, ``apb_pready`` is low.
+- From the third ``pclk`` edge after ``presetn`` is asserted until its
+  release, ``apb_pready`` is low.
 - From the first cycle of ``quad_ready`` after a core reset until the next
   core reset, no ``ropN_rt_ready`` is low for more than eight consecutive
   cycles (interface specification, section 4.3).

@@ -8,7 +8,6 @@ module vrs_apb_regs
 (
   input  logic                    pclk,
   input  logic                    rst_n,
-  input  logic                    ready_rst_n,
 
   // APB port
   input  logic                    psel,
@@ -246,8 +245,7 @@ module vrs_apb_regs
     end
   end
 
-  // Ready falls as soon as presetn is asserted, before the registers reset
-  assign pready  = pready_q & ready_rst_n;
+  assign pready  = pready_q;
   assign pslverr = pslverr_q;
   assign prdata  = prdata_q;
 

@@ -84,10 +84,8 @@ module vrs_resolver
   // The APB registers take presetn through a two-flop synchronizer, so that
   // their reset is asserted at a pclk edge as well as released at one.
   // Asserted between edges, it could reach some bits of a CONTROL send and
-  // not others while the core, still out of reset, takes the value. Only
-  // apb_pready is forced low at once.
+  // not others while the core, still out of reset, takes the value.
   logic core_rst_n;
-  logic apb_rst_n;
   logic apb_reset_level;
   logic apb_register_rst_n;
 
@@ -106,7 +104,6 @@ module vrs_resolver
 
   // Test mode bypass, as in vrs_reset_sync
   assign apb_register_rst_n = test_mode ? presetn : apb_reset_level;
-  assign apb_rst_n          = presetn & apb_register_rst_n;
 
   // APB register reset changes only at a pclk edge
   always @(apb_register_rst_n) begin
@@ -307,7 +304,6 @@ module vrs_resolver
   vrs_apb_regs u_apb_regs (
     .pclk            (pclk),
     .rst_n           (apb_register_rst_n),
-    .ready_rst_n     (apb_rst_n),
     .psel            (apb_psel),
     .penable         (apb_penable),
     .pwrite          (apb_pwrite),

@@ -331,11 +331,20 @@ module vrs_resolver_tb;
     end
   end
 
+  // presetn is synchronized before it reaches the APB registers, so ready
+  // is low from the third pclk edge of the reset on.
+  int apb_reset_edges;
+
   always @(posedge pclk) begin
-    if (reset_check_enable && !presetn) begin
+    if (presetn) begin
+      apb_reset_edges = 0;
+    end else begin
+      apb_reset_edges++;
+    end
+    if (reset_check_enable && !presetn && apb_reset_edges >= 3) begin
       apb_reset_cycles++;
       if (apb_pready) begin
-        report_error("reset", "apb_pready high with presetn asserted");
+        report_error("reset", "apb_pready high from the third pclk edge of an APB reset");
       end
     end
   end
