@@ -150,7 +150,7 @@ $(PART_DIR)/place.odb: $(PART_DIR)/global_place.odb $(call stamp_of,$(PART)_plac
 # Clock tree to GDS
 # ----------------------------------------------------------------------------
 
-$(eval $(call stamp,$(PART)_cts,flow/$(PART)/clock.tcl $(PART_SDC)))
+$(eval $(call stamp,$(PART)_cts,flow/$(PART)/clock.tcl flow/lib/clock_gates.tcl $(PART_SDC)))
 $(eval $(call stamp,$(PART)_route,$(ROUTE_TCL)))
 
 partition-cts: $(PART_DIR)/cts.odb
@@ -254,8 +254,8 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/global_place.odb $(call stamp_of,$(TOP)_place)
 # Clock tree to GDS
 # ----------------------------------------------------------------------------
 
-$(eval $(call stamp,$(TOP)_cts,flow/$(TOP)/clock.tcl $(TOP_SDC)))
-$(eval $(call stamp,$(TOP)_route,$(ROUTE_TCL)))
+$(eval $(call stamp,$(TOP)_cts,flow/$(TOP)/clock.tcl flow/$(TOP)/pre_clock.tcl flow/lib/clock_gates.tcl flow/lib/legalize_reach.tcl $(TOP_SDC)))
+$(eval $(call stamp,$(TOP)_route,$(ROUTE_TCL) flow/$(TOP)/pre_route.tcl flow/lib/legalize_reach.tcl))
 
 top-cts: $(TOP_DIR)/cts.odb
 

@@ -120,3 +120,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what   = "constant_output"
 names  = ["rop_wr_data[16]", "rop_wr_data[24]"]
 reason = "a slot's x and y are even, so bits 16 and 24 of the write word are always zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition has no reset synchronizer or clock mux for test mode to bypass; the port keeps one scan interface for the partition and the top"

@@ -67,6 +67,11 @@ sources.VDD = [
   ["M9", 448.740, 25.000],
   ["M9", 448.740, 28.200],
   ["M9", 448.740, 31.400],
+  ["M9", 488.740, 18.600],
+  ["M9", 488.740, 21.800],
+  ["M9", 488.740, 25.000],
+  ["M9", 488.740, 28.200],
+  ["M9", 488.740, 31.400],
   ["M9", 28.740, 68.600],
   ["M9", 28.740, 71.800],
   ["M9", 28.740, 75.000],
@@ -249,4 +254,9 @@ sources.VSS = [
   ["M9", 445.540, 75.000],
   ["M9", 445.540, 78.200],
   ["M9", 445.540, 81.400],
+  ["M9", 485.540, 68.600],
+  ["M9", 485.540, 71.800],
+  ["M9", 485.540, 75.000],
+  ["M9", 485.540, 78.200],
+  ["M9", 485.540, 81.400],
 ]

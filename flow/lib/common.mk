@@ -64,6 +64,7 @@ export SKIP_REPORT_METRICS    = 1
 # ----------------------------------------------------------------------------
 
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_LIB)/clock_gates.tcl
 export POST_CTS_TCL           = $(LEVEL_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN      = 20
 

@@ -42,6 +42,10 @@ set areas [dict create cells 0.0 macros 0.0 taps 0.0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
+  # Fill and decap are left out, as in the sign-off placement figures
+  if { [$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match DECAP* $name] } {
+    continue
+  }
   set area [expr { [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]] }]
   if { [$master isBlock] } {
     dict incr counts [expr { [string match fakeram* $name] ? "macros" : "blocks" }]

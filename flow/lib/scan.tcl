@@ -299,3 +299,52 @@ proc scan_stitch { domain ports chain_file max_length } {
   }
   utl::info FLW 906 "Scan: $domain, [llength $flops] flops in $count chains."
 }
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# buffer_ports skips inputs under case analysis (scan_en, test_mode) and the
+# scan outputs, which are tied low until the chains are stitched, so these
+# get their buffer here. The buffer stands at the port, and repair_design
+# then builds the scan enable's fanout tree behind it.
+proc scan_port_buffer { name master_name } {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if { $bterm == "NULL" } {
+    utl::error FLW 907 "Port $name is not in the design."
+  }
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if { [string match "BUF*" [[[$iterm getInst] getMaster] getName]] \
+           && [llength [$net getITerms]] == 1 } {
+      return
+    }
+  }
+
+  set master [[ord::get_db] findMaster $master_name]
+  regsub -all {[][]} $name "_" base
+  set inst [odb::dbInst_create $block $master "${base}_port_buffer"]
+  set port_net [odb::dbNet_create $block "${base}_port"]
+  if { [$bterm getIoType] eq "INPUT" } {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $port_net
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $port_net
+  } else {
+    $bterm disconnect
+    $bterm connect $port_net
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $port_net
+  }
+
+  # At the port, inside the core
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr { max([$core xMin], min([$core xMax] - [$master getWidth], [$box xMin])) }]
+  set y [expr { max([$core yMin], min([$core yMax] - [$master getHeight], [$box yMin])) }]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}

@@ -62,3 +62,20 @@ export PLACE_DENSITY = 0.60
 # Buffers on wires that cross a partition are legalized into the channels.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}
 export SCAN_CHAINS   = clk 32 41 pclk 42 42
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree builder's own choice is BUFx24 for every buffer. It put buffers
+# over the partitions and, with dummy loads, a three-level tree on each of
+# the relay station's ten gated nets, until legalization in the channel
+# failed on 184 cells (run T7). Smaller buffers below a BUFx24 root, larger
+# clusters, no dummy loads and buffers kept off the partitions keep the
+# channels legal.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+                  -obstruction_aware -sink_clustering_size 40 -sink_clustering_max_diameter 60 \
+                  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+                  -root_buf BUFx24_ASAP7_75t_L
+export PRE_CTS_TCL          = $(LEVEL_DIR)/pre_clock.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_route.tcl
