@@ -514,6 +514,20 @@ if {$max_layer ne $top_layer} {
 } elseif {[llength $high] > 0} {
   report FAIL routing_layers "pins above $top_layer: [join [lrange $high 0 4] {, }]"
 } else {
+  # Layers that a routed wire uses, from its encoded path
+  proc wire_layers {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layers {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL"} {
+        lappend layers [$layer getName]
+      }
+    }
+    return [lsort -unique $layers]
+  }
+
   set wired 0
   set above {}
   foreach net [$block getNets] {
@@ -521,7 +535,7 @@ if {$max_layer ne $top_layer} {
       continue
     }
     incr wired
-    foreach layer [lsort -unique [lmap shape [[$net getWire] getGeometry] {[$shape getTechLayer] getName}]] {
+    foreach layer [wire_layers [$net getWire]] {
       if {[string range $layer 1 end] > $top_number} {
         lappend above "[$net getName] on $layer"
       }

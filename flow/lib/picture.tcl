@@ -17,7 +17,11 @@ proc save_picture { level stage } {
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Instances/*" visible true
-  gui::set_display_controls "Nets/*" visible false
+  # Routed levels show their signal wires, without the fill cells
+  gui::set_display_controls "Nets/*" visible [expr { $stage ne "place" }]
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Shape Types/Pins" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true

@@ -65,6 +65,34 @@ soft_blockage [expr { $sram_x - 3.0 }] $core_bottom [expr { $sram_x - 1.0 }] $sr
 # Regions
 # ----------------------------------------------------------------------------
 
+# A gate whose outputs reach only the region's members and partition pins
+# belongs with them, such as the relay station's pointer decode and read
+# mux. Left free, the placer put them in the next channel, and 749 of the
+# relay's nets crossed partition 1 on M6, overflowing global routing (T7).
+proc feeds_only { inst group } {
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0 } {
+      return 0
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if { $other_inst eq $inst || [[$other_inst getMaster] isBlock] } {
+        continue
+      }
+      if { [$other_inst getGroup] ne $group } {
+        return 0
+      }
+      incr loads
+    }
+  }
+  return [expr { $loads > 0 }]
+}
+
 proc region_for { name patterns x1 y1 x2 y2 } {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
@@ -88,7 +116,7 @@ proc region_for { name patterns x1 y1 x2 y2 } {
 
   # Logic that connects only to this region's registers and to partition
   # pins joins it, so that the fence keeps no member's own gates outside.
-  for { set pass 0 } { $pass < 3 } { incr pass } {
+  for { set pass 0 } { $pass < 6 } { incr pass } {
     foreach inst [$block getInsts] {
       if { [$inst getGroup] != "NULL" || [[$inst getMaster] getType] ne "CORE" } {
         continue
@@ -123,6 +151,9 @@ proc region_for { name patterns x1 y1 x2 y2 } {
         }
       }
       if { $inside && $neighbours > 0 } {
+        $group addInst $inst
+        incr members
+      } elseif { [feeds_only $inst $group] } {
         $group addInst $inst
         incr members
       }
