@@ -22,8 +22,9 @@ floorplan and budgets in the specification.
 2. Outline and Pin Edges
 ========================
 
-The block is a strip 100 um high, which the neighbours fix. Its length is
-fixed at RTL freeze and is estimated at 477 um (specification, section 9.1).
+The block is a strip 500 um long and 100 um high (50,000 um2), a 5:1 outline
+fixed at RTL freeze (specification, section 9.1). Each partition is 92.016 x
+96.12 um.
 Coordinates below are counted from the strip's south-west corner. The pins
 face the neighbours as follows.
 

@@ -64,3 +64,102 @@ is 5 ns of the APB period. No layout can meet it. ``apb_pready`` now comes
 from its register alone and falls with the APB registers' reset, at the
 second or third ``pclk`` edge. The bench checks it from the third edge on.
 Every other path met its budget at placement.
+
+3. Partition Runs P8 and P9
+===========================
+
+Run P8 repeated P7 from global placement with the scan port buffers. The
+scan enable's 3,010 loads were driven through a tree, and every scan output
+had its buffer. The full sign-off run then failed on one item only::
+
+    fail slew/func/SS: 3 pins over; worst u_score.gen_bank[5].u_bank.u_cg.u_icg/GCLK 0.3381 ns (at most 0.32)
+
+Each SRAM's clock pin is the only load of its bank's clock gate, which the
+RTL instantiates as an ICGx1. The tree builder leaves a net with one sink
+unbuffered, so the gate drove the SRAM pin and its wire alone. The clock
+stage now resizes every clock gate that drives a macro to ICGx3 before the
+tree is built (eight in the partition, two at the top).
+
+Run P9 repeated P8 from the clock tree and signed off. The table below
+compares the three runs. Timing is from the sign-off command at SS (setup)
+and FF (hold), with extracted parasitics.
+
+=========================  ==========  ==========  ==========
+Figure                     P7          P8          P9
+=========================  ==========  ==========  ==========
+placed cells               12,302      12,346      12,318
+hold repair cells (CTS)    3,144       3,139       3,111
+utilization                59.9%       60.1%       60.0%
+setup slack, SS            +26.6 ps    +24.2 ps    +12.4 ps
+hold slack, FF             +16.0 ps    +18.4 ps    +13.5 ps
+clock skew                 31.8 ps     --          27.2 ps
+clock slew                 42.1 ps     --          47.3 ps
+detailed route markers     0           0           0
+detailed route time        37 min      27 min      20 min
+power at SS                21.2 mW     --          21.2 mW
+IR drop                    0.25%       --          0.29%
+verdict                    FAIL        OPEN        PASS
+=========================  ==========  ==========  ==========
+
+P9's global route used 29.2% of M2 to M5 with no overflow (M3 43.3%). The
+worst setup path at SS runs from ``scan_in[7]`` through two hold delay cells
+to the first flop of its chain, since the scan inputs have a minimum input
+delay of 0 against the mean clock arrival and a maximum of 780 ps. The
+faster ICGx3 gates moved the SRAM clocks 12 ps earlier, which the read paths
+out of the banks lost. P8's and P9's power and clock figures were read from
+the sign-off reports; P8's dashes are figures that were not kept.
+
+The partition's own checks then ran on P9's routed netlist. Scan shift
+passed through all eight chains (371 and 372 flops, polarity as listed), the
+four-state run found every control output and all 37 clock gate enables
+known after reset, and the target script passed every target but
+utilization::
+
+    FAIL utilization        60.0% of 8544 um2, target 54% +/- 3
+
+The 54% is the sizing rule of the partition's floorplan, met at placement
+(54.4% in P9's placed database). The clock tree and the hold repair of the
+scan shift paths, about 3,100 delay cells, then raise it to 60.0%. The miss
+is listed in ``signoff/pending``.
+
+4. Top Run T7
+=============
+
+Run T7 placed the top on P8's views (the abstract is the same for P7 to P9)
+at -32.0 ps, within the 55 ps allowed at placement. Its clock tree stage
+then stopped three times in the stage's own legalization::
+
+    [INFO CTS-0011]  Clock net "clk" for macros has 51 sinks.
+    [INFO CTS-0011]  Clock net "clk_regs" for registers has 445 sinks.
+    [INFO CTS-0036]  inserted 59 delay buffers
+    [ERROR DPL-0036] Detailed placement failed.
+
+The tree builder chose BUFx24 for every buffer, built a three-level tree
+with dummy loads on each of the relay station's ten gated nets (101 sinks
+each), and put the latency buffers that balance the top's registers against
+the partitions' insertion delay (about 300 ps at SS) over partitions 1 and
+2, near the ``clk`` port at the strip's centre. The stage legalizes with a
+reach of 500 sites and 100 rows, and the 10 um channels offered no free
+site within it: 184 cells failed. Smaller buffers (BUFx4 to BUFx12f under a
+BUFx24 root), no dummy loads, clusters of 40 within 60 um and an
+obstruction-aware tree left 130 and then 121 failures. The stock stages'
+legalization now takes the reach that the top's placement uses (1,000 sites,
+200 rows), and the tree then legalized with no failure. The hold repair
+inserted 2,880 delay cells for 3,364 endpoints.
+
+Global routing then overflowed on M6 over partitions 1 and 2, by 46,856
+in all, after 18 of its 30 extra iterations, and the run was stopped::
+
+    violation type: Horizontal congestion
+        srcs: net:_00026_ net:_03658_ ...
+        comment: capacity:3 usage:9 overflow:6
+        bbox = (267.9000, 59.2800) - (268.4700, 59.8500) on Layer -
+
+Over a partition the top can route horizontally on M6 alone (the partition
+blocks M1 to M5, and M8 carries the grid), about 1,100 tracks after the
+global router's 25% reserve. 1,514 nets crossed partition 1 from side to
+side, 749 of them driven by relay station registers. The relay's registers
+are fenced in the middle channel, but its pointer decode and read multiplexers
+were free, and the placer had put them in the channel beside partition 1,
+so its internal nets ran across it. The relay region now also takes every
+gate whose outputs reach only the relay's members and partition pins.

@@ -11,44 +11,55 @@ Runs Table
 1. Runs
 =======
 
-The table below lists every synthesis and placement run of both levels.
-Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% on the typical-only SRAM
-and partition views and 33 ps of setup uncertainty, with ideal clocks and
-placement parasitics. Hold is at FF before the clock tree. Overflow and DRC
-counts come from global and detailed routing, which no run has reached yet.
-Area is the standard-cell area without taps and macros. The records of the
-runs are in ``synthesis.rst``, ``placement.rst`` and
-``clock_tree_trial.rst``. C1 stopped in its hold repair, so it has no
-setup figure. C1 and C2 are trials outside ``make flow``, and their hold
-figures are after the tree and its hold repair.
+The table below lists every synthesis, placement and layout run of both
+levels. Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% on the
+typical-only SRAM and partition views and 33 ps of setup uncertainty. For
+placement runs it is with ideal clocks and placement parasitics, and hold
+is at FF before the clock tree. For sign-off runs it is the sign-off
+command's, with propagated clocks and extracted parasitics, and hold is at
+FF. Overflow comes from global routing and DRC from the router's checker
+and the DRC deck. Area is the standard-cell area without taps, fill and
+macros. The records of the runs are in ``synthesis.rst``,
+``placement.rst``, ``clock_tree_trial.rst`` and ``routing.rst``. C1 stopped
+in its hold repair, so it has no setup figure. C1 and C2 are trials outside
+``make flow``, and their hold figures are after the tree and its hold
+repair. T7's timing is from its placement, and its overflow is the global
+router's after 18 of 30 extra iterations, when the run was stopped.
 
-=====  ==========  ============  =======  ========  ========  ========  =====  ========
-Run    Level       Stage         WNS ps   TNS ps    Hold ps   Overflow  DRC    Area um2
-=====  ==========  ============  =======  ========  ========  ========  =====  ========
-S1     partition   synthesis     --       --        --        --        --     1,294.5
-S2     partition   synthesis     --       --        --        --        --     1,126.0
-S3     partition   synthesis     --       --        --        --        --     1,482.7
-S4     top         synthesis     --       --        --        --        --     2,854.3
-S5     partition   synthesis     --       --        --        --        --     1,482.7
-P1     partition   placement     +81.3    0         -7.8      --        --     --
-P2     partition   placement     +105.0   0         -9.4      --        --     1,493.7
-P3     partition   placement     +90.1    0         -9.1      --        --     --
-P4     partition   placement     +83.1    0         -9.5      --        --     --
-P5     partition   placement     +116.5   0         -9.3      --        --     1,709.8
-P6     partition   placement     +64.8    0         -8.5      --        --     1,706.1
-T1     top         placement     -160.9   -2,850    --        --        --     --
-T2     top         placement     -307.8   -2,253    -8.4      --        --     --
-T3     top         placement     -171.0   -639.4    -9.5      --        --     --
-T4     top         placement     -97.8    -471.5    -8.5      --        --     3,411.6
-T5     top         placement     -3.2     -3.2      -9.6      --        --     3,410.4
-C1     partition   clock tree    --       --        -51.6     --        --     --
-C2     partition   global route  +9.0     0         +20.1     0         --     --
-=====  ==========  ============  =======  ========  ========  ========  =====  ========
+=====  =========  ============  ========  ========  =======  ========  =====  ========
+Run    Level      Stage         WNS ps    TNS ps    Hold ps  Overflow  DRC    Area um2
+=====  =========  ============  ========  ========  =======  ========  =====  ========
+S1     partition  synthesis     --        --        --       --        --     1,294.5
+S2     partition  synthesis     --        --        --       --        --     1,126.0
+S3     partition  synthesis     --        --        --       --        --     1,482.7
+S4     top        synthesis     --        --        --       --        --     2,854.3
+S5     partition  synthesis     --        --        --       --        --     1,482.7
+P1     partition  placement     +81.3     0         -7.8     --        --     --
+P2     partition  placement     +105.0    0         -9.4     --        --     1,493.7
+P3     partition  placement     +90.1     0         -9.1     --        --     --
+P4     partition  placement     +83.1     0         -9.5     --        --     --
+P5     partition  placement     +116.5    0         -9.3     --        --     1,709.8
+P6     partition  placement     +64.8     0         -8.5     --        --     1,706.1
+T1     top        placement     -160.9    -2,850    --       --        --     --
+T2     top        placement     -307.8    -2,253    -8.4     --        --     --
+T3     top        placement     -171.0    -639.4    -9.5     --        --     --
+T4     top        placement     -97.8     -471.5    -8.5     --        --     3,411.6
+T5     top        placement     -3.2      -3.2      -9.6     --        --     3,410.4
+C1     partition  clock tree    --        --        -51.6    --        --     --
+C2     partition  global route  +9.0      0         +20.1    0         --     --
+P7     partition  sign-off      +26.6     0         +16.0    0         0      2,194.5
+P8     partition  sign-off      +24.2     0         +18.4    0         0      2,215.0
+P9     partition  sign-off      +12.4     0         +13.5    0         0      2,209.8
+T6     top        placement     -3,972.8  -4,091.0  -12.0    --        --     --
+T7     top        global route  -32.0     -109.3    --       46,856    --     --
+=====  =========  ============  ========  ========  =======  ========  =====  ========
 
 S1 to S3 and S5 have hold-queue depths of 12, 8, 16 and 16. Synthesis areas
 are the Liberty areas without the SRAMs. P1 to P3 have a depth of 12, and P4
 to P6 a depth of 16. T3, T4 and T5 were placed on the views of P4, P5 and
-P6. P6 and T5 are the current RTL and scripts. A dash marks a figure that
+P6, and T6 and T7 on those of P7 and P8. P7 to P9 ran with the RTL of the
+APB reset change and differ in their scan port buffers (P8) and SRAM clock
+gates (P9). A dash marks a figure that
 the run did not record or that its stage cannot give.
 
 2. Function Runs
