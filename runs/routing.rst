@@ -163,3 +163,46 @@ are fenced in the middle channel, but its pointer decode and read multiplexers
 were free, and the placer had put them in the channel beside partition 1,
 so its internal nets ran across it. The relay region now also takes every
 gate whose outputs reach only the relay's members and partition pins.
+
+5. Top Runs T8 and T9
+=====================
+
+Run T8 placed the top with the wider relay region. The region took 4,235
+instances (715 um2 of cells), and placement met timing at +13.5 ps. The
+middle channel was 76% full, against 43% in T7::
+
+    ch1 cells 3156 area 319.5 of 975.8 = 32.7%
+    ch2 cells 4680 area 736.0 of 971.1 = 75.8%
+    ch3 cells 1035 area 47.2 of 971.1 = 4.9%
+
+The clock tree then legalized, but its hold repair stopped at -119.2 ps
+after 74 delay cells, from -419.1 ps on 4,283 endpoints, and the
+legalization after the repair had not ended after 30 minutes, with the
+tree's and the repair's cells looking for room in the full channel. The
+run was stopped. Run T9 puts the relay station's lane for partition 3 in
+the channel west of that partition (1,959 instances) and the rest in the
+middle channel (2,029 instances).
+
+The hold misses come from the tree, not from the data paths. A trial of
+the tree alone on T8's placement, with the placement's parasitics, gave the
+clock arrivals below at SS.
+
+====================  =========  ========  ========  ========
+Registers             Count      Min ps    Mean ps   Max ps
+====================  =========  ========  ========  ========
+``u_input``           624        281.5     559.4     625.8
+``u_order``           338        335.8     564.3     601.0
+``u_table``           2,252      451.5     573.6     594.4
+relay entries         816        454.9     602.0     613.6
+partition pins        4          320.7     --        325.4
+====================  =========  ========  ========  ========
+
+The partitions' pins arrive near 320 ps and their flops about 260 ps later
+(the views' clock tree path), so the builder delays the top's registers to
+about 570 ps with a chain of delay buffers. It does so for the register
+tree and for some clock gates but not for others: the gate of
+``u_input.head_word`` hangs three delay buffers from the root and its flops
+arrive at 415 ps, while the cloned gate of ``u_input.skid_word`` hangs
+eleven and its flops arrive at 607 ps. The path between them misses hold by
+118.6 ps before any repair. The same trial with ``-balance_levels`` gave the
+same tree.

@@ -15,86 +15,104 @@ quad in acceptance order. It is built on ASAP7 at 900 MHz in two levels:
 `vrs_resolver`. The scoreboard uses eight `fakeram7_128x64` banks per
 partition, because the memory release withdraws the 256x64 SRAM.
 
-![Top level after placement](runs/vrs_resolver_place.png)
+![Partition after routing](runs/vrs_partition_final.png)
 
-The picture shows the top after placement (run T5): the top region at the
-west end, then partitions 0 to 3.
+The picture shows the routed partition of run P9, with its fill cells left
+out: the eight scoreboard banks in two columns at the west and east edges
+and the logic between them.
 
 ## Status
 
-The layout figures below come from commit f3d4c8e (RTL, constraints and
-flow), runs P6 and T5 of `runs/runs.rst`. The function figures come from the
-sign-off command's runs on the RTL and bench of commit 685404c, whose RTL
-differs from f3d4c8e in comments only. The design is not signed off: it has been carried through
-placement, and the clock tree, routing, GDS and the full sign-off run are
-still to come.
+The RTL is frozen at commit 2972d8c (section RTL Freeze below). The
+partition is signed off: run P9 (flow of commit 8165cf3, RTL of 2972d8c)
+gives SIGNOFF PASS on every check of the sign-off command. The top is not
+signed off. It is placed in the fixed outline at +13.5 ps (run T8), and its clock tree, routing and GDS are still open: the tree builder balances the top's registers against the partitions' insertion delay unevenly across the clock gates, which leaves hold misses of up to 419 ps before repair, and the relay station filled the middle channel (`runs/routing.rst`, sections 4 and 5).
 
 | Item | State |
 | --- | --- |
 | Specification, interface, design review, integration notes | written (`doc/`) |
 | Protocol models | both run clean under `make model` (5.6 million and 3.5 million states) |
-| RTL of both levels | complete at full size, lint clean |
-| Testbench | 12 of 12 runs pass at both levels, coverage passes |
-| Mutants | top 28 of 30 and 20 of 20 caught; partition 28 of 30 and 18 of 20; both pass |
-| Partition placement | WNS +64.8 ps at SS, 54.1% utilization (P6) |
-| Top placement | WNS -3.2 ps at SS, within the 55 ps allowed at this stage (T5) |
-| Early sign-off (constraints, taps) | passes at both levels |
-| Floorplan and scan target script | passes at both placed levels |
-| Clock tree | trials on the partition outside `make flow`: C1 stopped in its hold repair; C2 reached global route with no overflow, +9.0 ps setup at SS and +20.1 ps hold at FF |
-| Routing, GDS, full sign-off | not run |
-| Scan shift simulation, four-state simulation, flat timing | not written |
+| RTL of both levels | frozen at 2972d8c, lint clean |
+| Testbench | 12 of 12 runs pass at both levels |
+| Coverage | partition 100% of lines and branches; top 98.0% of lines and 97.8% of branches |
+| Mutants | partition 28 of 30 and 18 of 20 caught; top 29 of 30 and 20 of 20; both pass |
+| Partition | routed, GDS, SIGNOFF PASS (P9) |
+| Top | placed at +13.5 ps setup (T8); clock tree, routing, GDS and the full sign-off run open |
+| Scan shift simulation | partition passes, 8 chains (P9); top not run (no routed netlist) |
+| Four-state simulation | partition passes, 7 control outputs and 37 clock gates known (P9); top not run (no routed netlist) |
+| Flat timing across the levels | not run: needs the top's routed netlist and parasitics |
+| Floorplan and scan target script | partition placed database passes; routed database misses utilization (60.0% against 54%); top not run on a routed database |
+| CI (`.ci/run`) | 7 of 7 steps pass on a clean clone in 7.2 minutes (commit 6a237f1) |
 
-The open items of the sign-off command stand in `signoff/pending`, each
-with its figure or reason.
+The open items of the sign-off command and of the project's own checks
+stand in `signoff/pending`, each with its figure or reason.
 
 ## Targets
 
-The table below holds each target against its measured figure. Timing
-figures are placement estimates with ideal clocks and typical-only SRAM
-and partition views.
+The table below holds each target against its measured figure, with the
+run that gave it. Timing figures are the sign-off command's, with
+extracted parasitics, 5% OCV and 10% on the typical-only SRAM views.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 5% OCV, 33 ps uncertainty | 900 MHz, WNS >= 0 | partition +64.8 ps, top -3.2 ps (placement) | P6, T5 |
-| Hold at FF, 8 ps uncertainty | >= 0 | partition -8.5 ps, top -9.6 ps, before the clock tree and its repair | P6, T5 |
-| APB clock | 100 MHz, asynchronous | constrained, crossings bounded to 1,111 ps; met at placement | T5 |
-| Modes | functional and scan shift | both constrained; early sign-off passes | `make early` |
-| Scan chains | at most 600 flops, one domain | partition 8 of 372; top 10 of 441 (clk) and 1 of 59 (pclk) | P6, T5 |
-| SLVT share | at most 25% | partition 9.6%, top 6.4% | P6, T5 |
-| Partition utilization | 54% | 54.1% | P6 |
-| Channels | at most 10 um | 9.98, 9.94, 9.94 um | T5 |
-| Layers | partition M1-M5, top M1-M7, power M8-M9 | set in the flow and checked by the target script; nothing routed yet | P6, T5 |
-| Static IR drop | 0.4% partition, 1.6% top | not measured | -- |
-| 256x64 SRAM | none in any view | none in 84 views | `make check-no-256x64` |
+| Core clock at SS, 33 ps uncertainty | 900 MHz, WNS >= 0 | partition +12.4 ps; top +13.5 ps at placement | P9, T8 |
+| Hold at FF, 8 ps uncertainty | >= 0 | partition +13.5 ps; top open (-419.1 ps before repair, T8) | P9, T8 |
+| APB clock | 100 MHz, asynchronous | crossings bounded to 1,111 ps | constraints |
+| Modes | functional and scan shift | both timed at SS, TT and FF | P9, T8 |
+| Scan chains | at most 600 flops, one domain | partition 8 of 372; top 10 of 441 (clk) and 1 of 59 (pclk) | P9, T8 |
+| SLVT share | at most 25% | partition 7.4%; top not measured on T8 | P9, T8 |
+| Partition utilization | 54% | 54.4% placed, 60.0% routed (miss) | P9 |
+| Channels | at most 10 um | 9.98, 9.94, 9.94 um | T8 |
+| Layers | partition M1-M5, top M1-M7, power M8-M9 | partition routed on M2-M5; top not routed | P9, T8 |
+| Static IR drop at SS | 0.4% partition, 1.6% top | partition 0.29%; top not measured | P9, T8 |
+| 256x64 SRAM | none in any view | none in 93 built views, the partition's routed netlist and GDS among them | `make check-no-256x64` |
 | One-cycle forward | 1 cycle | 1 | bench, forward |
 | First write of a coarse quad | at most 11 cycles | 7 | bench, latency |
 | Sustained rate at a hold limit of 8 | 16 pixels per cycle | 16.000 | bench, workload |
-| Partition size | about 20,000 cells (estimate) | 8,611 placed at a hold depth of 16, the largest accepted | P6 |
-| Top size | about 12,000 cells (estimate), ceiling 24,000 | 22,106 placed | T5 |
-| Outline | 5:1 strip | 489.06 x 100 um (4.9:1), fixed at RTL freeze | T5 |
+| Partition size | about 20,000 cells (estimate) | 7,906 logic cells, 12,318 placed | P9 |
+| Top size | about 12,000 cells (estimate), ceiling 24,000 | 22,106 placed (T5) | T5 |
+| Outline | 5:1 strip | 500 x 100 um (50,000 um2); partition 92.016 x 96.12 um (8,844.6 um2) | fixed at RTL freeze |
+| Power at SS | -- | partition 21.2 mW (18.6 mW of it in the SRAMs' estimate); top not measured | P9, T8 |
 
 The partition is far below its planned size because the plan's unit
 estimates were high (the hold queue costs about 232 cells an entry), and no
 logic is added to reach a size. The top is above its estimate, mainly in
-the completion table and the relay station.
+the completion table and the relay station. About a quarter of each level's
+placed cells are delay cells that the hold repair puts on the scan shift
+paths, which join neighbouring flops with no logic between them.
+
+## RTL Freeze
+
+The RTL of both levels is frozen at commit 2972d8c. The last changes before
+the freeze came from a second review of the plan (review rows R22 to R25:
+the APB registers now take their reset through a two-flop synchronizer)
+and from placement run T6 (`apb_pready` comes from its register alone).
+From the freeze on, an RTL change needs a reason from a report, a review or
+a failing test, named in its commit. The outline is fixed at the freeze:
+the strip is 500 x 100 um and each partition 92.016 x 96.12 um
+(specification, section 9.1). Coverage has joined the function runs in CI.
 
 ## Use
 
 The tools the project needs are installed on the build machine: the
 project's sign-off command `signoff` (version 1.6d), OpenROAD-flow-scripts
-with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog,
-KLayout, and Rumur (Debian package `rumur`) for the protocol models.
+with OpenROAD and Yosys (with `read_slang`), OpenSTA (`sta`), Verilator,
+Icarus Verilog, KLayout, and Rumur (Debian package `rumur`) for the
+protocol models.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The test command: `signoff run --only lock,design,bench,mutants` at both levels. CI runs it from `.ci/run`, followed by the steps below. |
+| `make test` | The test command: `signoff run --only lock,design,bench,coverage,mutants` at both levels. CI runs it from `.ci/run`, followed by the steps below. |
 | `make ci-place` | Setup, partition synthesis, floorplan and global placement, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. |
 | `make early` | `signoff run --early` on both levels. |
 | `make check-targets`, `make check-no-256x64`, `make check-faults` | The project's floorplan and scan target check, the 256x64 search, and each of them failing once on its bad input in `tests/cases/`. |
-| `make flow` | Both levels from the RTL through placement: setup, synthesis, scan, floorplan, power grid, placement, partition views. |
+| `make flow` | Both levels from the RTL to GDS: synthesis, scan, floorplan, power grid, placement, clock tree, routing, fill, GDS and the partition's views. |
+| `make signoff` | `make flow`, then the sign-off command on both levels and the project's own checks (`own-checks`): target script on the placed and routed databases, 256x64 search, scan shift, four-state, flat timing, and the bad inputs of each. It takes hours and runs outside CI. |
+| `make scan-shift`, `make four-state`, `make flat-timing`, `make own-faults` | The project's own checks on the sign-off command's final netlists and parasitics. |
 | `make model` | The two Murphi models (outside CI, about five minutes). |
 
-Build results go to `build/`, which may be a link to a cache folder.
+Build results go to `build/`, which may be a link to a cache folder. Each
+stage is redone when the content of its inputs changes.
 
 ## Documents
 
@@ -106,4 +124,4 @@ Build results go to `build/`, which may be a link to a cache folder.
 | `doc/models.rst` | The Murphi models and what they found. |
 | `doc/verification.rst` | The testbench, its runs and figures. |
 | `doc/integration.rst` | Integration notes: outline, pins, clocks, power feed points, scan. |
-| `runs/` | The runs table and the records of runs that decided something. |
+| `runs/` | The runs table, the records of runs that decided something, the sign-off figures (`signoff.csv`) and the layout pictures. |
