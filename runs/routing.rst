@@ -179,9 +179,13 @@ The clock tree then legalized, but its hold repair stopped at -119.2 ps
 after 74 delay cells, from -419.1 ps on 4,283 endpoints, and the
 legalization after the repair had not ended after 30 minutes, with the
 tree's and the repair's cells looking for room in the full channel. The
-run was stopped. Run T9 puts the relay station's lane for partition 3 in
+run was stopped. Run T9 put the relay station's lane for partition 3 in
 the channel west of that partition (1,959 instances) and the rest in the
-middle channel (2,029 instances).
+middle channel (2,029 instances). Its placement ended at -456.3 ps (TNS
+-32,577 ps): the lane's inputs then come from the top region across three
+partitions in one cycle, which the middle channel exists to avoid. The
+floorplan went back to T8's, and T8's placement was taken into the clock
+tree again (T8b) to see its global route.
 
 The hold misses come from the tree, not from the data paths. A trial of
 the tree alone on T8's placement, with the placement's parasitics, gave the

@@ -23,8 +23,10 @@ macros. The records of the runs are in ``synthesis.rst``,
 ``placement.rst``, ``clock_tree_trial.rst`` and ``routing.rst``. C1 stopped
 in its hold repair, so it has no setup figure. C1 and C2 are trials outside
 ``make flow``, and their hold figures are after the tree and its hold
-repair. T7's timing is from its placement, and its overflow is the global
-router's after 18 of 30 extra iterations, when the run was stopped.
+repair. T7's and T8's setup figures are from their placement, T7's
+overflow is the global router's after 18 of 30 extra iterations, when the
+run was stopped, and T8's hold figure is after the clock tree's hold
+repair, which stopped short.
 
 =====  =========  ============  ========  ========  =======  ========  =====  ========
 Run    Level      Stage         WNS ps    TNS ps    Hold ps  Overflow  DRC    Area um2
@@ -52,6 +54,8 @@ P8     partition  sign-off      +24.2     0         +18.4    0         0      2,
 P9     partition  sign-off      +12.4     0         +13.5    0         0      2,209.8
 T6     top        placement     -3,972.8  -4,091.0  -12.0    --        --     --
 T7     top        global route  -32.0     -109.3    --       46,856    --     --
+T8     top        clock tree    +13.5     0         -119.2   --        --     --
+T9     top        placement     -456.3    -32,577   --       --        --     --
 =====  =========  ============  ========  ========  =======  ========  =====  ========
 
 S1 to S3 and S5 have hold-queue depths of 12, 8, 16 and 16. Synthesis areas

@@ -72,13 +72,9 @@ export SCAN_CHAINS   = clk 32 41 pclk 42 42
 # the relay station's ten gated nets, until legalization in the channel
 # failed on 184 cells (run T7). Smaller buffers below a BUFx24 root, larger
 # clusters, no dummy loads and buffers kept off the partitions keep the
-# channels legal. The top's registers behind clock gates arrived 432 to 642
-# ps (u_input) and 354 to 629 ps (u_order) after the root, against about
-# 600 ps for the partitions' flops, so the gated branches are balanced by
-# level as well.
+# channels legal.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
                   -obstruction_aware -sink_clustering_size 40 -sink_clustering_max_diameter 60 \
-                  -balance_levels \
                   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
                   -root_buf BUFx24_ASAP7_75t_L
 export PRE_CTS_TCL          = $(LEVEL_DIR)/pre_clock.tcl

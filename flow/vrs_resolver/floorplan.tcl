@@ -167,16 +167,10 @@ proc region_for { name patterns x1 y1 x2 y2 } {
 # get none: their ports and SRAMs draw them to the north edge and the top
 # region.
 
-# The relay station drives partitions 2 and 3, its lane for partition 3
-# from the channel west of that partition and the rest from the channel
-# between partitions 1 and 2. With both lanes and their read multiplexers
-# the middle channel was 76% full at placement, and its tree and repair
-# cells no longer legalized (run T8). The core reset synchronizer is left
-# free: it drives the top region's registers, and the partitions and the
-# relay take it through a register of their own, a full cycle away.
-set lane_left [expr { [lindex $part_left 2] + $part_width }]
-region_for channel_east [list {*u_relay.g_lane\\\[1\\\]*}] \
-  $lane_left $core_bottom [expr { $lane_left + $channel }] $core_top
+# The relay station drives partitions 2 and 3 from the channel between
+# partitions 1 and 2. The core reset synchronizer is left free: it drives
+# the top region's registers, and the partitions and the relay take it
+# through a register of their own, a full cycle away.
 set relay_left [expr { [lindex $part_left 1] + $part_width }]
 region_for channel {*relay*} \
   $relay_left $core_bottom [expr { $relay_left + $channel }] $core_top
