@@ -16,9 +16,10 @@ Each was fixed in the architecture, and no target was relaxed. A later change
 to the architecture is reviewed in the same way and its findings are added
 here. Findings R15 to R20 came later, from the Murphi models and from writing
 them (``doc/models.rst``, sections 6 and 7), and are fixed in the design as
-built. R21 came from the first placement of the top. R22 to R25 came from a
+built. R21 came from the first placement of the top. R22 to R26 came from a
 second review of the plan. The design as built already handled R22 to R24,
-and R25 was fixed in the RTL.
+R25 was fixed in the RTL, and R26 is a rule for the top's analysis, which
+is not built yet.
 
 1. Findings
 ===========
@@ -102,6 +103,9 @@ R25   an APB reset asserted between    moderate  8.2       apb_reset (reset at
       ``pclk`` edges sends the core a                      a send) and the
       hold limit with mixed bits                           reset assertion in
                                                            ``vrs_resolver``
+R26   the top's IR drop check has no   moderate  10        top ``ir`` item of
+      load for the partitions                              the sign-off run
+                                                           (not built)
 ====  ===============================  ========  ========  ====================
 
 2. Failing Cases
@@ -342,3 +346,12 @@ assertion in ``vrs_resolver`` fails when the reset of the APB registers
 changes while ``pclk`` is low, and the ``apb_reset`` run drops ``presetn``
 0.1 ns before the edge that starts a ``CONTROL`` send.
 
+**R26.** At 2 mW each, 64 mW of the 34 SRAMs' power is inside the
+partitions, and the partitions are handed up as an abstract and a timing
+model with no power. A top analysis from these inputs alone would load the
+M8 and M9 grid with little more than the top's own cells and could pass at
+1.6% while the real grid carries at least 64 mW more. The specification
+(section 10) now requires each partition's pins to carry its signed-off SS
+power, SRAMs included, and the check to fail without it. The sign-off
+command loads a hardened block with its own run's power by default (21.2 mW
+for run P9). The top's ``ir`` item will show it once the top is routed.

@@ -813,6 +813,13 @@ pins and its own cells
 per rail in all                             2.0        12.6
 ==========================================  =========  ========
 
+The top's analysis must load every partition's supply pins with that
+partition's signed-off power at SS, its SRAMs' 16 mW included (21.2 mW in
+run P9), and must fail when a partition has no load. The sign-off command
+does this by default for a hardened block, from the block's own run, and
+the top's ``levels`` check needs that run to pass. Without the load the
+grid above the partitions would carry little more than the top's own cells.
+
 The top's share assumes that the chip feeds each rail at points under pad
 footprints rather than at single points. An estimate for a grid in this kit
 at 1.6 W/mm2 gave 2.7% with point sources and 1.3% under 16 um pads, and the

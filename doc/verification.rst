@@ -590,3 +590,7 @@ The bench leaves the following unchecked.
   ``clk`` edges.
 - Test mode beyond the APB reset bypass. Every other run holds
   ``test_mode`` low.
+- The partitions' load in the top's IR drop analysis (review row R26). The
+  top's sign-off run must show each partition loaded with its own run's
+  power at SS (21.2 mW in run P9) in its ``ir`` item. The top is not routed
+  yet, so this has not run.
