@@ -210,3 +210,18 @@ arrive at 415 ps, while the cloned gate of ``u_input.skid_word`` hangs
 eleven and its flops arrive at 607 ps. The path between them misses hold by
 118.6 ps before any repair. The same trial with ``-balance_levels`` gave the
 same tree.
+
+6. Next Steps for the Top
+=========================
+
+The stock tree builder balances gated branches against free ones only
+coarsely, and here the gap is the partitions' internal insertion of about
+260 ps. The next run builds the top's tree in two parts. The partitions'
+clock pins are taken off the net before the tree is built, and the tree
+then balances the top's registers and clock gates alone, with no insertion
+delay to match. The partitions are then hung on a tap nearer the root, so
+that their flops and the top's registers arrive together, and the tap's
+delay is set from the partitions' views. A flat timing run across the
+levels then checks the arrivals, and the hold repair works on the data
+paths alone. The relay station stays in the middle channel, whose fill
+(76% at placement in T8) must leave room for the tree and the repair.

@@ -41,7 +41,7 @@ signed off. It is placed in the fixed outline at +13.5 ps (run T8), and its cloc
 | Scan shift simulation | partition passes, 8 chains (P9); top not run (no routed netlist) |
 | Four-state simulation | partition passes, 7 control outputs and 37 clock gates known (P9); top not run (no routed netlist) |
 | Flat timing across the levels | not run: needs the top's routed netlist and parasitics |
-| Floorplan and scan target script | partition placed database passes; routed database misses utilization (60.0% against 54%); top not run on a routed database |
+| Floorplan and scan target script | partition placed database passes; routed database misses utilization (60.0% against 54%); top placed database (T8) passes every target; top not routed |
 | CI (`.ci/run`) | 7 of 7 steps pass on a clean clone in 7.2 minutes (commit 6a237f1) |
 
 The open items of the sign-off command and of the project's own checks
@@ -60,7 +60,7 @@ extracted parasitics, 5% OCV and 10% on the typical-only SRAM views.
 | APB clock | 100 MHz, asynchronous | crossings bounded to 1,111 ps | constraints |
 | Modes | functional and scan shift | both timed at SS, TT and FF | P9, T8 |
 | Scan chains | at most 600 flops, one domain | partition 8 of 372; top 10 of 441 (clk) and 1 of 59 (pclk) | P9, T8 |
-| SLVT share | at most 25% | partition 7.4%; top not measured on T8 | P9, T8 |
+| SLVT share | at most 25% | partition 7.4%; top 4.4% (placed) | P9, T8 |
 | Partition utilization | 54% | 54.4% placed, 60.0% routed (miss) | P9 |
 | Channels | at most 10 um | 9.98, 9.94, 9.94 um | T8 |
 | Layers | partition M1-M5, top M1-M7, power M8-M9 | partition routed on M2-M5; top not routed | P9, T8 |
@@ -70,7 +70,7 @@ extracted parasitics, 5% OCV and 10% on the typical-only SRAM views.
 | First write of a coarse quad | at most 11 cycles | 7 | bench, latency |
 | Sustained rate at a hold limit of 8 | 16 pixels per cycle | 16.000 | bench, workload |
 | Partition size | about 20,000 cells (estimate) | 7,906 logic cells, 12,318 placed | P9 |
-| Top size | about 12,000 cells (estimate), ceiling 24,000 | 22,106 placed (T5) | T5 |
+| Top size | about 12,000 cells (estimate), ceiling 24,000 | 22,288 placed (T8) | T8 |
 | Outline | 5:1 strip | 500 x 100 um (50,000 um2); partition 92.016 x 96.12 um (8,844.6 um2) | fixed at RTL freeze |
 | Power at SS | -- | partition 21.2 mW (18.6 mW of it in the SRAMs' estimate); top not measured | P9, T8 |
 
