@@ -214,14 +214,33 @@ same tree.
 6. Next Steps for the Top
 =========================
 
+Two more trials of the tree alone on T8's placement took the partitions'
+clock pins off the net first. The spread of the top's register arrivals at
+SS stayed wide, so the partitions' insertion delay is not its only cause.
+
+======================  ====================  ======================
+Registers               Stock balancing, ps   No insertion delay, ps
+======================  ====================  ======================
+``u_input``             205.0 to 549.4        235.8 to 641.3
+``u_order``             259.3 to 540.1        236.0 to 559.6
+``u_table``             390.2 to 552.2        234.1 to 418.4
+relay entries           415.3 to 560.5        246.9 to 377.5
+all ``clk`` registers   205.0 to 566.2        212.2 to 641.3
+======================  ====================  ======================
+
+The earliest flops hang behind the input stage's clock gates, whose gated
+trees the builder counts as sinks of the root tree with a fixed insertion
+delay.
+
 The stock tree builder balances gated branches against free ones only
 coarsely, and here the gap is the partitions' internal insertion of about
-260 ps. The next run builds the top's tree in two parts. The partitions'
-clock pins are taken off the net before the tree is built, and the tree
-then balances the top's registers and clock gates alone, with no insertion
-delay to match. The partitions are then hung on a tap nearer the root, so
-that their flops and the top's registers arrive together, and the tap's
-delay is set from the partitions' views. A flat timing run across the
+260 ps. The next run therefore builds the top's tree in parts: each
+clock gate's own tree first, then a root tree to the gates and the free
+registers with each gate's measured insertion as its sink delay (the
+builder's -clk_nets with the gated nets listed, as the closing notes of the
+sign-off command describe), and the partitions hung on a tap nearer the
+root, so that their flops and the top's registers arrive together, with the
+tap's delay set from the partitions' views. A flat timing run across the
 levels then checks the arrivals, and the hold repair works on the data
 paths alone. The relay station stays in the middle channel, whose fill
 (76% at placement in T8) must leave room for the tree and the repair.
