@@ -69,16 +69,18 @@ the run did not record or that its stage cannot give.
 2. Function Runs
 ================
 
-The sign-off command's function checks ran on the current RTL and bench at
-both levels. The table below gives the results.
+The sign-off command's function checks ran on the frozen RTL (2972d8c) and
+its bench at both levels, the partition's within the whole run of P9. The
+table below gives the results.
 
 =====================  ==========  =============================================
 Check                  Level       Result
 =====================  ==========  =============================================
 bench                  both        12 of 12 runs pass; forward_cycles 1,
                                    first_write_cycles 7, px_per_cycle 16.000
-coverage               both        pass
-mutants                top         28 of 30 and 20 of 20 caught, pass
+coverage               partition   100% of lines and branches, pass
+coverage               top         98.0% of lines, 97.8% of branches, pass
+mutants                top         29 of 30 and 20 of 20 caught, pass
 mutants                partition   28 of 30 and 18 of 20 caught, pass
 =====================  ==========  =============================================
 

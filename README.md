@@ -42,7 +42,7 @@ signed off. It is placed in the fixed outline at +13.5 ps (run T8), and its cloc
 | Four-state simulation | partition passes, 7 control outputs and 37 clock gates known (P9); top not run (no routed netlist) |
 | Flat timing across the levels | not run: needs the top's routed netlist and parasitics |
 | Floorplan and scan target script | partition placed database passes; routed database misses utilization (60.0% against 54%); top placed database (T8) passes every target; top not routed |
-| CI (`.ci/run`) | 7 of 7 steps pass on a clean clone in 7.2 minutes (commit 6a237f1) |
+| CI (`.ci/run`) | 7 of 7 steps pass on a clean clone in 8.0 minutes (commit 2ca325e) |
 
 The open items of the sign-off command and of the project's own checks
 stand in `signoff/pending`, each with its figure or reason.
