@@ -26,7 +26,14 @@ and the logic between them.
 The RTL is frozen at commit 2972d8c (section RTL Freeze below). The
 partition is signed off: run P9 (flow of commit 8165cf3, RTL of 2972d8c)
 gives SIGNOFF PASS on every check of the sign-off command. The top is not
-signed off. It is placed in the fixed outline at +13.5 ps (run T8), and its clock tree, routing and GDS are still open: the tree builder balances the top's registers against the partitions' insertion delay unevenly across the clock gates, which leaves hold misses of up to 419 ps before repair, and the relay station filled the middle channel (`runs/routing.rst`, sections 4 and 5).
+signed off. It is placed in the fixed outline at +13.5 ps (run T8), and its
+clock tree, routing, GDS and full sign-off run are still open. The stock
+tree builder balances the gated branches of the top's clock unevenly (the
+top's register arrivals spread from 205 to 566 ps even with the partitions
+left out), which leaves hold misses of up to 419 ps before repair. The
+relay station first overflowed global routing over partition 1 (T7) and,
+fenced with its gates, filled the middle channel to 76% (T8). The records
+and the next steps are in `runs/routing.rst`, sections 4 to 6.
 
 | Item | State |
 | --- | --- |
