@@ -185,7 +185,10 @@ middle channel (2,029 instances). Its placement ended at -456.3 ps (TNS
 -32,577 ps): the lane's inputs then come from the top region across three
 partitions in one cycle, which the middle channel exists to avoid. The
 floorplan went back to T8's, and T8's placement was taken into the clock
-tree again (T8b) to see its global route.
+tree again (T8b) to see its global route. T8b repeated T8 exactly (58
+latency buffers, 74 hold cells, -119.2 ps), and its legalization after the
+repair had not ended after 40 minutes either, so no global route of this
+floorplan exists.
 
 The hold misses come from the tree, not from the data paths. A trial of
 the tree alone on T8's placement, with the placement's parasitics, gave the
