@@ -12,14 +12,49 @@ read_sdc constraints/$::env(DESIGN_NAME).sdc
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Branch balance
+# ----------------------------------------------------------------------------
+
+source flow/vrs_resolver/clock_balance.tcl
+set partition_view [lsearch -inline -glob $::env(SLOW_LIB_FILES) *vrs_partition_slow.lib]
+if { $partition_view eq "" } {
+  utl::error FLW 948 "No slow view of the partition in SLOW_LIB_FILES."
+}
+clock_balance::run $partition_view
+
+# Scan chains by leaf clock net, latest first (flow/lib/scan_reorder.tcl)
+source flow/lib/scan_reorder.tcl
+foreach {domain first last} $::env(SCAN_CHAINS) {
+  scan_reorder_by_clock $domain $first $last
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Setup, hold, setup
 # ----------------------------------------------------------------------------
 
 # Scan shift paths between neighbouring flops need delay cells, as in the
 # partition, beyond the default cap of 20% of the cells.
+#
+# The partition repairs hold to a margin of 20 ps and signs off at +13.5 ps.
+# At the top that margin asked for 1,970 delay cells (HB4xp67, 201 um2) in
+# the middle channel, whose free area after the relay station and the tree
+# is about 230 um2, and legalization had not ended after 8 minutes (run
+# T10). Of those cells, 1,098 served scan inputs, whose paths between
+# neighbouring flops have about 19 ps of hold slack at FF before any margin
+# and skew.
+# The top repairs hold to a margin of 5 ps (also at global route,
+# pre_route.tcl); sign-off then shows what is left, and an ECO mends it.
+set ::env(HOLD_SLACK_MARGIN) 5
 repair_timing_helper -setup
 repair_timing_helper -hold -max_buffer_percent 40
 repair_timing_helper -setup
 
+# The repaired database before legalization, for a look at where the new
+# cells stand should legalization not end
+orfs_write_db $::env(RESULTS_DIR)/4_1_repaired.odb
+
+# Legalization holds the cells that the tree's legalization left in place
+# (flow/lib/legalize_reach.tcl), so only new and resized cells move.
 detailed_placement
 check_placement -verbose
