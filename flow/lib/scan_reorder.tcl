@@ -69,8 +69,9 @@ proc scan_chain_segments { port } {
 }
 
 # From a net without a scan input: {sink ""} where the scan output takes
-# it, or {buffer_input net} for the buffer chain that leads to a scan
-# input; "" if neither.
+# it, or {buffer_input net} for the buffers that lead to a scan input; ""
+# if neither. A buffer on the way may also drive the flop's functional
+# loads, so every branch is searched.
 proc scan_chain_onward { net sink } {
   if { [$sink getNet] == $net } {
     return [list $sink ""]
@@ -80,29 +81,36 @@ proc scan_chain_onward { net sink } {
     if { ![$iterm isInputSignal] || ![string match "BUF*" [[$inst getMaster] getName]] } {
       continue
     }
-    set out [scan_output_iterm $inst]
-    set far [$out getNet]
-    for { set depth 0 } { $depth < 8 && $far != "NULL" } { incr depth } {
-      foreach other [$far getITerms] {
-        if { [[$other getMTerm] getName] eq "SI"
-             && [string match "SDFH*" [[[$other getInst] getMaster] getName]] } {
-          return [list $iterm $far]
-        }
+    set far [scan_chain_reach [[scan_output_iterm $inst] getNet] $sink 64]
+    if { $far ne "" } {
+      return [list $iterm $far]
+    }
+  }
+  return ""
+}
+
+# The net with the next scan input, or the scan output's net, reached from
+# a net through buffers alone; "" if none within the depth.
+proc scan_chain_reach { net sink depth } {
+  if { $net == "NULL" || $depth == 0 } {
+    return ""
+  }
+  if { [$sink getNet] == $net } {
+    return $net
+  }
+  foreach other [$net getITerms] {
+    if { [[$other getMTerm] getName] eq "SI"
+         && [string match "SDFH*" [[[$other getInst] getMaster] getName]] } {
+      return $net
+    }
+  }
+  foreach other [$net getITerms] {
+    set inst [$other getInst]
+    if { [$other isInputSignal] && [string match "BUF*" [[$inst getMaster] getName]] } {
+      set far [scan_chain_reach [[scan_output_iterm $inst] getNet] $sink [expr { $depth - 1 }]]
+      if { $far ne "" } {
+        return $far
       }
-      if { [$sink getNet] == $far } {
-        return [list $iterm $far]
-      }
-      set step ""
-      foreach other [$far getITerms] {
-        set other_inst [$other getInst]
-        if { [$other isInputSignal] && [string match "BUF*" [[$other_inst getMaster] getName]] } {
-          set step [[scan_output_iterm $other_inst] getNet]
-        }
-      }
-      if { $step eq "" } {
-        break
-      }
-      set far $step
     }
   }
   return ""
@@ -112,11 +120,20 @@ proc scan_reorder_by_clock { domain first last } {
   set moved 0
   for { set port $first } { $port <= $last } { incr port } {
     set segments [scan_chain_segments $port]
+    set sink [scan_output_sink "scan_out\[$port\]"]
     set leaves 0
     set length 0
     foreach segment $segments {
       lassign $segment start flops onward
       incr length [llength $flops]
+
+      # A segment that goes on through buffers keeps its last flop, since
+      # those buffers may also carry that flop's functional output
+      set kept ""
+      if { $onward != $sink } {
+        set kept [lindex $flops end]
+        set flops [lrange $flops 0 end-1]
+      }
 
       # Leaf clock nets in order of first appearance, each with its flops
       # and their mean clock arrival at SS
@@ -159,7 +176,14 @@ proc scan_reorder_by_clock { domain first last } {
       if { $count != [llength $flops] } {
         utl::error FLW 963 "scan_in\[$port\]: $count flops reordered of [llength $flops]."
       }
-      if { [$onward getNet] != $net } {
+      if { $kept ne "" } {
+        set si [$kept findITerm SI]
+        if { [$si getNet] != $net } {
+          $si disconnect
+          $si connect $net
+          incr moved
+        }
+      } elseif { [$onward getNet] != $net } {
         $onward disconnect
         $onward connect $net
       }

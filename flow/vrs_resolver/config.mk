@@ -47,8 +47,13 @@ export DIE_AREA  = 0.000 0.000 $(STRIP_LENGTH) 100.000
 export CORE_AREA = 0.540 1.080 499.460 98.820
 
 # The 1 um halo above and below removes the single rows left between the
-# partitions and the core edge, which no M5 strap could reach.
-export MACRO_ROWS_HALO_X = 1.0
+# partitions and the core edge, which no M5 strap could reach. The rows run
+# up to the partitions' east and west edges: the partitions' pins are on
+# their north and south edges, and their abstract leaves 0.54 um free of
+# metal at the east and west. A 1 um halo there left 7.9 um of rows in each
+# 9.9 um channel, and the middle channel was full once the tree and its
+# hold repair were in (run T10).
+export MACRO_ROWS_HALO_X = 0.0
 export MACRO_ROWS_HALO_Y = 1.0
 export MACRO_PLACE_HALO  = 1.0 0.0
 export MAX_ROUTING_LAYER = M7

@@ -34,9 +34,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Partitions and SRAMs
 # ----------------------------------------------------------------------------
 
-# The partitions' supply pins are their M5 straps, reached from M8.
+# The partitions' supply pins are their M5 straps, reached from M8. The core
+# grid's rails run up to their east and west edges, where the rows end too.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells vrs_partition \
-  -halo {1.0 1.0 1.0 1.0}
+  -halo {0.0 1.0 0.0 1.0}
 add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078
 
 # The SRAMs' M4 supply bars take vias from the M5 straps above.
