@@ -216,7 +216,7 @@ top: top-final top-report
 $(eval $(call stamp,$(TOP)_synth,$(wildcard rtl/*.sv) $(TOP_FLOW) flow/lib/synth.tcl $(TOP_SDC)))
 $(eval $(call stamp,$(TOP)_floorplan,$(TOP_SDC) $(FLOORPLAN_TCL) $(addprefix flow/$(TOP)/,floorplan.tcl pdn.tcl setup.tcl)))
 $(eval $(call stamp,$(TOP)_global_place,$(GLOBAL_TCL)))
-$(eval $(call stamp,$(TOP)_place,$(PLACE_TCL)))
+$(eval $(call stamp,$(TOP)_place,$(PLACE_TCL) flow/$(TOP)/pre_place.tcl flow/lib/region_members.tcl))
 
 top-synth: $(TOP_DIR)/synth.v
 
@@ -254,8 +254,8 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/global_place.odb $(call stamp_of,$(TOP)_place)
 # Clock tree to GDS
 # ----------------------------------------------------------------------------
 
-$(eval $(call stamp,$(TOP)_cts,flow/$(TOP)/clock.tcl flow/$(TOP)/clock_balance.tcl flow/lib/scan_reorder.tcl flow/$(TOP)/pre_clock.tcl flow/lib/clock_gates.tcl flow/lib/legalize_reach.tcl $(TOP_SDC)))
-$(eval $(call stamp,$(TOP)_route,$(ROUTE_TCL) flow/$(TOP)/pre_route.tcl flow/lib/legalize_reach.tcl))
+$(eval $(call stamp,$(TOP)_cts,flow/$(TOP)/clock.tcl flow/$(TOP)/clock_balance.tcl flow/lib/scan_reorder.tcl flow/lib/region_members.tcl flow/$(TOP)/pre_clock.tcl flow/lib/clock_gates.tcl flow/lib/legalize_reach.tcl $(TOP_SDC)))
+$(eval $(call stamp,$(TOP)_route,$(ROUTE_TCL) flow/$(TOP)/pre_route.tcl flow/lib/legalize_reach.tcl flow/lib/region_members.tcl))
 
 top-cts: $(TOP_DIR)/cts.odb
 
@@ -269,8 +269,10 @@ $(TOP_DIR)/grt.odb: $(TOP_DIR)/cts.odb $(call stamp_of,$(TOP)_route)
 
 top-route: $(TOP_DIR)/route.odb
 
+# With global routing's overflow left in (flow/vrs_resolver/pre_route.tcl),
+# detailed routing stops after its fourth round.
 $(TOP_DIR)/route.odb: $(TOP_DIR)/grt.odb
-	$(call orfs_late,$(TOP)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call orfs_late,$(TOP)) DETAILED_ROUTE_END_ITERATION=4 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(TOP_RES)/5_route.odb $@
 
 top-final: $(TOP_DIR)/final.odb

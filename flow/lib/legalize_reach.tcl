@@ -74,6 +74,8 @@ proc legalize::off_macros { held } {
   return $moved
 }
 
+source flow/lib/region_members.tcl
+
 if { [info commands detailed_placement_stock] eq "" } {
   rename detailed_placement detailed_placement_stock
   proc detailed_placement { args } {

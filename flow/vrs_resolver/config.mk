@@ -66,6 +66,7 @@ export PLACE_DENSITY = 0.60
 
 # Buffers on wires that cross a partition are legalized into the channels.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}
+export PRE_DETAIL_PLACE_TCL  = $(LEVEL_DIR)/pre_place.tcl
 export SCAN_CHAINS   = clk 32 41 pclk 42 42
 
 # ----------------------------------------------------------------------------

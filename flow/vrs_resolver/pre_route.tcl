@@ -10,19 +10,12 @@ source flow/lib/legalize_reach.tcl
 set ::env(HOLD_SLACK_MARGIN) 5
 
 # Over a partition the top routes across on M6 alone: the partition blocks
-# M1 to M5, M7 runs north to south and M8 and M9 carry the grid. In T10,
-# 1,289 nets crossed partition 1 from side to side, against about 1,126 M6
-# tracks over it after the stock 25% reserve (1,502 at 64 nm in 96.1 um).
-# The straight runs over a partition need no room for vias or pins, so the
-# reserve there is 5%; elsewhere it stays at the platform's 25%.
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] ne "vrs_partition" } {
-    continue
-  }
-  set box [$inst getBBox]
-  set_global_routing_region_adjustment \
-    [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-       [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]] \
-    -layer M6 -adjustment 0.05
-}
+# M1 to M5, M7 runs north to south and M8 and M9 carry the grid. About
+# 1,300 nets cross partition 1 from side to side (T10), and global routing
+# overflowed on T11's tree database after two congestion rounds, M6 by
+# 108,194 and M2 and M4 by about 20,000 each. An M6 reserve of 5% in place
+# of 25% left M6 at 123,205. Until the floorplan or the grid gives the
+# crossing more room, the top is routed with the overflow left in (five
+# congestion rounds), so that detailed routing, the GDS and sign-off show
+# every class of violation; runs/routing.rst, section 8, has the figures.
+set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion"
