@@ -255,7 +255,7 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/global_place.odb $(call stamp_of,$(TOP)_place)
 # ----------------------------------------------------------------------------
 
 $(eval $(call stamp,$(TOP)_cts,flow/$(TOP)/clock.tcl flow/$(TOP)/clock_balance.tcl flow/lib/scan_reorder.tcl flow/lib/region_members.tcl flow/$(TOP)/pre_clock.tcl flow/lib/clock_gates.tcl flow/lib/legalize_reach.tcl $(TOP_SDC)))
-$(eval $(call stamp,$(TOP)_route,$(ROUTE_TCL) flow/$(TOP)/pre_route.tcl flow/lib/legalize_reach.tcl flow/lib/region_members.tcl))
+$(eval $(call stamp,$(TOP)_route,$(ROUTE_TCL) flow/$(TOP)/pre_route.tcl flow/$(TOP)/global_route.tcl flow/lib/legalize_reach.tcl flow/lib/region_members.tcl))
 
 top-cts: $(TOP_DIR)/cts.odb
 
@@ -263,16 +263,19 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/place.odb $(call stamp_of,$(TOP)_cts)
 	$(call orfs_late,$(TOP)) clean_cts do-4_1_cts do-4_cts
 	cp $(TOP_RES)/4_cts.odb $@
 
+# The top's own global route stage keeps the overflow and makes no repair
+# (flow/vrs_resolver/global_route.tcl).
 $(TOP_DIR)/grt.odb: $(TOP_DIR)/cts.odb $(call stamp_of,$(TOP)_route)
-	$(call orfs_late,$(TOP)) clean_route do-5_1_grt
+	$(call orfs_late,$(TOP)) clean_route
+	$(call orfs_late,$(TOP)) run RUN_SCRIPT=flow/$(TOP)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	cp $(TOP_RES)/5_1_grt.odb $@
 
 top-route: $(TOP_DIR)/route.odb
 
 # With global routing's overflow left in (flow/vrs_resolver/pre_route.tcl),
-# detailed routing stops after its fourth round.
+# detailed routing stops after its second round.
 $(TOP_DIR)/route.odb: $(TOP_DIR)/grt.odb
-	$(call orfs_late,$(TOP)) DETAILED_ROUTE_END_ITERATION=4 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call orfs_late,$(TOP)) DETAILED_ROUTE_END_ITERATION=2 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(TOP_RES)/5_route.odb $@
 
 top-final: $(TOP_DIR)/final.odb
