@@ -247,3 +247,167 @@ tap's delay set from the partitions' views. A flat timing run across the
 levels then checks the arrivals, and the hold repair works on the data
 paths alone. The relay station stays in the middle channel, whose fill
 (76% at placement in T8) must leave room for the tree and the repair.
+
+7. Top Run T10
+==============
+
+Run T10 rebuilt the partition (the same figures as P9: setup +12.4 ps, hold
++13.5 ps, 60.0%, SIGNOFF PASS with 28 checks) and placed the top on the
+partition's views written at its clock tree stage, which give the same
+abstract as the routed partition's. From the tree on, the top read the
+routed partition's views (clock tree path 218.1 ps at SS). Placement ended
+at +4.0 ps.
+
+The stock tree builder inserted 63 delay buffers. Measured on the repaired
+database with placement parasitics, the arrivals at SS were:
+
+====================  =========  ========  ========  ========
+Registers             Count      Min ps    Mean ps   Max ps
+====================  =========  ========  ========  ========
+relay station         1,063      586.2     851.9     1,002.9
+``u_input``           622        407.0     547.8     679.4
+``u_order``           337        477.8     546.0     621.6
+``u_table``           2,220      558.7     626.8     648.5
+partition pins        4          350.5     --        417.3
+====================  =========  ========  ========  ========
+
+The relay station's gated branches hung behind eight delay buffers, and
+each adds its clock gate (ICGx1, 120 ps of output slew at FF) and two
+buffer levels along the 97 um channel. Hold repair then put 3,390 delay
+cells in, 2,845 of them (HB4xp67, 290 um2) in the middle channel, where
+they served 821 relay data inputs and 946 scan inputs. Legalization had
+not ended after 8 minutes; a stack sample showed it in the legalizer's
+diamond search::
+
+    #0 dpl::Opendp::diamondSearch(...)
+    #1 dpl::Opendp::diamondMove(...)
+    #2 dpl::Opendp::place()
+
+Three changes followed, each run through the tree stage again:
+
+1. ``flow/vrs_resolver/clock_balance.tcl`` walks the built tree from the
+   root and moves whole branches: one whose sinks all arrive early gets
+   delay cells at its input, one whose sinks all arrive late takes its
+   clock from higher up the chain of buffers above it. The target is the
+   mean arrival of the partitions' flops (clock pin plus the views' clock
+   tree path), 591.2 ps. It made 106 changes in 14 rounds. Hold repair
+   then needed 2,657 cells, 1,970 of them in the middle channel, and setup
+   rose from -107.9 ps to -3.7 ps (one clock gate enable).
+2. The top repairs hold to a margin of 5 ps instead of 20 ps (1,622 cells,
+   1,523 in the middle channel, 900 of them on scan inputs).
+3. ``flow/lib/scan_reorder.tcl`` reorders each scan chain once the tree
+   is built: the flops of one leaf clock net together, and the leaf nets
+   from the latest arrival to the earliest. The chains keep their flops,
+   lengths and polarity. Hold repair then needed about 1,140 cells.
+
+With all three the stage ended in 20 minutes. Measured on its database,
+the arrivals at SS were:
+
+====================  =========  ========  ========  ========
+Registers             Count      Min ps    Mean ps   Max ps
+====================  =========  ========  ========  ========
+relay station         1,063      584.3     651.8     789.4
+``u_input``           622        564.7     605.2     665.0
+``u_order``           337        557.0     615.5     655.0
+``u_table``           2,220      571.5     608.1     634.3
+partition pins        4          364.1     --        430.4
+====================  =========  ========  ========  ========
+
+The middle channel was still full. Its rows stop 1 um from each partition
+(``MACRO_ROWS_HALO_X``), which leaves 7.9 um of the 9.9 um channel, and
+legalization moved the cells that found no room there about 100 um east
+and west into the next channels. Setup at placement parasitics then read
+-735.4 ps on the relay's read path::
+
+    u_relay.g_lane[1].u_lane.read_ptr[0]   297.97, 62.64  (middle channel)
+    rebuffer8396                           200.77, 62.91  (channel 1)
+    place7086                              398.09, 67.77  (channel 3)
+    hold8951                               200.72, 32.94  (channel 1)
+    hold8952                               398.41, 34.02  (channel 3)
+
+Global routing also had more demand on M6 than it offered over partition
+1: 1,289 nets cross it from side to side, and the router keeps about 1,126
+of its 1,502 M6 tracks there after the platform's 25% reserve.
+
+8. Top Runs T11 and T12
+=======================
+
+Run T11 let the top's rows run up to the partitions' east and west edges
+(``MACRO_ROWS_HALO_X`` 0, and the core grid's rails with them), since the
+partitions' pins lie on their north and south edges and their abstract
+leaves 0.54 um free of metal at the east and west. Each channel then has
+9.9 um of rows, and the middle channel was 76% full at placement. T11 was
+placed at 6 threads and taken through the tree at 8. Its scan reorder first
+stopped on a chain whose last flop drives the scan output through a chain
+of wire buffers that also carry the flop's functional output; the reorder
+now keeps such a segment's last flop where it is, and no longer moves a
+buffer's input. T10's reordered database, made before that fix, was set
+aside.
+
+T11's tree database still showed setup misses of up to -371.3 ps through
+cells about 100 um from the relay station. A count of the cells inside the
+relay station's region found none that was not a member of its group,
+taps apart: the legalizer keeps a region for its group, so every buffer
+that the placement's repair, the tree or the hold repair added for the
+relay's nets was legalized outside the middle channel. From run T12 on,
+each legalization of the top first adds the cells that stand inside the
+region to its group (``flow/lib/region_members.tcl``).
+
+====================================  ==========  ==========
+Figure                                T10         T12
+====================================  ==========  ==========
+setup at placement                    +4.0 ps     +28.4 ps
+clock balance changes                 106         27
+hold repair cells                     about 1,140 347
+register arrivals at SS               557-789 ps  449-552 ps
+partition flops (pin + view)          582-648 ps  464-494 ps
+setup after the tree                  -735.4 ps   -51.5 ps
+middle channel after the tree         --          83.5%
+====================================  ==========  ==========
+
+The figures after the tree are measured on each stage's database with
+placement parasitics, the committed constraints and propagated clocks.
+T12's one setup miss is the enable of ``u_input``'s head clock gate.
+
+Global routing overflowed in both. On T11's tree database two congestion
+rounds left 108,194 on M6 and about 20,000 each on M2 and M4; an M6
+reserve of 5% in place of 25% left M6 at 123,205. On T12's, five rounds
+left 45,036 in all (M6 42,543, M4 1,452, M2 809), 15,189 of it over
+partition 1, 1,560 over partition 0 and 224 over partitions 2 and 3::
+
+    M6              586151        285408           48.69%             5 /  0 / 42543
+
+Over a partition the top has M6 alone for crossing from side to side: the
+partition blocks M1 to M5, M7 runs north to south, and M8 and M9 carry the
+grid, whose vias to the partitions' M5 straps also land on M6. About 1,300
+nets cross partition 1, most of them the relay station's inputs from the
+top region. T12 was therefore routed with the overflow left in, by a global route
+stage of the top's own (``flow/vrs_resolver/global_route.tcl``, no repair),
+since the stock stage stopped at its closing incremental route
+(GRT-0116) and its incremental route after the design repair spent over 15
+minutes in the search for congested nets. At global route parasitics T12
+then read -147.8 ps of setup and -89.1 ps of hold. Detailed routing stops
+after its second round, so that the GDS and the sign-off run show every
+class of violation.
+
+9. Next Steps for the Top
+=========================
+
+The top's global routing needs more room for the crossing of partition 1,
+or fewer nets across it. The causes found so far, and what each would take:
+
+1. Demand. About 1,300 nets cross partition 1, most of them the relay
+   station's inputs from the top region to the middle channel. The
+   specification puts the relay in the middle channel so that partitions 2
+   and 3 are one cycle from it; a relay stage in channel 1 as well would
+   halve the crossing over partition 1, but changes the pipeline
+   (specification, sections 6 and 9.4) and the frozen RTL, and needs a
+   reason from this report in its commit.
+2. Supply. Over a partition the top crosses on M6 alone, and the vias from
+   the top's M8 straps down to the partitions' M5 straps land on M6 too.
+   The grid's connection to the partitions can move to their north and
+   south edges, or its M8 straps over them can narrow, with the IR drop
+   checked against the top's 1.6% share.
+3. The global router's own reserve of 25% on M6; a lower one did not
+   lower T11's overflow.
+

@@ -26,7 +26,10 @@ in its hold repair, so it has no setup figure. C1 and C2 are trials outside
 repair. T7's and T8's setup figures are from their placement, T7's
 overflow is the global router's after 18 of 30 extra iterations, when the
 run was stopped, and T8's hold figure is after the clock tree's hold
-repair, which stopped short.
+repair, which stopped short. T10's to T12's setup and hold figures are
+measured on their tree stage's database with placement parasitics; T11's
+overflow comes from a two-round global route of that database (M6 alone),
+T12's from its global route stage after five rounds (all layers).
 
 =====  =========  ============  ========  ========  =======  ========  =====  ========
 Run    Level      Stage         WNS ps    TNS ps    Hold ps  Overflow  DRC    Area um2
@@ -56,6 +59,9 @@ T6     top        placement     -3,972.8  -4,091.0  -12.0    --        --     --
 T7     top        global route  -32.0     -109.3    --       46,856    --     --
 T8     top        clock tree    +13.5     0         -119.2   --        --     --
 T9     top        placement     -456.3    -32,577   --       --        --     --
+T10    top        clock tree    -735.4    -23,041   -149.8   --        --     --
+T11    top        clock tree    -371.3    -50,184   -25.0    108,194   --     --
+T12    top        global route  -51.5     -51.5     -4.5     45,036    --     --
 =====  =========  ============  ========  ========  =======  ========  =====  ========
 
 S1 to S3 and S5 have hold-queue depths of 12, 8, 16 and 16. Synthesis areas
