@@ -21,19 +21,27 @@ The picture shows the routed partition of run P9, with its fill cells left
 out: the eight scoreboard banks in two columns at the west and east edges
 and the logic between them.
 
+![Top after the clock tree](runs/vrs_resolver_cts.png)
+
+The second picture shows the top of run T12 after its clock tree stage:
+the top region with the completion table's two SRAMs at its east side, the
+four partitions, and the relay station filling the middle channel (83.5%
+of its rows).
+
 ## Status
 
 The RTL is frozen at commit 2972d8c (section RTL Freeze below). The
 partition is signed off: run P9 (flow of commit 8165cf3, RTL of 2972d8c)
-gives SIGNOFF PASS on every check of the sign-off command. The top is not
-signed off. It is placed in the fixed outline at +13.5 ps (run T8), and its
-clock tree, routing, GDS and full sign-off run are still open. The stock
-tree builder balances the gated branches of the top's clock unevenly (the
-top's register arrivals spread from 205 to 566 ps even with the partitions
-left out), which leaves hold misses of up to 419 ps before repair. The
-relay station first overflowed global routing over partition 1 (T7) and,
-fenced with its gates, filled the middle channel to 76% (T8). The records
-and the next steps are in `runs/routing.rst`, sections 4 to 6.
+gives SIGNOFF PASS on every check of the sign-off command, and a rebuild
+from an empty build folder repeated its figures exactly. The top is not
+signed off. Its clock tree is now built and balanced (run T12): the stock
+tree, a branch balance, scan chains reordered by leaf clock net and the
+relay station's buffers kept in its channel bring the register arrivals at
+SS within 449 to 552 ps and hold to its 5 ps margin with 347 delay cells.
+Global routing overflows over the partitions (45,036, M6 42,543, most of
+it over partition 1), where the top can cross from side to side on M6
+alone and about 1,300 nets do. STATUS_ROUTE The records are in
+`runs/routing.rst`, sections 7 and 8.
 
 | Item | State |
 | --- | --- |
@@ -44,11 +52,11 @@ and the next steps are in `runs/routing.rst`, sections 4 to 6.
 | Coverage | partition 100% of lines and branches; top 98.0% of lines and 97.8% of branches |
 | Mutants | partition 28 of 30 and 18 of 20 caught; top 29 of 30 and 20 of 20; both pass |
 | Partition | routed, GDS, SIGNOFF PASS (P9) |
-| Top | placed at +13.5 ps setup (T8); clock tree, routing, GDS and the full sign-off run open |
+| Top | placed at +28.4 ps (T12); clock tree built and balanced, hold repaired to its 5 ps margin (347 cells); global route overflow 45,036 over the partitions; STATUS_TOP |
 | Scan shift simulation | partition passes, 8 chains (P9); top not run (no routed netlist) |
 | Four-state simulation | partition passes, 7 control outputs and 37 clock gates known (P9); top not run (no routed netlist) |
 | Flat timing across the levels | not run: needs the top's routed netlist and parasitics |
-| Floorplan and scan target script | partition placed database passes; routed database misses utilization (60.0% against 54%); top placed database (T8) passes every target; top not routed |
+| Floorplan and scan target script | partition placed database passes; routed database misses utilization (60.0% against 54%); top placed database (T12) passes every target but keepout (rows run up to the partitions' east and west edges since T11) |
 | CI (`.ci/run`) | 7 of 7 steps pass on a clean clone in 8.0 minutes (commit 2ca325e) |
 
 The open items of the sign-off command and of the project's own checks
@@ -62,14 +70,14 @@ extracted parasitics, 5% OCV and 10% on the typical-only SRAM views.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 33 ps uncertainty | 900 MHz, WNS >= 0 | partition +12.4 ps; top +13.5 ps at placement | P9, T8 |
-| Hold at FF, 8 ps uncertainty | >= 0 | partition +13.5 ps; top open (-419.1 ps before repair, T8) | P9, T8 |
+| Core clock at SS, 33 ps uncertainty | 900 MHz, WNS >= 0 | partition +12.4 ps; top +28.4 ps at placement, -51.5 ps after the tree, -147.8 ps at global route with no repair | P9, T12 |
+| Hold at FF, 8 ps uncertainty | >= 0 | partition +13.5 ps; top -4.5 ps after the tree's repair, -89.1 ps at global route with no repair | P9, T12 |
 | APB clock | 100 MHz, asynchronous | crossings bounded to 1,111 ps | constraints |
 | Modes | functional and scan shift | both timed at SS, TT and FF | P9, T8 |
-| Scan chains | at most 600 flops, one domain | partition 8 of 372; top 10 of 441 (clk) and 1 of 59 (pclk) | P9, T8 |
-| SLVT share | at most 25% | partition 7.4%; top 4.4% (placed) | P9, T8 |
+| Scan chains | at most 600 flops, one domain | partition 8 of 372; top 10 of 441 (clk) and 1 of 59 (pclk) | P9, T12 |
+| SLVT share | at most 25% | partition 7.4%; top 4.4% (placed) | P9, T12 |
 | Partition utilization | 54% | 54.4% placed, 60.0% routed (miss) | P9 |
-| Channels | at most 10 um | 9.98, 9.94, 9.94 um | T8 |
+| Channels | at most 10 um | 9.98, 9.94, 9.94 um | T12 |
 | Layers | partition M1-M5, top M1-M7, power M8-M9 | partition routed on M2-M5; top not routed | P9, T8 |
 | Static IR drop at SS | 0.4% partition, 1.6% top | partition 0.29%; top not measured | P9, T8 |
 | 256x64 SRAM | none in any view | none in 93 built views, the partition's routed netlist and GDS among them | `make check-no-256x64` |
@@ -77,7 +85,7 @@ extracted parasitics, 5% OCV and 10% on the typical-only SRAM views.
 | First write of a coarse quad | at most 11 cycles | 7 | bench, latency |
 | Sustained rate at a hold limit of 8 | 16 pixels per cycle | 16.000 | bench, workload |
 | Partition size | about 20,000 cells (estimate) | 7,906 logic cells, 12,318 placed | P9 |
-| Top size | about 12,000 cells (estimate), ceiling 24,000 | 22,288 placed (T8) | T8 |
+| Top size | about 12,000 cells (estimate), ceiling 24,000 | 21,836 placed (T12, target script count) | T12 |
 | Outline | 5:1 strip | 500 x 100 um (50,000 um2); partition 92.016 x 96.12 um (8,844.6 um2) | fixed at RTL freeze |
 | Power at SS | -- | partition 21.2 mW (18.6 mW of it in the SRAMs' estimate); top not measured | P9, T8 |
 
