@@ -388,7 +388,22 @@ since the stock stage stopped at its closing incremental route
 minutes in the search for congested nets. At global route parasitics T12
 then read -147.8 ps of setup and -89.1 ps of hold. Detailed routing stops
 after its second round, so that the GDS and the sign-off run show every
-class of violation.
+class of violation. Its first round took 14 minutes at 8 threads and left
+19,031 violations::
+
+    [INFO DRT-0199]   Number of violations = 19031.
+
+T12 was synthesized, placed and taken through the tree at 6 threads, and
+routed at 8. The target script passed every item on T12's placed database
+but the keep-out, which wants a positive row halo around the macros::
+
+    FAIL keepout            MACRO_ROWS_HALO_X/Y must be positive: 0.0, 1.0
+    PASS channels           widths 9.98, 9.94, 9.94 um
+    PASS scan_chains        11 chains traced, 4467 flops, longest 441, one domain each, no synchronizer
+
+The relay station came out at 715 um2 of cells at placement, against the
+specification's estimate of 470 to 550 um2 (section 9.4); with the tree
+and its repair the middle channel's rows were 83.5% full.
 
 9. Next Steps for the Top
 =========================
