@@ -401,9 +401,10 @@ but the keep-out, which wants a positive row halo around the macros::
     PASS channels           widths 9.98, 9.94, 9.94 um
     PASS scan_chains        11 chains traced, 4467 flops, longest 441, one domain each, no synchronizer
 
-The relay station came out at 715 um2 of cells at placement, against the
-specification's estimate of 470 to 550 um2 (section 9.4); with the tree
-and its repair the middle channel's rows were 83.5% full.
+The relay station's region held 715 um2 of cells at placement in T8 and
+736 um2 in T11, against the specification's estimate of 470 to 550 um2
+(section 9.4); with T12's tree and its repair the middle channel's rows
+were 83.5% full.
 
 9. Next Steps for the Top
 =========================
