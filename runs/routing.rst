@@ -388,10 +388,19 @@ since the stock stage stopped at its closing incremental route
 minutes in the search for congested nets. At global route parasitics T12
 then read -147.8 ps of setup and -89.1 ps of hold. Detailed routing stops
 after its second round, so that the GDS and the sign-off run show every
-class of violation. Its first round took 14 minutes at 8 threads and left
-19,031 violations::
+class of violation. Its three rounds took 14, 22 and 17 minutes at 8 threads and left
+19,031, 4,107 and 3,306 violations, 3,306 in the routed database::
 
     [INFO DRT-0199]   Number of violations = 19031.
+    [INFO DRT-0199]   Number of violations = 4107.
+    [INFO DRT-0199]   Number of violations = 3306.
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Metal Spacing        5     59      0    415      0     54      0     12      0    334      0      4
+    Short                0    109     10    199      0     68      1      7      0    213      1      8
+    eolKeepOut           0    576      0    277      0    269      0     27      0     17      0     11
+
+The routed database holds 590,987 um of wire and 438,433 vias.
 
 T12 was synthesized, placed and taken through the tree at 6 threads, and
 routed at 8. The target script passed every item on T12's placed database

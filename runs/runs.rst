@@ -29,7 +29,9 @@ run was stopped, and T8's hold figure is after the clock tree's hold
 repair, which stopped short. T10's to T12's setup and hold figures are
 measured on their tree stage's database with placement parasitics; T11's
 overflow comes from a two-round global route of that database (M6 alone),
-T12's from its global route stage after five rounds (all layers).
+T12's from its global route stage after five rounds (all layers). T12's
+timing is at global route parasitics with no repair after the tree, and its
+DRC count is the detailed router's after three rounds.
 
 =====  =========  ============  ========  ========  =======  ========  =====  ========
 Run    Level      Stage         WNS ps    TNS ps    Hold ps  Overflow  DRC    Area um2
@@ -61,7 +63,7 @@ T8     top        clock tree    +13.5     0         -119.2   --        --     --
 T9     top        placement     -456.3    -32,577   --       --        --     --
 T10    top        clock tree    -735.4    -23,041   -149.8   --        --     --
 T11    top        clock tree    -371.3    -50,184   -25.0    108,194   --     --
-T12    top        global route  -51.5     -51.5     -4.5     45,036    --     --
+T12    top        detail route  -147.8    -37,718   -89.1    45,036    3,306  --
 =====  =========  ============  ========  ========  =======  ========  =====  ========
 
 S1 to S3 and S5 have hold-queue depths of 12, 8, 16 and 16. Synthesis areas
