@@ -42,7 +42,8 @@ Global routing overflows over the partitions (45,036, M6 42,543, most of
 it over partition 1), where the top can cross from side to side on M6
 alone and about 1,300 nets do. T12 was taken into detailed routing with
 that overflow left in, to see every class of violation; after three rounds
-it left 3,306 violations (616 shorts). No top GDS or sign-off run of the
+it left 3,306 violations (616 shorts). Its GDS, with the partition's
+merged in, was written at the end of the session; no sign-off run of the
 top exists yet at this commit. The records are in
 `runs/routing.rst`, sections 7 and 8.
 
@@ -55,7 +56,7 @@ top exists yet at this commit. The records are in
 | Coverage | partition 100% of lines and branches; top 98.0% of lines and 97.8% of branches |
 | Mutants | partition 28 of 30 and 18 of 20 caught; top 29 of 30 and 20 of 20; both pass |
 | Partition | routed, GDS, SIGNOFF PASS (P9) |
-| Top | placed at +28.4 ps (T12); clock tree built and balanced, hold repaired to its 5 ps margin (347 cells); global route overflow 45,036 over the partitions; detailed routing left 3,306 violations after three rounds; no GDS or sign-off run |
+| Top | placed at +28.4 ps (T12); clock tree built and balanced, hold repaired to its 5 ps margin (347 cells); global route overflow 45,036 over the partitions; detailed routing left 3,306 violations after three rounds; GDS written, no sign-off run |
 | Scan shift simulation | partition passes, 8 chains (P9); top not run (no routed netlist) |
 | Four-state simulation | partition passes, 7 control outputs and 37 clock gates known (P9); top not run (no routed netlist) |
 | Flat timing across the levels | not run: needs the top's routed netlist and parasitics |
