@@ -405,8 +405,8 @@ The routed database holds 590,987 um of wire and 438,433 vias.
 The final stage then wrote T12's GDS with the partition's merged in, from
 that routed database with its violations; no sign-off run of it was made
 in this session. A rerun of the route stage from the Makefile had first
-cleared the stage's results, since the route stage's stamp, rewritten by
-hand after a comment-only edit, was newer than the global route database;
+cleared the stage's results, since the route stage's stamp, rewritten
+after a comment-only edit, was newer than the global route database;
 the final stage was then run by the flow's own targets on the routed
 database kept under ``build/vrs_resolver/route.odb``.
 
