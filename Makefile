@@ -272,7 +272,7 @@ $(TOP_DIR)/grt.odb: $(TOP_DIR)/cts.odb $(call stamp_of,$(TOP)_route)
 
 top-route: $(TOP_DIR)/route.odb
 
-# With global routing's overflow left in (flow/vrs_resolver/pre_route.tcl),
+# With global routing's overflow left in (flow/vrs_resolver/global_route.tcl),
 # detailed routing stops after its second round.
 $(TOP_DIR)/route.odb: $(TOP_DIR)/grt.odb
 	$(call orfs_late,$(TOP)) DETAILED_ROUTE_END_ITERATION=2 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
