@@ -263,8 +263,8 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/place.odb $(call stamp_of,$(TOP)_cts)
 	$(call orfs_late,$(TOP)) clean_cts do-4_1_cts do-4_cts
 	cp $(TOP_RES)/4_cts.odb $@
 
-# The top's own global route stage keeps the overflow and makes no repair
-# (flow/vrs_resolver/global_route.tcl).
+# The top's own global route stage (flow/vrs_resolver/global_route.tcl)
+# stops on any overflow and makes no repair.
 $(TOP_DIR)/grt.odb: $(TOP_DIR)/cts.odb $(call stamp_of,$(TOP)_route)
 	$(call orfs_late,$(TOP)) clean_route
 	$(call orfs_late,$(TOP)) run RUN_SCRIPT=flow/$(TOP)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
@@ -272,10 +272,8 @@ $(TOP_DIR)/grt.odb: $(TOP_DIR)/cts.odb $(call stamp_of,$(TOP)_route)
 
 top-route: $(TOP_DIR)/route.odb
 
-# With global routing's overflow left in (flow/vrs_resolver/global_route.tcl),
-# detailed routing stops after its second round.
 $(TOP_DIR)/route.odb: $(TOP_DIR)/grt.odb
-	$(call orfs_late,$(TOP)) DETAILED_ROUTE_END_ITERATION=2 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call orfs_late,$(TOP)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(TOP_RES)/5_route.odb $@
 
 top-final: $(TOP_DIR)/final.odb

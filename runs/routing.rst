@@ -444,3 +444,57 @@ or fewer nets across it. The causes found so far, and what each would take:
 3. The global router's own reserve of 25% on M6; a lower one did not
    lower T11's overflow.
 
+
+10. Global Routing Trials on T12's Tree Database
+================================================
+
+Seven global routes were run on T12's tree database, each from the same
+database with the stock 25% reserve on M2 to M7 unless stated, five
+congestion rounds and the overflow kept, to find where the overflow over
+partition 1 came from. The horizontal demand across the strip was counted
+first: 1,071 nets span the west edge of partition 1 (its own north-edge pins
+included) and 731 its east edge, against 1,502 M6 tracks over the
+partition's 96.12 um. The top's full stacks from the partitions' M5 straps
+to the 1.6 um M8 straps covered 15.36 um of that height with M6 pads.
+
+The global router's own figures then showed the cause. With the grid
+removed altogether it still counted 841,828 M6 resources, against
+1,369,188 with the partitions removed. With the partition's master taken
+as CORE in place of BLOCK it counted the full 1,369,188 on M6, while M2 to
+M5 stayed blocked, so the router halves the layer above a block's
+obstructions whatever the block's geometry (removing every obstruction and
+pin of the master changed no figure). The detailed router sees every
+track::
+
+    Layer     Direction    Original Resources
+    M6        Horizontal   822739      (T12's database, master BLOCK)
+    M6        Horizontal   841828      (grid removed, master BLOCK)
+    M6        Horizontal   1369188     (grid removed, master CORE)
+
+=====  ===============  ============  ======  ============  ===========
+Trial  Master in GRT    Stack rows    M6      Overflow      M6 overflow
+                                      reserve
+=====  ===============  ============  ======  ============  ===========
+v0     BLOCK            full          25%     44,717        42,568
+v1     BLOCK            6             25%     42,718        40,454
+v3     BLOCK            full          10%     42,257        40,405
+v2     BLOCK            6             10%     40,106        38,349
+v6     CORE             full          25%     1,909         1,857
+v7     CORE             6             25%     773           712
+v5     CORE             6             10%     0             0
+=====  ===============  ============  ======  ============  ===========
+
+v5 took 40 s and used 26.2% of M6, 40.7% of M2 and 34.4% of M4, with no
+overflow on any layer; T12's route had overflowed M2 and M4 too (809 and
+1,452), where nets turned away from M6. The top's global route stage now
+takes the partition's master as CORE for the routing command alone and
+sets it back to BLOCK before the guides and the database are written, with
+a 10% reserve on M6 and the platform's 25% elsewhere, and stops on any
+overflow. The grid joins the partitions' M5 straps with six rows of cuts
+instead of a full stack, as in v5.
+
+T12's detailed route markers were counted by region: 3,306 in all, 575 of
+them on M6, V6 and M7 over partition 1, in bands at the M8 straps (the
+stacks), about 1,200 on M2 to M5 in the middle channel and about 1,440 on
+M2 to M4 in the top region's dense middle, where the nets turned away from
+M6 had added their demand.

@@ -1,28 +1,112 @@
 # ============================================================================
 # global_route.tcl
-# Global routing of the top with its overflow left in
+# Global routing of the top
 # ============================================================================
 
 # The stock stage stops on the top's overflow over the partitions at its
 # closing incremental route (GRT-0116 and EST-0005, run T12), so the top
-# takes this stage instead: the tree's database, the committed constraints,
-# the stock layer reserve, five congestion rounds with the overflow kept,
-# the guides for detailed routing, and no repair. Over a partition the top
-# crosses on M6 alone (the partition blocks M1 to M5, M7 runs north to
-# south, M8 and M9 carry the grid), and about 1,300 nets cross partition 1;
-# runs/routing.rst, section 8, gives the overflow.
+# takes this stage: the tree's database, the committed constraints, global
+# routing that stops on any overflow, the stock stage's repairs and the
+# guides for detailed routing.
+#
+# Over a partition the top crosses from side to side on M6 alone (the
+# partition blocks M1 to M5, M7 runs north to south, M8 and M9 carry the
+# grid). The global router halves the capacity of the layer above a block's
+# obstructions: with the partition's master of class BLOCK it counted
+# 841,828 M6 resources with no grid at all, and 1,369,188, the full track
+# count, with the same master taken as CORE, while M2 to M5 stayed blocked
+# either way and the detailed router sees every track (runs/routing.rst,
+# section 10). The master is therefore taken as CORE for this stage's
+# global routing alone and set back to BLOCK before anything is written.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source flow/lib/route_constraints.tcl
+source flow/lib/legalize_reach.tcl
 set_propagated_clock [all_clocks]
+if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Signals on M2 to M7 and clock nets on M4 to M7, whose resistance the tree
+# was built with (flow/vrs_resolver/setup.tcl). The platform's 25% reserve
+# on every layer, but 10% on M6, the only layer over the partitions for
+# about 1,070 nets at partition 1's west edge.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock M4-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_global_routing_layer_adjustment M6 0.10
+
+set ::grt_partition [[ord::get_db] findMaster vrs_partition]
+if { $::grt_partition eq "NULL" || [$::grt_partition getType] ne "BLOCK" } {
+  utl::error FLW 930 "The partition's master vrs_partition of class BLOCK is missing."
+}
+
+# Every global routing command sees the partition as CORE, and everything
+# else, the legalizer first, as BLOCK.
+proc route_as_core { args } {
+  $::grt_partition setType CORE
+  set failed [catch { global_route {*}$args } message]
+  $::grt_partition setType BLOCK
+  if { $failed } {
+    error $message
+  }
+}
 
 pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
-  -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
+route_as_core -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
+  -congestion_iterations 30 -verbose
+estimate_parasitics -global_routing
+puts "Before repair:"
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Repair on global route parasitics
+# ----------------------------------------------------------------------------
+
+# The hold margin is the tree stage's 5 ps (flow/vrs_resolver/clock.tcl).
+set ::env(HOLD_SLACK_MARGIN) 5
+set pad 0
+if { [env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT] } {
+  set pad $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+}
+set_placement_padding -global -left $pad -right $pad
+# Two rounds of electrical repair, then setup, hold and setup, each
+# followed by legalization and an incremental route of the moved nets. One
+# round left hold at -24.4 ps where the repair had reached its 5 ps margin,
+# and 105 pins over the 320 ps slew limit after the timing repair (run T13).
+# repair_design leaves nets under case analysis alone, and the scan enable's
+# tree slewed to 582 ps at global route (run T13), so it is repaired with
+# the case analysis lifted, as at placement (flow/lib/scan_stitch.tcl), and
+# with 10% of margin on slew and capacitance for the detailed routes.
+set ::env(SLEW_MARGIN) 10
+set ::env(CAP_MARGIN) 10
+foreach round {1 2} {
+  estimate_parasitics -global_routing
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design_helper
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  route_as_core -start_incremental
+  detailed_placement
+  route_as_core -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design_$round.rpt
+
+  estimate_parasitics -global_routing
+  repair_timing_helper -setup
+  repair_timing_helper -hold -max_buffer_percent 40
+  repair_timing_helper -setup
+  route_as_core -start_incremental
+  detailed_placement
+  route_as_core -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing_$round.rpt
+}
+check_placement -verbose
+
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

@@ -36,9 +36,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The partitions' supply pins are their M5 straps, reached from M8. The core
 # grid's rails run up to their east and west edges, where the rows end too.
+# Over a partition the top crosses from side to side on M6 alone. A full
+# stack from an M5 strap to a 1.6 um M8 strap puts a 1.6 um M6 pad on every
+# strap crossing, 2.16 um apart along each M8 strap, which took 15.4 um of
+# the partition's 96.1 um height away from horizontal routing; T12's
+# detailed routing left its M6 and V6 markers over partition 1 in bands at
+# those straps. Six rows of cuts (about 0.47 um) leave that room free.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells vrs_partition \
   -halo {0.0 1.0 0.0 1.0}
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 
 # The SRAMs' M4 supply bars take vias from the M5 straps above.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeram7_256x32 \
