@@ -112,7 +112,11 @@ proc clock_balance::clock_input { inst } {
 # The net further up a chain of plain buffers above a tree cell's clock
 # input that saves the most delay within the allowance, and the delay
 # saved; {"" 0} where no buffer can be skipped. Clock gates and inverters
-# are never skipped.
+# are never skipped, and a branch only moves onto a net that a plain
+# buffer drives: moved onto a clock gate's output or a delay cell's, a
+# branch 106 um away left an ICGx1 and an HB2xp67 with 448 ps and 285 ps of
+# slew at SS at global route, and the branch's registers 200 ps late
+# (run T13).
 proc clock_balance::bypass_choice { input allowance } {
   set driver [driver $input]
   if { $driver eq "" } {
@@ -131,6 +135,10 @@ proc clock_balance::bypass_choice { input allowance } {
     }
     set saved [expr { $here - [pin_arrival [iterm_name $above]] }]
     if { $saved > $allowance } {
+      break
+    }
+    set up_driver [driver $above]
+    if { $up_driver eq "" || ![regexp {^BUF} [[[$up_driver getInst] getMaster] getName]] } {
       break
     }
     set best [list [$above getNet] $saved]

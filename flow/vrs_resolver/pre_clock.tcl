@@ -3,8 +3,12 @@
 # Top set-up before the clock tree
 # ============================================================================
 
-source flow/lib/clock_gates.tcl
-
 # The tree's trunk and the relay station's gated trees stand in the
-# channels (121 cells unplaced at the default reach, run T7).
+# channels (121 cells unplaced at the default reach, run T7). The file
+# records every cell's master and location as legal, so it is read before
+# the clock gates are resized: a resized gate then counts as changed and is
+# legalized. Read after the resize, the larger gate was held where it stood
+# and overlapped a held neighbour (DPL-0033 in run T13's tree stage).
 source flow/lib/legalize_reach.tcl
+
+source flow/lib/clock_gates.tcl
