@@ -74,7 +74,7 @@ picture = QT_QPA_PLATFORM=offscreen LEVEL=$(1) STAGE=$(2) openroad -no_init -exi
 .PHONY: flow partition top setup clean-partition clean-top
 .PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route partition-final
 .PHONY: partition-views partition-report
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-report ci-place
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-report ci-place
 
 flow: partition top
 
@@ -276,9 +276,20 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/grt.odb
 	$(call orfs_late,$(TOP)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(TOP_RES)/5_route.odb $@
 
+# Repair on the routed top's extracted parasitics, then fill
+# (flow/vrs_resolver/eco.tcl); the final stage reads its result.
+$(eval $(call stamp,$(TOP)_eco,flow/$(TOP)/eco.tcl flow/lib/legalize_reach.tcl flow/lib/region_members.tcl $(ROUTE_TCL)))
+
+top-eco: $(TOP_DIR)/eco.odb
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb $(call stamp_of,$(TOP)_eco)
+	$(call orfs_late,$(TOP)) run RUN_SCRIPT=flow/$(TOP)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(TOP_RES)/5_4_eco.odb $(TOP_RES)/5_route.odb
+	cp $(TOP_RES)/5_4_eco.odb $@
+
 top-final: $(TOP_DIR)/final.odb
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/route.odb $(PART_DIR)/final.odb
+$(TOP_DIR)/final.odb: $(TOP_DIR)/eco.odb $(PART_DIR)/final.odb
 	$(call orfs_late,$(TOP)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(TOP_RES)/6_final.odb $@
 
