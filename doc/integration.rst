@@ -97,7 +97,8 @@ core keeps the last hold limit that reached it. ``CONTROL`` then reads back
 
 The chip grid feeds the block through 16 um square pads on a 20 um pitch,
 not along whole straps. The pads stand in two rows centred 25 um and 75 um
-from the strip's south edge. Along a row they alternate between VDD and VSS,
+from the strip's south edge, at 10, 30, 50 ... um from its west edge. Along
+a row they alternate between VDD and VSS,
 so each rail has a pad every 40 um in each row, and the two rows swap rails.
 Each pad lies over an M9 strap of its own rail. These are the same feed
 points as in the specification, section 10.

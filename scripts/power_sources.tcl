@@ -6,12 +6,14 @@
 # Run in openroad with ODB (the top with its grid) and OUT set.
 #
 # The chip grid joins the top through 16 um square pads on a 20 um pitch,
-# in two rows 50 um apart (y = 25 and 75 um). Along a row the pads
-# alternate VDD and VSS, so each rail has a pad every 40 um, over every
-# second M9 strap of that rail, and the two rows swap rails. Each pad feeds
-# its strap at five points along the pad's length.
+# in two rows 50 um apart (y = 25 and 75 um), centred at x = 10, 30, 50 ...
+# um. Along a row the pads alternate VDD and VSS, so each rail has a pad
+# every 40 um, and the two rows swap rails. A pad feeds the M9 strap of its
+# rail nearest to its centre, at five points along the pad's length.
 
 set pad_size   16.0
+set pad_pitch  20.0
+set pad_first  10.0
 set pad_rows   {25.0 75.0}
 set pad_points 5
 
@@ -72,16 +74,28 @@ proc straps {net_name} {
 # ----------------------------------------------------------------------------
 
 set points {VDD {} VSS {}}
+set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
+set straps_of [dict create VDD [straps VDD] VSS [straps VSS]]
 foreach row $pad_rows index {0 1} {
-  foreach net {VDD VSS} first [expr {$index == 0 ? {0 1} : {1 0}}] {
-    set all [straps $net]
-    for {set strap $first} {$strap < [llength $all]} {incr strap 2} {
-      lassign [lindex $all $strap] x low high
-      for {set point 0} {$point < $pad_points} {incr point} {
-        set y [expr {$row - $pad_size / 2 + $pad_size * ($point + 0.5) / $pad_points}]
-        if {$y > $low && $y < $high} {
-          dict lappend points $net [format {["M9", %.3f, %.3f]} $x $y]
-        }
+  for {set pad 0} {$pad_first + $pad * $pad_pitch < $die_width} {incr pad} {
+    set centre [expr {$pad_first + $pad * $pad_pitch}]
+    set net [expr {($pad + $index) % 2 == 0 ? "VDD" : "VSS"}]
+    set best ""
+    foreach strap [dict get $straps_of $net] {
+      lassign $strap x low high
+      if {abs($x - $centre) <= $pad_size / 2 && ($best eq "" || abs($x - $centre) < abs([lindex $best 0] - $centre))} {
+        set best $strap
+      }
+    }
+    if {$best eq ""} {
+      puts "ERROR no $net M9 strap under the pad at x = $centre um, y = $row um"
+      exit 1
+    }
+    lassign $best x low high
+    for {set point 0} {$point < $pad_points} {incr point} {
+      set y [expr {$row - $pad_size / 2 + $pad_size * ($point + 0.5) / $pad_points}]
+      if {$y > $low && $y < $high} {
+        dict lappend points $net [format {["M9", %.3f, %.3f]} $x $y]
       }
     }
   }
@@ -98,7 +112,8 @@ puts $out "# Feed points, written by scripts/power_sources.tcl"
 puts $out "# ============================================================================"
 puts $out ""
 puts $out "# From $::env(ODB): 16 um pads on a 20 um pitch, alternating"
-puts $out "# rails, in two rows 50 um apart. Do not edit; run 'make power-sources'."
+puts $out "# rails, in two rows 50 um apart, each feeding the M9 strap of its rail"
+puts $out "# nearest to its centre. Do not edit; run 'make power-sources'."
 puts $out "\[power\]"
 foreach net {VDD VSS} {
   puts $out "sources.$net = \["

@@ -20,8 +20,16 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.5
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
+# M8 and M9 carry no signal, and at 0.4 ohm a square they set most of the
+# drop: with one 1.6 um strap of each rail every 20 um, the sign-off command
+# read 2.64% (VDD) and 5.80% (VSS) at partition 3's centre, midway between
+# the two rows of feed points, with full stacks to the partitions (run T12),
+# and 3.53% and 6.37% with six rows of cuts (run T13), against 1.6%. Each
+# rail now has a strap every 10 um on both layers, 2.4 um wide on M8 and
+# 3.2 um on M9, and the stacks to the partitions' M5 straps stand twice as
+# often.
+add_pdn_stripe -grid core -layer M8 -width 2.4 -spacing 1.6 -pitch 10.0 -offset 2.5
+add_pdn_stripe -grid core -layer M9 -width 3.2 -spacing 1.6 -pitch 10.0 -offset 1.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
@@ -41,10 +49,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # strap crossing, 2.16 um apart along each M8 strap, which took 15.4 um of
 # the partition's 96.1 um height away from horizontal routing; T12's
 # detailed routing left its M6 and V6 markers over partition 1 in bands at
-# those straps. Six rows of cuts (about 0.47 um) leave that room free.
+# those straps. Five rows of cuts (about 0.39 um) under each of the twenty
+# M8 straps over a partition take 7.8 um.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells vrs_partition \
   -halo {0.0 1.0 0.0 1.0}
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows 5
 
 # The SRAMs' M4 supply bars take vias from the M5 straps above.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeram7_256x32 \
