@@ -76,11 +76,15 @@ export SCAN_CHAINS   = clk 32 41 pclk 42 42
 # The tree builder's own choice is BUFx24 for every buffer. It put buffers
 # over the partitions and, with dummy loads, a three-level tree on each of
 # the relay station's ten gated nets, until legalization in the channel
-# failed on 184 cells (run T7). Smaller buffers below a BUFx24 root, larger
-# clusters, no dummy loads and buffers kept off the partitions keep the
-# channels legal.
+# failed on 184 cells (run T7). Smaller buffers below a BUFx24 root, no
+# dummy loads and buffers kept off the partitions keep the channels legal.
+# Leaf clusters of 40 registers within 60 um, which T7 to T13 used, gave
+# leaf nets of about 60 fF once routed, and the sign-off command read
+# 187 ps of clock slew at TT against the 60 ps limit (417 of 4,483 clock
+# pins over, run T13). Clusters of 16 within 30 um follow the partition,
+# whose stock clusters of 20 signed off at 47 ps.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
-                  -obstruction_aware -sink_clustering_size 40 -sink_clustering_max_diameter 60 \
+                  -obstruction_aware -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
                   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
                   -root_buf BUFx24_ASAP7_75t_L
 export PRE_CTS_TCL          = $(LEVEL_DIR)/pre_clock.tcl
