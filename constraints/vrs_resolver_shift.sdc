@@ -80,6 +80,12 @@ set_output_delay {*}$apb -min 0    $apb_outputs
 set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
 # Removal of an asynchronous reset input is not checked (see above).
 set_false_path -hold -from [get_ports rst_n]
+# Around the synchronizer rst_n also reaches quad_ready and rel_valid, which
+# the synchronized reset gates, with no register between; such a path ends
+# at a port whose shift budget is 3,000 ps of the 10,000 ps period, so it is
+# bounded by the period instead (the 1,111 ps bound left -2.3 ns at SS in
+# run T13, against a path of 448 ps).
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {quad_ready rel_valid}]
 
 # presetn bypasses its synchronizer in test mode as well, with the same
 # bound and no removal check.

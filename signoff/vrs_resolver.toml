@@ -66,6 +66,29 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Inputs that the design does not read
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the APB port decodes addresses by word and ignores apb_paddr[1:0] (interface specification, section 6)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]",
+          "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]",
+          "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+          "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
+          "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]",
+          "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "CONTROL, the only writable register, holds the hold limit in bits 4:0 (interface specification, section 6), so the other bits of a write are not stored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["quad_x[0]", "quad_y[0]"]
+reason = "a quad's footprint is at least 2 pixels wide, so bit 0 of its x and y is zero by the interface (interface specification, section 3.1), and the input stage takes it as zero"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
