@@ -831,14 +831,15 @@ The chip grid feeds the block through 16 um square pads on a 20 um pitch,
 not along whole straps. The pads stand in two rows along the strip, centred
 25 um and 75 um from its south edge and 10, 30, 50 ... um from its west
 edge. Along a row the pads alternate between VDD and VSS, so each rail has a
-pad every 40 um in each row, and the two rows swap rails. A pad lies over
-an M9 strap of its own rail and feeds the one nearest to its centre at five
-points 3.2 um apart along the pad. The M9 straps run north to south, 3.2 um
-wide, and the M8 straps along the strip, 2.4 um wide, each layer with one
-strap of each rail every 10 um. The M8 straps reach the partitions' M5
-pins through via stacks of five rows of cuts, which keep most of M6 free
-for the signals that cross the partitions. The sign-off configuration lists the feed points, and the
-integration notes repeat the pad plan.
+pad every 40 um in each row, and the two rows swap rails. A pad lies over an
+M9 strap of its own rail and feeds the one nearest to its centre at five
+points 3.2 um apart along the pad. The M9 straps run north to south, 2.0 um
+wide with one strap of each rail every 5 um, and the M8 straps along the
+strip, 2.0 um wide with one of each rail every 10 um. The M8 straps reach
+the partitions' M5 pins through via stacks of five rows of cuts, which keep
+most of M6 free for the signals that cross the partitions. The sign-off
+configuration lists the feed points, and the integration notes repeat the
+pad plan.
 
 11. Clock Structure
 ===================

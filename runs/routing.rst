@@ -498,3 +498,129 @@ them on M6, V6 and M7 over partition 1, in bands at the M8 straps (the
 stacks), about 1,200 on M2 to M5 in the middle channel and about 1,440 on
 M2 to M4 in the top region's dense middle, where the nets turned away from
 M6 had added their demand.
+
+11. Top Run T13
+===============
+
+Run T13 took the top from synthesis to GDS on P9's views with the global
+route stage of section 10, at 12 threads. Placement ended at +67.7 ps.
+Four things were found and mended on the way, each in a rerun of the
+stage that it concerned:
+
+1. The tree stage stopped in its legalization::
+
+       u_table.u_bank0.u_cg.u_icg (ICGx3_ASAP7_75t_L) overlaps _26261_ (AND2x2_ASAP7_75t_L)
+       [ERROR DPL-0033] detailed placement checks failed.
+
+   The legalization that holds the cells already legal
+   (``flow/lib/legalize_reach.tcl``) had recorded its legal cells after the
+   clock gates in front of the SRAMs were resized, so the larger gate was
+   held where it stood. The record is now taken first.
+2. At global route the tree's leaf nets were far slower than the tree
+   stage had estimated them. A leaf net of ``u_input``'s head clock read
+   44.3 ps of wire delay at FF after the tree and 126.2 ps at global route
+   (slew 135 and 378 ps), and hold missed by 85.2 ps on 258 endpoints. The
+   tree was estimated on M7 (12.5 ohm/um) while the router put clock nets
+   on M2 and M3 (36 to 46 ohm/um). Clock nets are now routed on M4 to M7
+   and estimated on M5 (19.3 ohm/um).
+3. The branch balance had moved branches onto a clock gate's output and a
+   delay cell's output. ``u_order``'s data clock gate (an ICGx1) then
+   drove a leaf buffer 106 um away, and an HB2xp67 three leaf buffers over
+   67 um; their output slews at SS were 448 and 285 ps and the branch's
+   registers arrived 300 ps after the source of a hold path, which missed
+   by 24.4 ps at SS with no room for repair. A branch now moves only onto a
+   net that a plain buffer drives.
+4. The global route stage had made no repair. At global route parasitics
+   the scan enable's tree slewed to 582 ps (repair leaves nets under case
+   analysis alone) and 105 pins were over the 320 ps limit. The stage now
+   makes two rounds of electrical repair, with the case analysis on
+   ``scan_en`` and ``test_mode`` lifted and 10% of margin, each followed by
+   setup, hold and setup repair and an incremental route.
+
+=========================================  ==========  ==========
+Figure (T13, final tree and route stages)  Value       Stage
+=========================================  ==========  ==========
+setup at placement                         +67.7 ps    placement
+clock balance changes                      34          tree
+hold repair cells                          972         tree
+global route overflow                      0           global route
+setup before repair                        -26.4 ps    global route
+hold before repair                         -18.1 ps    global route
+buffers from electrical repair             285 and 6   global route
+hold cells                                 3 and 1     global route
+setup after repair                         +1.9 ps     global route
+hold after repair                          +5.1 ps     global route
+slew, capacitance, fanout violations       0           global route
+=========================================  ==========  ==========
+
+The global route used 35.1% of M2, 28.2% of M4 and 26.2% of M6, with no
+overflow on any layer, in 45 s.
+
+Detailed routing took 40:53 at 12 threads and ended clean after eight
+rounds, with no antenna violation, 486,614 um of wire and 355,520 vias::
+
+    [INFO DRT-0199]   Number of violations = 13257.
+    [INFO DRT-0199]   Number of violations = 2928.
+    [INFO DRT-0199]   Number of violations = 2573.
+    [INFO DRT-0199]   Number of violations = 75.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The final stage wrote T13's GDS with the partition merged in, and the whole
+sign-off run of the top followed (``signoff run signoff/vrs_resolver.toml``,
+about 17 minutes). Its verdict was FAIL, since most of the pending rows
+written for T12 no longer matched a failure. The checks that failed on the
+design itself were these::
+
+    fail unread_input: 31 unread inputs not listed under [[allow]] what = "unread_input": apb_paddr[0], apb_paddr[1], apb_pwdata[10], ...
+    fail slew/func/SS: 273 pins over; worst clone_1_u_input.u_skid_cg.u_icg/SE 0.4264 ns (at most 0.32)
+    fail setup/func/SS: -0.022335 ns (at least 0), u_core_reset_sync.stage2$_DFF_PN0_/QN to u_input.head_word[270]$_SDFF_PN0_/D; 1 of 9635 endpoints miss
+    fail hold/func/FF: -0.011181 ns (at least 0), u_order.bc_data[84]$_SDFF_PN0_/QN to u_relay.held[1]$_SDFF_PN0_/SI; 9 of 9626 endpoints miss
+    fail output_setup/shift/SS: -2.3366 ns (at least 0), rst_n to quad_ready; 2 of 379 endpoints miss
+    fail slew/func/TT: 187.41 ps (at most 60), u_input.head_word[246]$_SDFF_PN0_/CLK; 417 of 4483 pins over
+    fail drop/VDD: 3.533 % (at most 1.6), 22.3 mV at u_part3 (452.28, 49.95)
+    fail drop/VSS: 6.373 % (at most 1.6), 40.1 mV at u_part3 (452.088, 49.95)
+    fail rule/M6.W.2: 192 of 'Max. vertical width of M6 : 640nm' at (71.35, 29.28) in vrs_resolver, ...
+    fail rule/V7.M7.EN.1: 78 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (79.99, 30.06) in vrs_resolver, ...
+
+Lock, size, design, bench, coverage, mutants and goals passed, and LVS,
+routing, antenna, crossings, equivalence, gate simulation, power (95.6 mW at
+SS, 90.2 mW of it in the partitions and SRAMs), corners, parasitics and
+the constraint checks had no failure. The causes and what followed:
+
+- The unread inputs are the APB byte offset, the write bits above
+  ``CONTROL``'s five and bit 0 of ``quad_x`` and ``quad_y``, which the
+  interface specification leaves unused (sections 3.1 and 6). They are
+  listed as allowed, each with its reason.
+- Slew and timing at SS: the global route stage had met every limit on
+  its own parasitics with 10% of margin, and the extracted ones are
+  heavier. The flow's own extraction (OpenRCX with the platform's rules, as
+  the final report uses it) read the same setup and hold slack as the
+  sign-off command, -22.34 and -11.18 ps, so an ECO stage now repairs on it
+  (``flow/vrs_resolver/eco.tcl``): electrical repair with the scan enable's
+  case analysis lifted and 20% of margin, then setup, hold and setup, with
+  the legal cells held, an incremental route of the 741 changed nets and
+  fill.
+- In shift mode ``rst_n`` reaches ``quad_ready`` and ``rel_valid`` around
+  its synchronizer with no register between, and the shift constraints
+  bounded that path to the 1,111 ps of an asynchronous input while the
+  outputs' shift budget takes 3,000 ps of the period. The path (448 ps) is
+  now bounded by the 10,000 ps shift period.
+- Clock slew at TT: leaf clusters of 40 registers within 60 um gave leaf
+  nets of about 60 fF. The tree now clusters 16 registers within 30 um, as
+  the partition's stock clusters of 20 that signed off at 47 ps.
+- IR drop: the worst point of both rails is the centre of partition 3,
+  midway between the two rows of feed points. T12's database, with full
+  stacks to the partitions, read 2.64% and 5.80% in the same check, so the
+  five-row stacks of T13 cost about 0.9 points and the mesh itself the
+  rest. The M8 and M9 straps had one 1.6 um strap of each rail every 20 um
+  on layers of 0.4 ohm a square. They are now 2.0 um wide (the layers'
+  maximum), with an M8 strap of each rail every 10 um and an M9 strap
+  every 5 um, and the feed points follow the pads at 20 um centres.
+- DRC: both rules fail at the full stacks of the core grid (the top region
+  and the channels), whose M6 pads stood 1.6 um tall under the M8 straps
+  against M6's 0.64 um limit across its direction. The stacks over the
+  partitions, with six rows of cuts, had neither. Every M5 to M8 stack now
+  has five rows.

@@ -31,7 +31,9 @@ measured on their tree stage's database with placement parasitics; T11's
 overflow comes from a two-round global route of that database (M6 alone),
 T12's from its global route stage after five rounds (all layers). T12's
 timing is at global route parasitics with no repair after the tree, and its
-DRC count is the detailed router's after three rounds.
+DRC count is the detailed router's after three rounds. T13's figures are
+the sign-off command's; its router ended with no violation, and its DRC
+count is the deck's (M6.W.2 and V7.M7.EN.1 at the core grid's stacks).
 
 =====  =========  ============  ========  ========  =======  ========  =====  ========
 Run    Level      Stage         WNS ps    TNS ps    Hold ps  Overflow  DRC    Area um2
@@ -64,6 +66,7 @@ T9     top        placement     -456.3    -32,577   --       --        --     --
 T10    top        clock tree    -735.4    -23,041   -149.8   --        --     --
 T11    top        clock tree    -371.3    -50,184   -25.0    108,194   --     --
 T12    top        detail route  -147.8    -37,718   -89.1    45,036    3,306  --
+T13    top        sign-off      -22.3     -22.3     -11.2    0         270    3,729.0
 =====  =========  ============  ========  ========  =======  ========  =====  ========
 
 S1 to S3 and S5 have hold-queue depths of 12, 8, 16 and 16. Synthesis areas

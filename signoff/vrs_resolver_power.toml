@@ -4,259 +4,260 @@
 # ============================================================================
 
 # From build/vrs_resolver/floorplan.odb: 16 um pads on a 20 um pitch, alternating
-# rails, in two rows 50 um apart. Do not edit; run 'make power-sources'.
+# rails, in two rows 50 um apart, each feeding the M9 strap of its rail
+# nearest to its centre. Do not edit; run 'make power-sources'.
 [power]
 sources.VDD = [
-  ["M9", 8.740, 18.600],
-  ["M9", 8.740, 21.800],
-  ["M9", 8.740, 25.000],
-  ["M9", 8.740, 28.200],
-  ["M9", 8.740, 31.400],
-  ["M9", 48.740, 18.600],
-  ["M9", 48.740, 21.800],
-  ["M9", 48.740, 25.000],
-  ["M9", 48.740, 28.200],
-  ["M9", 48.740, 31.400],
-  ["M9", 88.740, 18.600],
-  ["M9", 88.740, 21.800],
-  ["M9", 88.740, 25.000],
-  ["M9", 88.740, 28.200],
-  ["M9", 88.740, 31.400],
-  ["M9", 128.740, 18.600],
-  ["M9", 128.740, 21.800],
-  ["M9", 128.740, 25.000],
-  ["M9", 128.740, 28.200],
-  ["M9", 128.740, 31.400],
-  ["M9", 168.740, 18.600],
-  ["M9", 168.740, 21.800],
-  ["M9", 168.740, 25.000],
-  ["M9", 168.740, 28.200],
-  ["M9", 168.740, 31.400],
-  ["M9", 208.740, 18.600],
-  ["M9", 208.740, 21.800],
-  ["M9", 208.740, 25.000],
-  ["M9", 208.740, 28.200],
-  ["M9", 208.740, 31.400],
-  ["M9", 248.740, 18.600],
-  ["M9", 248.740, 21.800],
-  ["M9", 248.740, 25.000],
-  ["M9", 248.740, 28.200],
-  ["M9", 248.740, 31.400],
-  ["M9", 288.740, 18.600],
-  ["M9", 288.740, 21.800],
-  ["M9", 288.740, 25.000],
-  ["M9", 288.740, 28.200],
-  ["M9", 288.740, 31.400],
-  ["M9", 328.740, 18.600],
-  ["M9", 328.740, 21.800],
-  ["M9", 328.740, 25.000],
-  ["M9", 328.740, 28.200],
-  ["M9", 328.740, 31.400],
-  ["M9", 368.740, 18.600],
-  ["M9", 368.740, 21.800],
-  ["M9", 368.740, 25.000],
-  ["M9", 368.740, 28.200],
-  ["M9", 368.740, 31.400],
-  ["M9", 408.740, 18.600],
-  ["M9", 408.740, 21.800],
-  ["M9", 408.740, 25.000],
-  ["M9", 408.740, 28.200],
-  ["M9", 408.740, 31.400],
-  ["M9", 448.740, 18.600],
-  ["M9", 448.740, 21.800],
-  ["M9", 448.740, 25.000],
-  ["M9", 448.740, 28.200],
-  ["M9", 448.740, 31.400],
-  ["M9", 488.740, 18.600],
-  ["M9", 488.740, 21.800],
-  ["M9", 488.740, 25.000],
-  ["M9", 488.740, 28.200],
-  ["M9", 488.740, 31.400],
-  ["M9", 28.740, 68.600],
-  ["M9", 28.740, 71.800],
-  ["M9", 28.740, 75.000],
-  ["M9", 28.740, 78.200],
-  ["M9", 28.740, 81.400],
-  ["M9", 68.740, 68.600],
-  ["M9", 68.740, 71.800],
-  ["M9", 68.740, 75.000],
-  ["M9", 68.740, 78.200],
-  ["M9", 68.740, 81.400],
-  ["M9", 108.740, 68.600],
-  ["M9", 108.740, 71.800],
-  ["M9", 108.740, 75.000],
-  ["M9", 108.740, 78.200],
-  ["M9", 108.740, 81.400],
-  ["M9", 148.740, 68.600],
-  ["M9", 148.740, 71.800],
-  ["M9", 148.740, 75.000],
-  ["M9", 148.740, 78.200],
-  ["M9", 148.740, 81.400],
-  ["M9", 188.740, 68.600],
-  ["M9", 188.740, 71.800],
-  ["M9", 188.740, 75.000],
-  ["M9", 188.740, 78.200],
-  ["M9", 188.740, 81.400],
-  ["M9", 228.740, 68.600],
-  ["M9", 228.740, 71.800],
-  ["M9", 228.740, 75.000],
-  ["M9", 228.740, 78.200],
-  ["M9", 228.740, 81.400],
-  ["M9", 268.740, 68.600],
-  ["M9", 268.740, 71.800],
-  ["M9", 268.740, 75.000],
-  ["M9", 268.740, 78.200],
-  ["M9", 268.740, 81.400],
-  ["M9", 308.740, 68.600],
-  ["M9", 308.740, 71.800],
-  ["M9", 308.740, 75.000],
-  ["M9", 308.740, 78.200],
-  ["M9", 308.740, 81.400],
-  ["M9", 348.740, 68.600],
-  ["M9", 348.740, 71.800],
-  ["M9", 348.740, 75.000],
-  ["M9", 348.740, 78.200],
-  ["M9", 348.740, 81.400],
-  ["M9", 388.740, 68.600],
-  ["M9", 388.740, 71.800],
-  ["M9", 388.740, 75.000],
-  ["M9", 388.740, 78.200],
-  ["M9", 388.740, 81.400],
-  ["M9", 428.740, 68.600],
-  ["M9", 428.740, 71.800],
-  ["M9", 428.740, 75.000],
-  ["M9", 428.740, 78.200],
-  ["M9", 428.740, 81.400],
-  ["M9", 468.740, 68.600],
-  ["M9", 468.740, 71.800],
-  ["M9", 468.740, 75.000],
-  ["M9", 468.740, 78.200],
-  ["M9", 468.740, 81.400],
+  ["M9", 9.540, 18.600],
+  ["M9", 9.540, 21.800],
+  ["M9", 9.540, 25.000],
+  ["M9", 9.540, 28.200],
+  ["M9", 9.540, 31.400],
+  ["M9", 49.540, 18.600],
+  ["M9", 49.540, 21.800],
+  ["M9", 49.540, 25.000],
+  ["M9", 49.540, 28.200],
+  ["M9", 49.540, 31.400],
+  ["M9", 89.540, 18.600],
+  ["M9", 89.540, 21.800],
+  ["M9", 89.540, 25.000],
+  ["M9", 89.540, 28.200],
+  ["M9", 89.540, 31.400],
+  ["M9", 129.540, 18.600],
+  ["M9", 129.540, 21.800],
+  ["M9", 129.540, 25.000],
+  ["M9", 129.540, 28.200],
+  ["M9", 129.540, 31.400],
+  ["M9", 169.540, 18.600],
+  ["M9", 169.540, 21.800],
+  ["M9", 169.540, 25.000],
+  ["M9", 169.540, 28.200],
+  ["M9", 169.540, 31.400],
+  ["M9", 209.540, 18.600],
+  ["M9", 209.540, 21.800],
+  ["M9", 209.540, 25.000],
+  ["M9", 209.540, 28.200],
+  ["M9", 209.540, 31.400],
+  ["M9", 249.540, 18.600],
+  ["M9", 249.540, 21.800],
+  ["M9", 249.540, 25.000],
+  ["M9", 249.540, 28.200],
+  ["M9", 249.540, 31.400],
+  ["M9", 289.540, 18.600],
+  ["M9", 289.540, 21.800],
+  ["M9", 289.540, 25.000],
+  ["M9", 289.540, 28.200],
+  ["M9", 289.540, 31.400],
+  ["M9", 329.540, 18.600],
+  ["M9", 329.540, 21.800],
+  ["M9", 329.540, 25.000],
+  ["M9", 329.540, 28.200],
+  ["M9", 329.540, 31.400],
+  ["M9", 369.540, 18.600],
+  ["M9", 369.540, 21.800],
+  ["M9", 369.540, 25.000],
+  ["M9", 369.540, 28.200],
+  ["M9", 369.540, 31.400],
+  ["M9", 409.540, 18.600],
+  ["M9", 409.540, 21.800],
+  ["M9", 409.540, 25.000],
+  ["M9", 409.540, 28.200],
+  ["M9", 409.540, 31.400],
+  ["M9", 449.540, 18.600],
+  ["M9", 449.540, 21.800],
+  ["M9", 449.540, 25.000],
+  ["M9", 449.540, 28.200],
+  ["M9", 449.540, 31.400],
+  ["M9", 489.540, 18.600],
+  ["M9", 489.540, 21.800],
+  ["M9", 489.540, 25.000],
+  ["M9", 489.540, 28.200],
+  ["M9", 489.540, 31.400],
+  ["M9", 29.540, 68.600],
+  ["M9", 29.540, 71.800],
+  ["M9", 29.540, 75.000],
+  ["M9", 29.540, 78.200],
+  ["M9", 29.540, 81.400],
+  ["M9", 69.540, 68.600],
+  ["M9", 69.540, 71.800],
+  ["M9", 69.540, 75.000],
+  ["M9", 69.540, 78.200],
+  ["M9", 69.540, 81.400],
+  ["M9", 109.540, 68.600],
+  ["M9", 109.540, 71.800],
+  ["M9", 109.540, 75.000],
+  ["M9", 109.540, 78.200],
+  ["M9", 109.540, 81.400],
+  ["M9", 149.540, 68.600],
+  ["M9", 149.540, 71.800],
+  ["M9", 149.540, 75.000],
+  ["M9", 149.540, 78.200],
+  ["M9", 149.540, 81.400],
+  ["M9", 189.540, 68.600],
+  ["M9", 189.540, 71.800],
+  ["M9", 189.540, 75.000],
+  ["M9", 189.540, 78.200],
+  ["M9", 189.540, 81.400],
+  ["M9", 229.540, 68.600],
+  ["M9", 229.540, 71.800],
+  ["M9", 229.540, 75.000],
+  ["M9", 229.540, 78.200],
+  ["M9", 229.540, 81.400],
+  ["M9", 269.540, 68.600],
+  ["M9", 269.540, 71.800],
+  ["M9", 269.540, 75.000],
+  ["M9", 269.540, 78.200],
+  ["M9", 269.540, 81.400],
+  ["M9", 309.540, 68.600],
+  ["M9", 309.540, 71.800],
+  ["M9", 309.540, 75.000],
+  ["M9", 309.540, 78.200],
+  ["M9", 309.540, 81.400],
+  ["M9", 349.540, 68.600],
+  ["M9", 349.540, 71.800],
+  ["M9", 349.540, 75.000],
+  ["M9", 349.540, 78.200],
+  ["M9", 349.540, 81.400],
+  ["M9", 389.540, 68.600],
+  ["M9", 389.540, 71.800],
+  ["M9", 389.540, 75.000],
+  ["M9", 389.540, 78.200],
+  ["M9", 389.540, 81.400],
+  ["M9", 429.540, 68.600],
+  ["M9", 429.540, 71.800],
+  ["M9", 429.540, 75.000],
+  ["M9", 429.540, 78.200],
+  ["M9", 429.540, 81.400],
+  ["M9", 469.540, 68.600],
+  ["M9", 469.540, 71.800],
+  ["M9", 469.540, 75.000],
+  ["M9", 469.540, 78.200],
+  ["M9", 469.540, 81.400],
 ]
 sources.VSS = [
-  ["M9", 25.540, 18.600],
-  ["M9", 25.540, 21.800],
-  ["M9", 25.540, 25.000],
-  ["M9", 25.540, 28.200],
-  ["M9", 25.540, 31.400],
-  ["M9", 65.540, 18.600],
-  ["M9", 65.540, 21.800],
-  ["M9", 65.540, 25.000],
-  ["M9", 65.540, 28.200],
-  ["M9", 65.540, 31.400],
-  ["M9", 105.540, 18.600],
-  ["M9", 105.540, 21.800],
-  ["M9", 105.540, 25.000],
-  ["M9", 105.540, 28.200],
-  ["M9", 105.540, 31.400],
-  ["M9", 145.540, 18.600],
-  ["M9", 145.540, 21.800],
-  ["M9", 145.540, 25.000],
-  ["M9", 145.540, 28.200],
-  ["M9", 145.540, 31.400],
-  ["M9", 185.540, 18.600],
-  ["M9", 185.540, 21.800],
-  ["M9", 185.540, 25.000],
-  ["M9", 185.540, 28.200],
-  ["M9", 185.540, 31.400],
-  ["M9", 225.540, 18.600],
-  ["M9", 225.540, 21.800],
-  ["M9", 225.540, 25.000],
-  ["M9", 225.540, 28.200],
-  ["M9", 225.540, 31.400],
-  ["M9", 265.540, 18.600],
-  ["M9", 265.540, 21.800],
-  ["M9", 265.540, 25.000],
-  ["M9", 265.540, 28.200],
-  ["M9", 265.540, 31.400],
-  ["M9", 305.540, 18.600],
-  ["M9", 305.540, 21.800],
-  ["M9", 305.540, 25.000],
-  ["M9", 305.540, 28.200],
-  ["M9", 305.540, 31.400],
-  ["M9", 345.540, 18.600],
-  ["M9", 345.540, 21.800],
-  ["M9", 345.540, 25.000],
-  ["M9", 345.540, 28.200],
-  ["M9", 345.540, 31.400],
-  ["M9", 385.540, 18.600],
-  ["M9", 385.540, 21.800],
-  ["M9", 385.540, 25.000],
-  ["M9", 385.540, 28.200],
-  ["M9", 385.540, 31.400],
-  ["M9", 425.540, 18.600],
-  ["M9", 425.540, 21.800],
-  ["M9", 425.540, 25.000],
-  ["M9", 425.540, 28.200],
-  ["M9", 425.540, 31.400],
-  ["M9", 465.540, 18.600],
-  ["M9", 465.540, 21.800],
-  ["M9", 465.540, 25.000],
-  ["M9", 465.540, 28.200],
-  ["M9", 465.540, 31.400],
-  ["M9", 5.540, 68.600],
-  ["M9", 5.540, 71.800],
-  ["M9", 5.540, 75.000],
-  ["M9", 5.540, 78.200],
-  ["M9", 5.540, 81.400],
-  ["M9", 45.540, 68.600],
-  ["M9", 45.540, 71.800],
-  ["M9", 45.540, 75.000],
-  ["M9", 45.540, 78.200],
-  ["M9", 45.540, 81.400],
-  ["M9", 85.540, 68.600],
-  ["M9", 85.540, 71.800],
-  ["M9", 85.540, 75.000],
-  ["M9", 85.540, 78.200],
-  ["M9", 85.540, 81.400],
-  ["M9", 125.540, 68.600],
-  ["M9", 125.540, 71.800],
-  ["M9", 125.540, 75.000],
-  ["M9", 125.540, 78.200],
-  ["M9", 125.540, 81.400],
-  ["M9", 165.540, 68.600],
-  ["M9", 165.540, 71.800],
-  ["M9", 165.540, 75.000],
-  ["M9", 165.540, 78.200],
-  ["M9", 165.540, 81.400],
-  ["M9", 205.540, 68.600],
-  ["M9", 205.540, 71.800],
-  ["M9", 205.540, 75.000],
-  ["M9", 205.540, 78.200],
-  ["M9", 205.540, 81.400],
-  ["M9", 245.540, 68.600],
-  ["M9", 245.540, 71.800],
-  ["M9", 245.540, 75.000],
-  ["M9", 245.540, 78.200],
-  ["M9", 245.540, 81.400],
-  ["M9", 285.540, 68.600],
-  ["M9", 285.540, 71.800],
-  ["M9", 285.540, 75.000],
-  ["M9", 285.540, 78.200],
-  ["M9", 285.540, 81.400],
-  ["M9", 325.540, 68.600],
-  ["M9", 325.540, 71.800],
-  ["M9", 325.540, 75.000],
-  ["M9", 325.540, 78.200],
-  ["M9", 325.540, 81.400],
-  ["M9", 365.540, 68.600],
-  ["M9", 365.540, 71.800],
-  ["M9", 365.540, 75.000],
-  ["M9", 365.540, 78.200],
-  ["M9", 365.540, 81.400],
-  ["M9", 405.540, 68.600],
-  ["M9", 405.540, 71.800],
-  ["M9", 405.540, 75.000],
-  ["M9", 405.540, 78.200],
-  ["M9", 405.540, 81.400],
-  ["M9", 445.540, 68.600],
-  ["M9", 445.540, 71.800],
-  ["M9", 445.540, 75.000],
-  ["M9", 445.540, 78.200],
-  ["M9", 445.540, 81.400],
-  ["M9", 485.540, 68.600],
-  ["M9", 485.540, 71.800],
-  ["M9", 485.540, 75.000],
-  ["M9", 485.540, 78.200],
-  ["M9", 485.540, 81.400],
+  ["M9", 32.040, 18.600],
+  ["M9", 32.040, 21.800],
+  ["M9", 32.040, 25.000],
+  ["M9", 32.040, 28.200],
+  ["M9", 32.040, 31.400],
+  ["M9", 72.040, 18.600],
+  ["M9", 72.040, 21.800],
+  ["M9", 72.040, 25.000],
+  ["M9", 72.040, 28.200],
+  ["M9", 72.040, 31.400],
+  ["M9", 112.040, 18.600],
+  ["M9", 112.040, 21.800],
+  ["M9", 112.040, 25.000],
+  ["M9", 112.040, 28.200],
+  ["M9", 112.040, 31.400],
+  ["M9", 152.040, 18.600],
+  ["M9", 152.040, 21.800],
+  ["M9", 152.040, 25.000],
+  ["M9", 152.040, 28.200],
+  ["M9", 152.040, 31.400],
+  ["M9", 192.040, 18.600],
+  ["M9", 192.040, 21.800],
+  ["M9", 192.040, 25.000],
+  ["M9", 192.040, 28.200],
+  ["M9", 192.040, 31.400],
+  ["M9", 232.040, 18.600],
+  ["M9", 232.040, 21.800],
+  ["M9", 232.040, 25.000],
+  ["M9", 232.040, 28.200],
+  ["M9", 232.040, 31.400],
+  ["M9", 272.040, 18.600],
+  ["M9", 272.040, 21.800],
+  ["M9", 272.040, 25.000],
+  ["M9", 272.040, 28.200],
+  ["M9", 272.040, 31.400],
+  ["M9", 312.040, 18.600],
+  ["M9", 312.040, 21.800],
+  ["M9", 312.040, 25.000],
+  ["M9", 312.040, 28.200],
+  ["M9", 312.040, 31.400],
+  ["M9", 352.040, 18.600],
+  ["M9", 352.040, 21.800],
+  ["M9", 352.040, 25.000],
+  ["M9", 352.040, 28.200],
+  ["M9", 352.040, 31.400],
+  ["M9", 392.040, 18.600],
+  ["M9", 392.040, 21.800],
+  ["M9", 392.040, 25.000],
+  ["M9", 392.040, 28.200],
+  ["M9", 392.040, 31.400],
+  ["M9", 432.040, 18.600],
+  ["M9", 432.040, 21.800],
+  ["M9", 432.040, 25.000],
+  ["M9", 432.040, 28.200],
+  ["M9", 432.040, 31.400],
+  ["M9", 472.040, 18.600],
+  ["M9", 472.040, 21.800],
+  ["M9", 472.040, 25.000],
+  ["M9", 472.040, 28.200],
+  ["M9", 472.040, 31.400],
+  ["M9", 12.040, 68.600],
+  ["M9", 12.040, 71.800],
+  ["M9", 12.040, 75.000],
+  ["M9", 12.040, 78.200],
+  ["M9", 12.040, 81.400],
+  ["M9", 52.040, 68.600],
+  ["M9", 52.040, 71.800],
+  ["M9", 52.040, 75.000],
+  ["M9", 52.040, 78.200],
+  ["M9", 52.040, 81.400],
+  ["M9", 92.040, 68.600],
+  ["M9", 92.040, 71.800],
+  ["M9", 92.040, 75.000],
+  ["M9", 92.040, 78.200],
+  ["M9", 92.040, 81.400],
+  ["M9", 132.040, 68.600],
+  ["M9", 132.040, 71.800],
+  ["M9", 132.040, 75.000],
+  ["M9", 132.040, 78.200],
+  ["M9", 132.040, 81.400],
+  ["M9", 172.040, 68.600],
+  ["M9", 172.040, 71.800],
+  ["M9", 172.040, 75.000],
+  ["M9", 172.040, 78.200],
+  ["M9", 172.040, 81.400],
+  ["M9", 212.040, 68.600],
+  ["M9", 212.040, 71.800],
+  ["M9", 212.040, 75.000],
+  ["M9", 212.040, 78.200],
+  ["M9", 212.040, 81.400],
+  ["M9", 252.040, 68.600],
+  ["M9", 252.040, 71.800],
+  ["M9", 252.040, 75.000],
+  ["M9", 252.040, 78.200],
+  ["M9", 252.040, 81.400],
+  ["M9", 292.040, 68.600],
+  ["M9", 292.040, 71.800],
+  ["M9", 292.040, 75.000],
+  ["M9", 292.040, 78.200],
+  ["M9", 292.040, 81.400],
+  ["M9", 332.040, 68.600],
+  ["M9", 332.040, 71.800],
+  ["M9", 332.040, 75.000],
+  ["M9", 332.040, 78.200],
+  ["M9", 332.040, 81.400],
+  ["M9", 372.040, 68.600],
+  ["M9", 372.040, 71.800],
+  ["M9", 372.040, 75.000],
+  ["M9", 372.040, 78.200],
+  ["M9", 372.040, 81.400],
+  ["M9", 412.040, 68.600],
+  ["M9", 412.040, 71.800],
+  ["M9", 412.040, 75.000],
+  ["M9", 412.040, 78.200],
+  ["M9", 412.040, 81.400],
+  ["M9", 452.040, 68.600],
+  ["M9", 452.040, 71.800],
+  ["M9", 452.040, 75.000],
+  ["M9", 452.040, 78.200],
+  ["M9", 452.040, 81.400],
+  ["M9", 492.040, 68.600],
+  ["M9", 492.040, 71.800],
+  ["M9", 492.040, 75.000],
+  ["M9", 492.040, 78.200],
+  ["M9", 492.040, 81.400],
 ]

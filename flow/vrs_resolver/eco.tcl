@@ -59,6 +59,23 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# A routed top that meets every limit on the extraction needs no ECO, and
+# is only filled: the incremental route below reroutes the whole top in
+# detail (41 minutes on T13 at 6 threads).
+unset_case_analysis [get_ports {scan_en test_mode}]
+set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set setup_ok [expr { [sta::worst_slack_cmd max] >= 0 }]
+set hold_ok  [expr { [sta::worst_slack_cmd min] >= 0 }]
+utl::info FLW 973 "ECO: $electrical slew and capacitance violations, setup [expr { $setup_ok ? "met" : "missed" }], hold [expr { $hold_ok ? "met" : "missed" }]."
+if { $electrical == 0 && $setup_ok && $hold_ok } {
+  utl::info FLW 974 "ECO: nothing to repair."
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  exit
+}
+
 # Every instance's master and location, to find the nets that change
 set before [dict create]
 foreach inst [$block getInsts] {

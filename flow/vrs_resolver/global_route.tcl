@@ -64,8 +64,7 @@ report_worst_slack -min
 # Repair on global route parasitics
 # ----------------------------------------------------------------------------
 
-# The hold margin is the tree stage's 5 ps (flow/vrs_resolver/clock.tcl).
-set ::env(HOLD_SLACK_MARGIN) 5
+set ::env(HOLD_SLACK_MARGIN) 10
 set pad 0
 if { [env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT] } {
   set pad $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -77,10 +76,15 @@ set_placement_padding -global -left $pad -right $pad
 # and 105 pins over the 320 ps slew limit after the timing repair (run T13).
 # repair_design leaves nets under case analysis alone, and the scan enable's
 # tree slewed to 582 ps at global route (run T13), so it is repaired with
-# the case analysis lifted, as at placement (flow/lib/scan_stitch.tcl), and
-# with 10% of margin on slew and capacitance for the detailed routes.
-set ::env(SLEW_MARGIN) 10
-set ::env(CAP_MARGIN) 10
+# the case analysis lifted, as at placement (flow/lib/scan_stitch.tcl).
+# The extracted parasitics of the routed top are heavier than these: with
+# 10% of margin on slew and capacitance, 5 ps on hold and none on setup,
+# T13's routed top read 273 pins over the slew limit at SS (worst 426 ps),
+# setup -22.3 ps and hold -11.2 ps at sign-off. The margins are now 30% on
+# slew and capacitance, 15 ps on setup and 10 ps on hold.
+set ::env(SLEW_MARGIN) 30
+set ::env(CAP_MARGIN) 30
+set ::env(SETUP_SLACK_MARGIN) 15
 foreach round {1 2} {
   estimate_parasitics -global_routing
   unset_case_analysis [get_ports {scan_en test_mode}]

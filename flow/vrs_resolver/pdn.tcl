@@ -24,18 +24,20 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offs
 # drop: with one 1.6 um strap of each rail every 20 um, the sign-off command
 # read 2.64% (VDD) and 5.80% (VSS) at partition 3's centre, midway between
 # the two rows of feed points, with full stacks to the partitions (run T12),
-# and 3.53% and 6.37% with six rows of cuts (run T13), against 1.6%. Each
-# rail now has a strap every 10 um on both layers, 2.4 um wide on M8 and
-# 3.2 um on M9, and the stacks to the partitions' M5 straps stand twice as
-# often.
-add_pdn_stripe -grid core -layer M8 -width 2.4 -spacing 1.6 -pitch 10.0 -offset 2.5
-add_pdn_stripe -grid core -layer M9 -width 3.2 -spacing 1.6 -pitch 10.0 -offset 1.5
+# and 3.53% and 6.37% with six rows of cuts (run T13), against 1.6%. The
+# straps are now as wide as the layers allow (2.0 um), each rail has an M8
+# strap every 10 um, so that the stacks to the partitions' M5 straps stand
+# twice as often, and an M9 strap every 5 um.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 10.0 -offset 2.5
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 0.5 -pitch 5.0 -offset 1.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # Via arrays from pdngen break the spacing rules above M6 unless the cut
 # pitch is given (V6 needs 0.078, V8 0.114).
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Five rows of cuts here too: full stacks under the 2.0 um M8 straps would
+# cover 40% of M6 and M7 in the top region and the channels.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 5
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
