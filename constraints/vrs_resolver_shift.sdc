@@ -48,7 +48,12 @@ source /opt/signoff/sdc.tcl
 # ----------------------------------------------------------------------------
 set core [at_mean_arrival clk]
 
-set core_inputs [get_ports {quad_valid quad_x* quad_y* quad_rate* quad_tag* quad_export* quad_mask* rop*_wr_ready rop*_rt_valid rop*_rt_data*}]
+# In shift the tester drives the resets like every other input, on the scan
+# clocks with the 3 ns shift budget (specification, sections 8.3 and 12); test
+# mode passes them around their synchronizers. rst_n reaches quad_ready and
+# rel_valid with no register between, which an asynchronous bound of
+# 1,111 ps could not hold against the outputs' 3,000 ps (run T13, -2.3 ns).
+set core_inputs [get_ports {rst_n quad_valid quad_x* quad_y* quad_rate* quad_tag* quad_export* quad_mask* rop*_wr_ready rop*_rt_valid rop*_rt_data*}]
 set core_outputs [get_ports {quad_ready rel_* rop*_wr_valid rop*_wr_data* rop*_rt_ready}]
 for {set bit 0} {$bit < 42} {incr bit} {
     lappend core_inputs  [get_ports "scan_in\[$bit\]"]
@@ -64,7 +69,7 @@ set_output_delay {*}$core -min 0    $core_outputs
 # ----------------------------------------------------------------------------
 set apb [at_mean_arrival pclk]
 
-set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[42]}]
+set apb_inputs  [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[42]}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[42]}]
 set_input_delay  {*}$apb -max 3000 $apb_inputs
 set_input_delay  {*}$apb -min 0    $apb_inputs
@@ -74,25 +79,6 @@ set_output_delay {*}$apb -min 0    $apb_outputs
 # ----------------------------------------------------------------------------
 # Asynchronous inputs and crossings
 # ----------------------------------------------------------------------------
-# In test mode rst_n reaches the registers around its synchronizer. It
-# stays asynchronous to the scan clocks and keeps the functional bound,
-# without a removal check.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
-# Removal of an asynchronous reset input is not checked (see above).
-set_false_path -hold -from [get_ports rst_n]
-# Around the synchronizer rst_n also reaches quad_ready and rel_valid, which
-# the synchronized reset gates, with no register between; such a path ends
-# at a port whose shift budget is 3,000 ps of the 10,000 ps period, so it is
-# bounded by the period instead (the 1,111 ps bound left -2.3 ns at SS in
-# run T13, against a path of 448 ps).
-set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {quad_ready rel_valid}]
-
-# presetn bypasses its synchronizer in test mode as well, with the same
-# bound and no removal check.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports presetn]
-# Removal of an asynchronous reset input is not checked (see above).
-set_false_path -hold -from [get_ports presetn]
-
 # clk and pclk stay asynchronous in shift. The synchronizers are not on a
 # chain and still capture, so every crossing keeps the functional bound and
 # has no hold check.

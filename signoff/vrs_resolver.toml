@@ -97,14 +97,6 @@ from   = ["rst_n", "presetn"]
 modes  = ["func"]
 reason = "rst_n is asserted asynchronously and released through its synchronizer; presetn reaches the APB registers through a two-flop synchronizer, so both edges of their reset fall on pclk edges, and forces apb_pready low directly"
 
-# Test mode takes each reset around its synchronizer, so in shift the raw
-# reset reaches ordinary registers.
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "presetn"]
-modes  = ["shift"]
-reason = "test_mode bypasses both reset synchronizers; the tester holds the resets steady while the scan clocks run"
-
 # APB and core handshake: requests into clk, acknowledges and status into
 # pclk, named by the registers' output nets in the flow's netlist
 [[crossing]]
