@@ -68,8 +68,14 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 set setup_ok [expr { [sta::worst_slack_cmd max] >= 0 }]
 set hold_ok  [expr { [sta::worst_slack_cmd min] >= 0 }]
 utl::info FLW 973 "ECO: $electrical slew and capacitance violations, setup [expr { $setup_ok ? "met" : "missed" }], hold [expr { $hold_ok ? "met" : "missed" }]."
-if { $electrical == 0 && $setup_ok && $hold_ok } {
-  utl::info FLW 974 "ECO: nothing to repair."
+# ECO_REPAIR=0 leaves the repair out and only fills, where the reroute
+# would not end in time; the misses then stand in the sign-off run.
+set repair 1
+if { [env_var_exists_and_non_empty ECO_REPAIR] } {
+  set repair $::env(ECO_REPAIR)
+}
+if { !$repair || ($electrical == 0 && $setup_ok && $hold_ok) } {
+  utl::info FLW 974 [expr { $repair ? "ECO: nothing to repair." : "ECO: repair left out (ECO_REPAIR=0)." }]
   filler_placement $::env(FILL_CELLS)
   check_placement
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
