@@ -624,3 +624,39 @@ the constraint checks had no failure. The causes and what followed:
   against M6's 0.64 um limit across its direction. The stacks over the
   partitions, with six rows of cuts, had neither. Every M5 to M8 stack now
   has five rows.
+
+12. Top Run T14
+===============
+
+Run T14 took the top from synthesis again with the changes of section 11:
+leaf clusters of 16 within 30 um, M8 and M9 straps of 2.0 um (the layers'
+maximum width; 2.4 um stopped the grid with PDN-0107) with an M8 strap of
+each rail every 10 um and an M9 strap every 5 um, five rows of cuts in
+every M5 to M8 stack, feed points at pads centred 10 + 20i um, and margins
+at global route of 30% on slew and capacitance, 15 ps on setup and 10 ps on
+hold. It ran at 8 threads.
+
+=========================================  ==========  ==========
+Figure (T14)                               Value       Stage
+=========================================  ==========  ==========
+clock balance changes                      13          tree
+hold repair cells                          899         tree
+global route overflow                      0           global route
+setup before repair                        -146.5 ps   global route
+hold before repair                         -42.8 ps    global route
+buffers from electrical repair             813 and 61  global route
+hold cells                                 207 and 4   global route
+setup after repair                         +17.3 ps    global route
+hold after repair                          +7.5 ps     global route
+slew, capacitance, fanout violations       0           global route
+=========================================  ==========  ==========
+
+Detailed routing went down more slowly than T13's::
+
+    [INFO DRT-0199]   Number of violations = 15062.
+    [INFO DRT-0199]   Number of violations = 3486.
+    [INFO DRT-0199]   Number of violations = 2833.
+    [INFO DRT-0199]   Number of violations = 89.
+    [INFO DRT-0199]   Number of violations = 23.
+    [INFO DRT-0199]   Number of violations = 20.
+    [INFO DRT-0199]   Number of violations = 20.

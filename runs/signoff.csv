@@ -14,3 +14,19 @@ vrs_partition,setup_slack_ns,0.012365
 vrs_partition,synth_cells,8566
 vrs_partition,timed_endpoints,13310
 vrs_partition,wire_length_um,107405
+vrs_resolver,bench_first_write_cycles,7
+vrs_resolver,bench_forward_cycles,1
+vrs_resolver,bench_px_per_cycle,16
+vrs_resolver,cell_area_um2,3729
+vrs_resolver,core_area_um2,48763.1
+vrs_resolver,die_area_um2,50000
+vrs_resolver,excepted_endpoints,7208
+vrs_resolver,exceptions,22
+vrs_resolver,hold_slack_ns,-0.011181
+vrs_resolver,max_delays_ns,1.111
+vrs_resolver,period_ns,1.111
+vrs_resolver,power_mw,95.564
+vrs_resolver,setup_slack_ns,-2.33664
+vrs_resolver,synth_cells,20423
+vrs_resolver,timed_endpoints,20030
+vrs_resolver,wire_length_um,486615

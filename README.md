@@ -34,18 +34,32 @@ The RTL is frozen at commit 2972d8c (section RTL Freeze below). The
 partition is signed off: run P9 (flow of commit 8165cf3, RTL of 2972d8c)
 gives SIGNOFF PASS on every check of the sign-off command, and a rebuild
 from an empty build folder repeated its figures exactly. The top is not
-signed off. Its clock tree is now built and balanced (run T12): the stock
-tree, a branch balance, scan chains reordered by leaf clock net and the
-relay station's buffers kept in its channel bring the register arrivals at
-SS within 449 to 552 ps and hold to its 5 ps margin with 347 delay cells.
-Global routing overflows over the partitions (45,036, M6 42,543, most of
-it over partition 1), where the top can cross from side to side on M6
-alone and about 1,300 nets do. T12 was taken into detailed routing with
-that overflow left in, to see every class of violation; after three rounds
-it left 3,306 violations (616 shorts). Its GDS, with the partition's
-merged in, was written at the end of the session; no sign-off run of the
-top exists yet at this commit. The records are in
-`runs/routing.rst`, sections 7 and 8.
+signed off.
+
+The top now routes clean. Its global route had overflowed over the
+partitions since T7; the cause was the global router's model, which halves
+the layer above a block's obstructions (M6 over the partitions), while the
+detailed router sees every track. The top's global route stage takes the
+partition as a standard-cell master while it routes, and run T13 routed
+globally with no overflow and in detail with no violation after eight
+rounds (486,614 um of wire). T13's whole sign-off run (flow of commit
+43a9101) gave FAIL: most pending rows, written for T12, no longer matched a
+failure, and the design itself missed setup by 22.3 ps at SS (one
+endpoint), hold by 11.2 ps at FF (nine), the slew limit on 273 pins at SS,
+the clock slew limit at TT (187 ps against 60), the IR drop share (3.53%
+VDD, 6.37% VSS against 1.6%) and two DRC rules at the core grid's stacks;
+the scan shift output path from ``rst_n`` missed by 2.3 ns under its
+constraints, and 31 inputs that the interface leaves unread were not yet
+allowed. Lock, size, design, bench, coverage, mutants, goals, LVS,
+routing, antenna, crossings, equivalence, gate simulation, power, corners,
+parasitics and the constraint checks found nothing. The project's own
+checks ran on T13's sign-off netlists: scan shift through all 43 chains and
+the four-state run pass, and flat timing across the levels reads the same
+setup and hold misses as the sign-off command. Run T14 carries the fixes
+(sections 11 and 12 of `runs/routing.rst`): a stronger top grid, smaller
+clock clusters, larger repair margins, an ECO stage on the extracted
+parasitics, shift constraints that time the resets as scan-clock inputs,
+and the allowed inputs.
 
 | Item | State |
 | --- | --- |
@@ -56,10 +70,10 @@ top exists yet at this commit. The records are in
 | Coverage | partition 100% of lines and branches; top 98.0% of lines and 97.8% of branches |
 | Mutants | partition 28 of 30 and 18 of 20 caught; top 29 of 30 and 20 of 20; both pass |
 | Partition | routed, GDS, SIGNOFF PASS (P9) |
-| Top | placed at +28.4 ps (T12); clock tree built and balanced, hold repaired to its 5 ps margin (347 cells); global route overflow 45,036 over the partitions; detailed routing left 3,306 violations after three rounds; GDS written, no sign-off run |
-| Scan shift simulation | partition passes, 8 chains (P9); top not run (no routed netlist) |
-| Four-state simulation | partition passes, 7 control outputs and 37 clock gates known (P9); top not run (no routed netlist) |
-| Flat timing across the levels | not run: needs the top's routed netlist and parasitics |
+| Top | T13: global route overflow 0, detailed routing clean (0 violations), GDS written, whole sign-off run FAIL (misses above); T14 with the fixes under way |
+| Scan shift simulation | partition passes, 8 chains (P9); top passes, 43 chains (T13's sign-off netlist) |
+| Four-state simulation | partition passes, 7 control outputs and 37 clock gates known (P9); top passes, 12 control outputs and 196 clock gates known (T13) |
+| Flat timing across the levels | T13: fails with the sign-off command's misses (setup -22.34 ps, hold -11.18 ps at FF); partitions' flops arrive at 548 to 637 ps mean, the top's at 595 ps |
 | Floorplan and scan target script | partition placed database passes; routed database misses utilization (60.0% against 54%); top placed database (T12) passes every target but keepout (rows run up to the partitions' east and west edges since T11) |
 | CI (`.ci/run`) | 7 of 7 steps pass on a clean clone in 8.0 minutes (commit 2ca325e) |
 
@@ -74,16 +88,16 @@ extracted parasitics, 5% OCV and 10% on the typical-only SRAM views.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 33 ps uncertainty | 900 MHz, WNS >= 0 | partition +12.4 ps; top +28.4 ps at placement, -51.5 ps after the tree, -147.8 ps at global route with no repair | P9, T12 |
-| Hold at FF, 8 ps uncertainty | >= 0 | partition +13.5 ps; top -4.5 ps after the tree's repair, -89.1 ps at global route with no repair | P9, T12 |
+| Core clock at SS, 33 ps uncertainty | 900 MHz, WNS >= 0 | partition +12.4 ps; top -22.3 ps (one endpoint) | P9, T13 |
+| Hold at FF, 8 ps uncertainty | >= 0 | partition +13.5 ps; top -11.2 ps (nine endpoints) | P9, T13 |
 | APB clock | 100 MHz, asynchronous | crossings bounded to 1,111 ps | constraints |
 | Modes | functional and scan shift | both timed at SS, TT and FF | P9, T8 |
 | Scan chains | at most 600 flops, one domain | partition 8 of 372; top 10 of 441 (clk) and 1 of 59 (pclk) | P9, T12 |
 | SLVT share | at most 25% | partition 7.4%; top 4.4% (placed) | P9, T12 |
 | Partition utilization | 54% | 54.4% placed, 60.0% routed (miss) | P9 |
 | Channels | at most 10 um | 9.98, 9.94, 9.94 um | T12 |
-| Layers | partition M1-M5, top M1-M7, power M8-M9 | partition routed on M2-M5; top not routed | P9, T8 |
-| Static IR drop at SS | 0.4% partition, 1.6% top | partition 0.29%; top not measured | P9, T8 |
+| Layers | partition M1-M5, top M1-M7, power M8-M9 | partition routed on M2-M5; top routed on M2-M7 with its grid on M8-M9 | P9, T13 |
+| Static IR drop at SS | 0.4% partition, 1.6% top | partition 0.29%; top 3.53% VDD and 6.37% VSS (miss) | P9, T13 |
 | 256x64 SRAM | none in any view | none in 93 built views, the partition's routed netlist and GDS among them | `make check-no-256x64` |
 | One-cycle forward | 1 cycle | 1 | bench, forward |
 | First write of a coarse quad | at most 11 cycles | 7 | bench, latency |
@@ -91,7 +105,7 @@ extracted parasitics, 5% OCV and 10% on the typical-only SRAM views.
 | Partition size | about 20,000 cells (estimate) | 7,906 logic cells, 12,318 placed | P9 |
 | Top size | about 12,000 cells (estimate), ceiling 24,000 | 21,836 placed (T12, target script count) | T12 |
 | Outline | 5:1 strip | 500 x 100 um (50,000 um2); partition 92.016 x 96.12 um (8,844.6 um2) | fixed at RTL freeze |
-| Power at SS | -- | partition 21.2 mW (18.6 mW of it in the SRAMs' estimate); top not measured | P9, T8 |
+| Power at SS | -- | partition 21.2 mW (18.6 mW of it in the SRAMs' estimate); top 95.6 mW, four partitions and two SRAMs included | P9, T13 |
 
 The partition is far below its planned size because the plan's unit
 estimates were high (the hold queue costs about 232 cells an entry), and no
