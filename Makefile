@@ -276,20 +276,14 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/grt.odb
 	$(call orfs_late,$(TOP)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(TOP_RES)/5_route.odb $@
 
-# Repair on the routed top's extracted parasitics, then fill
-# (flow/vrs_resolver/eco.tcl); the final stage reads its result.
-$(eval $(call stamp,$(TOP)_eco,flow/$(TOP)/eco.tcl flow/lib/legalize_reach.tcl flow/lib/region_members.tcl $(ROUTE_TCL)))
-
-top-eco: $(TOP_DIR)/eco.odb
-
-$(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb $(call stamp_of,$(TOP)_eco)
+# The routed top's timing and slews on the flow's own extraction, before
+# the final stage (flow/vrs_resolver/eco.tcl); it writes no database.
+top-eco: $(TOP_DIR)/route.odb
 	$(call orfs_late,$(TOP)) run RUN_SCRIPT=flow/$(TOP)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(TOP_RES)/5_4_eco.odb $(TOP_RES)/5_route.odb
-	cp $(TOP_RES)/5_4_eco.odb $@
 
 top-final: $(TOP_DIR)/final.odb
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/eco.odb $(PART_DIR)/final.odb
+$(TOP_DIR)/final.odb: $(TOP_DIR)/route.odb $(PART_DIR)/final.odb
 	$(call orfs_late,$(TOP)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(TOP_RES)/6_final.odb $@
 
