@@ -660,3 +660,85 @@ Detailed routing went down more slowly than T13's::
     [INFO DRT-0199]   Number of violations = 23.
     [INFO DRT-0199]   Number of violations = 20.
     [INFO DRT-0199]   Number of violations = 20.
+    [INFO DRT-0199]   Number of violations = 0.
+
+It ended clean after nine rounds. On the flow's own extraction (OpenRCX)
+the routed top read setup -3.89 ps, hold -5.74 ps and 13 slew and
+capacitance violations, against T13's -22.34 ps, -11.18 ps and 273.
+
+The ECO stage of section 11 was run without its repair, which would have
+rerouted the whole top in detail (T13's trial of it had not finished its
+first round after 26 minutes at 6 threads, with 741 changed nets), and only
+filled. The sign-off run on that database found 12,483 M2 minimum-area and
+5,322 corner-spacing violations and two wires missing from the GDS::
+
+    fail rules/Min_Area/M2: 12483 in .../routing/violations.txt: _00000_ at 84.321 78.885 um, ...
+    fail gds/wires: 2 wires, vias or pins of the database are missing from the GDS: on M2 at 50.736 28.737 um, on M2 at 296.394 32.823 um
+    note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The stage had extracted the parasitics in the session whose database it
+then wrote. The run was stopped, the stage now only reports on the
+extraction and writes nothing (``make top-eco``), and the final stage reads
+the routed database again. T14's final stage was then run from the routed
+database as the route stage had filled it.
+
+T14's whole sign-off run on that database (``signoff run
+signoff/vrs_resolver.toml --record``, 17 minutes) ended::
+
+    SIGNOFF OPEN vrs_resolver (not signed off): 26 passed; open: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Clock slew, the shift output path, the unread inputs, routing, LVS and
+both DRC rules that T13 broke now pass; the deck ran on 100 of the die's
+500 windows. The three open checks, each with its row in
+``signoff/pending``::
+
+    fail slew/func/SS: 13 pins over; worst wire9968/A 0.3552 ns (at most 0.32), wire9987/A 0.353 ns (at most 0.32)
+    fail setup/func/SS: -0.003891 ns (at least 0), u_order.alloc_order[3]$_SDFF_PN0_/QN to u_table.g_group[30].bank[17]$_SDFF_PN0_/D; 1 of 9635 endpoints miss
+    fail hold/func/SS: -0.00261 ns (at least 0), u_order.alloc_tag[14]$_SDFF_PN0_/QN to u_input.head_word[184]$_SDFF_PN0_/SI; 1 of 9626 endpoints miss
+    fail hold/func/FF: -0.001678 ns (at least 0), u_input.skid_word[85]$_SDFF_PN0_/QN to u_table.head_window[12]$_SDFFE_PN0P_/SI; 4 of 9626 endpoints miss
+    fail removal/shift/TT: -0.016911 ns (at least 0), rst_n to u_core_reset_sync.stage2$_DFF_PN0_/RESETN; 2 of 2 endpoints miss
+    fail hold/shift/TT: -0.004801 ns (at least 0), presetn to u_apb_reset_sync.stage1$_DFF_P_/D; 1 of 9627 endpoints miss
+    fail drop/VDD: 3.2451 % (at most 1.6), 20.4 mV at u_part3 (452.28, 49.95)
+    fail drop/VSS: 3.5456 % (at most 1.6), 22.3 mV at u_part3 (452.088, 49.95)
+
+==========================================  ==========  ==========
+Figure (sign-off command)                   T13         T14
+==========================================  ==========  ==========
+setup at SS                                 -22.3 ps    -3.9 ps
+hold at FF                                  -11.2 ps    -1.7 ps
+pins over the slew limit at SS              273         13
+clock slew at TT (limit 60 ps)              187.4 ps    passes
+IR drop VDD / VSS                           3.53/6.37%  3.25/3.55%
+DRC rules broken (judged)                   2           0
+power at SS                                 95.6 mW     95.7 mW
+wire                                        486,614 um  490,680 um
+cell area                                   3,729.0     3,804.0
+verdict                                     FAIL        OPEN
+==========================================  ==========  ==========
+
+The project's own checks on T14's sign-off netlists: scan shift passed
+through all 43 chains (the partition's 32 through the four copies, 235 s)
+and the four-state run found the 12 control outputs and 196 clock gate
+enables known; flat timing in sta with the partition's routed netlist and
+SPEF in each copy read setup -3.86 ps and hold -3.87 ps at FF, -9.95 ps in
+shift at SS, a few ps worse in hold than the sign-off command's timing on
+the partition's views. The target script passed every target on T14's
+placed and routed databases but the keep-out.
+
+What is left, and what each would take:
+
+1. Timing and slews on the extraction. The repair runs on global route
+   parasitics, and the margins of 30% on slew, 15 ps on setup and 10 ps on
+   hold left 13 slews and a few ps of setup and hold. A repair on the
+   extracted parasitics must write its database from a session that did
+   not extract, or from the detailed route that follows the repair.
+2. Shift-mode removal and hold at the reset synchronizers, which the flow
+   never sees because it repairs on the functional constraints, where
+   both resets are asynchronous. A hold repair with the shift constraints
+   loaded, or delay cells at those three pins, would mend them.
+3. IR drop. Both rails peak at partition 3's centre, midway between the
+   rows of feed points 50 um apart. Widening and doubling the straps took
+   VSS from 6.37% to 3.55% and VDD from 3.53% to 3.25%; the stacks to the
+   partitions' M5 pins (five rows of cuts, kept small for M6) and the
+   partitions' own 0.12 um M5 straps are what remains between the mesh and
+   the partition's load.

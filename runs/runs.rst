@@ -34,6 +34,8 @@ timing is at global route parasitics with no repair after the tree, and its
 DRC count is the detailed router's after three rounds. T13's figures are
 the sign-off command's; its router ended with no violation, and its DRC
 count is the deck's (M6.W.2 and V7.M7.EN.1 at the core grid's stacks).
+T14's router and deck found no judged violation (the deck ran on 100 of
+the die's 500 windows, as the sign-off command draws them).
 
 =====  =========  ============  ========  ========  =======  ========  =====  ========
 Run    Level      Stage         WNS ps    TNS ps    Hold ps  Overflow  DRC    Area um2
@@ -67,6 +69,7 @@ T10    top        clock tree    -735.4    -23,041   -149.8   --        --     --
 T11    top        clock tree    -371.3    -50,184   -25.0    108,194   --     --
 T12    top        detail route  -147.8    -37,718   -89.1    45,036    3,306  --
 T13    top        sign-off      -22.3     -22.3     -11.2    0         270    3,729.0
+T14    top        sign-off      -3.9      -3.9      -1.7     0         0      3,804.0
 =====  =========  ============  ========  ========  =======  ========  =====  ========
 
 S1 to S3 and S5 have hold-queue depths of 12, 8, 16 and 16. Synthesis areas

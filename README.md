@@ -21,12 +21,12 @@ The picture shows the routed partition of run P9, with its fill cells left
 out: the eight scoreboard banks in two columns at the west and east edges
 and the logic between them.
 
-![Top after the clock tree](runs/vrs_resolver_cts.png)
+![Top after routing](runs/vrs_resolver_final.png)
 
-The second picture shows the top of run T12 after its clock tree stage:
-the top region with the completion table's two SRAMs at its east side, the
-four partitions, and the relay station filling the middle channel (83.5%
-of its rows).
+The second picture shows the routed top of run T14, its cells without
+wires or fill: the top region with the completion table's two SRAMs at its
+east side, the four partitions, and the relay station filling the middle
+channel. `runs/vrs_resolver_cts.png` shows T12 after its clock tree stage.
 
 ## Status
 
@@ -40,26 +40,36 @@ The top now routes clean. Its global route had overflowed over the
 partitions since T7; the cause was the global router's model, which halves
 the layer above a block's obstructions (M6 over the partitions), while the
 detailed router sees every track. The top's global route stage takes the
-partition as a standard-cell master while it routes, and run T13 routed
-globally with no overflow and in detail with no violation after eight
-rounds (486,614 um of wire). T13's whole sign-off run (flow of commit
-43a9101) gave FAIL: most pending rows, written for T12, no longer matched a
-failure, and the design itself missed setup by 22.3 ps at SS (one
-endpoint), hold by 11.2 ps at FF (nine), the slew limit on 273 pins at SS,
-the clock slew limit at TT (187 ps against 60), the IR drop share (3.53%
-VDD, 6.37% VSS against 1.6%) and two DRC rules at the core grid's stacks;
-the scan shift output path from ``rst_n`` missed by 2.3 ns under its
-constraints, and 31 inputs that the interface leaves unread were not yet
-allowed. Lock, size, design, bench, coverage, mutants, goals, LVS,
-routing, antenna, crossings, equivalence, gate simulation, power, corners,
-parasitics and the constraint checks found nothing. The project's own
-checks ran on T13's sign-off netlists: scan shift through all 43 chains and
-the four-state run pass, and flat timing across the levels reads the same
-setup and hold misses as the sign-off command. Run T14 carries the fixes
-(sections 11 and 12 of `runs/routing.rst`): a stronger top grid, smaller
-clock clusters, larger repair margins, an ECO stage on the extracted
-parasitics, shift constraints that time the resets as scan-clock inputs,
-and the allowed inputs.
+partition as a standard-cell master while it routes, and runs T13 and T14
+routed globally with no overflow and in detail with no violation. T13's
+whole sign-off run (flow of commit 43a9101) found setup and hold misses of
+22.3 and 11.2 ps, 273 pins over the slew limit, 187 ps of clock slew at TT
+against 60, an IR drop of 3.53% and 6.37% against 1.6%, two DRC rules
+broken at the core grid's stacks, a shift-mode output path from ``rst_n``
+and 31 unread inputs not yet allowed. Run T14 (flow of commit d564f94)
+carries the fixes: a stronger top grid, leaf clock clusters of 16 within
+30 um, larger repair margins at global route, shift constraints that time
+the resets as scan-clock inputs, and the allowed inputs.
+
+T14's whole sign-off run (commit d564f94, SIGNOFF OPEN) passed every
+check but three, which are listed in `signoff/pending` with their figures:
+slack (setup -3.9 ps at SS on one endpoint, hold -2.6 ps at SS and -1.7 ps
+at FF on five, and in shift mode removal at the core reset synchronizer of
+-16.9 ps and hold from ``presetn`` of -4.8 ps), electrical (13 pins over
+the 320 ps slew limit at SS, worst 355 ps) and IR drop (3.25% VDD and
+3.55% VSS against the top's 1.6% share, at partition 3's centre). Clock
+slew, LVS, routing, DRC (on 100 of the die's 500 windows, as the command
+draws them), power (95.7 mW at SS), gate simulation, equivalence,
+crossings, levels and the constraint checks pass. The timing and slew
+misses come from parasitics: the flow repairs on global route estimates,
+which the extraction of the routed top exceeds. A repair on the extraction
+needs a stage that keeps the router's patches (section 12 of
+`runs/routing.rst`), and the IR drop a denser feed or more M8 over the
+partitions; both are open. On T14's sign-off netlists the project's own
+checks give: scan shift through all 43 chains and the four-state run pass,
+flat timing across the levels reads the same misses with hold up to
+9.9 ps in shift mode, and the target script passes every target but the
+keep-out. The records are in `runs/routing.rst`, sections 10 to 12.
 
 | Item | State |
 | --- | --- |
@@ -70,11 +80,11 @@ and the allowed inputs.
 | Coverage | partition 100% of lines and branches; top 98.0% of lines and 97.8% of branches |
 | Mutants | partition 28 of 30 and 18 of 20 caught; top 29 of 30 and 20 of 20; both pass |
 | Partition | routed, GDS, SIGNOFF PASS (P9) |
-| Top | T13: global route overflow 0, detailed routing clean (0 violations), GDS written, whole sign-off run FAIL (misses above); T14 with the fixes under way |
-| Scan shift simulation | partition passes, 8 chains (P9); top passes, 43 chains (T13's sign-off netlist) |
-| Four-state simulation | partition passes, 7 control outputs and 37 clock gates known (P9); top passes, 12 control outputs and 196 clock gates known (T13) |
-| Flat timing across the levels | T13: fails with the sign-off command's misses (setup -22.34 ps, hold -11.18 ps at FF); partitions' flops arrive at 548 to 637 ps mean, the top's at 595 ps |
-| Floorplan and scan target script | partition placed database passes; routed database misses utilization (60.0% against 54%); top placed database (T12) passes every target but keepout (rows run up to the partitions' east and west edges since T11) |
+| Top | T14: global route overflow 0, detailed routing clean, GDS written, whole sign-off run with three checks open (slack, electrical, IR drop) |
+| Scan shift simulation | partition passes, 8 chains (P9); top passes, 43 chains (T14's sign-off netlist) |
+| Four-state simulation | partition passes, 7 control outputs and 37 clock gates known (P9); top passes, 12 control outputs and 196 clock gates known (T14) |
+| Flat timing across the levels | T14: fails with the sign-off command's misses (setup -3.86 ps, hold -3.87 ps at FF and -9.95 ps in shift at SS) |
+| Floorplan and scan target script | partition placed database passes; routed database misses utilization (60.0% against 54%); top placed and routed databases (T14) pass every target but keepout (rows run up to the partitions' east and west edges since T11) |
 | CI (`.ci/run`) | 7 of 7 steps pass on a clean clone in 8.0 minutes (commit 2ca325e) |
 
 The open items of the sign-off command and of the project's own checks
@@ -88,24 +98,24 @@ extracted parasitics, 5% OCV and 10% on the typical-only SRAM views.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 33 ps uncertainty | 900 MHz, WNS >= 0 | partition +12.4 ps; top -22.3 ps (one endpoint) | P9, T13 |
-| Hold at FF, 8 ps uncertainty | >= 0 | partition +13.5 ps; top -11.2 ps (nine endpoints) | P9, T13 |
+| Core clock at SS, 33 ps uncertainty | 900 MHz, WNS >= 0 | partition +12.4 ps; top -3.9 ps (one endpoint; T13 -22.3 ps) | P9, T14 |
+| Hold at FF, 8 ps uncertainty | >= 0 | partition +13.5 ps; top -1.7 ps at FF and -2.6 ps at SS (five endpoints; T13 -11.2 ps) | P9, T14 |
 | APB clock | 100 MHz, asynchronous | crossings bounded to 1,111 ps | constraints |
 | Modes | functional and scan shift | both timed at SS, TT and FF | P9, T8 |
-| Scan chains | at most 600 flops, one domain | partition 8 of 372; top 10 of 441 (clk) and 1 of 59 (pclk) | P9, T12 |
-| SLVT share | at most 25% | partition 7.4%; top 4.4% (placed) | P9, T12 |
+| Scan chains | at most 600 flops, one domain | partition 8 of 372; top 10 of 441 (clk) and 1 of 59 (pclk) | P9, T14 |
+| SLVT share | at most 25% | partition 7.4%; top 4.1% (routed) | P9, T14 |
 | Partition utilization | 54% | 54.4% placed, 60.0% routed (miss) | P9 |
 | Channels | at most 10 um | 9.98, 9.94, 9.94 um | T12 |
-| Layers | partition M1-M5, top M1-M7, power M8-M9 | partition routed on M2-M5; top routed on M2-M7 with its grid on M8-M9 | P9, T13 |
-| Static IR drop at SS | 0.4% partition, 1.6% top | partition 0.29%; top 3.53% VDD and 6.37% VSS (miss) | P9, T13 |
+| Layers | partition M1-M5, top M1-M7, power M8-M9 | partition routed on M2-M5; top routed on M2-M7 with its grid on M8-M9 | P9, T14 |
+| Static IR drop at SS | 0.4% partition, 1.6% top | partition 0.29%; top 3.25% VDD and 3.55% VSS (miss; T13 3.53% and 6.37%) | P9, T14 |
 | 256x64 SRAM | none in any view | none in 93 built views, the partition's routed netlist and GDS among them | `make check-no-256x64` |
 | One-cycle forward | 1 cycle | 1 | bench, forward |
 | First write of a coarse quad | at most 11 cycles | 7 | bench, latency |
 | Sustained rate at a hold limit of 8 | 16 pixels per cycle | 16.000 | bench, workload |
 | Partition size | about 20,000 cells (estimate) | 7,906 logic cells, 12,318 placed | P9 |
-| Top size | about 12,000 cells (estimate), ceiling 24,000 | 21,836 placed (T12, target script count) | T12 |
+| Top size | about 12,000 cells (estimate), ceiling 24,000 | 24,467 placed after routing (target script count; sign-off's synthesized count 20,423) | T14 |
 | Outline | 5:1 strip | 500 x 100 um (50,000 um2); partition 92.016 x 96.12 um (8,844.6 um2) | fixed at RTL freeze |
-| Power at SS | -- | partition 21.2 mW (18.6 mW of it in the SRAMs' estimate); top 95.6 mW, four partitions and two SRAMs included | P9, T13 |
+| Power at SS | -- | partition 21.2 mW (18.6 mW of it in the SRAMs' estimate); top 95.7 mW, four partitions and two SRAMs included | P9, T14 |
 
 The partition is far below its planned size because the plan's unit
 estimates were high (the hold queue costs about 232 cells an entry), and no
@@ -142,6 +152,7 @@ protocol models.
 | `make flow` | Both levels from the RTL to GDS: synthesis, scan, floorplan, power grid, placement, clock tree, routing, fill, GDS and the partition's views. |
 | `make signoff` | `make flow`, then the sign-off command on both levels and the project's own checks (`own-checks`): target script on the placed and routed databases, 256x64 search, scan shift, four-state, flat timing, and the bad inputs of each. It takes hours and runs outside CI. |
 | `make scan-shift`, `make four-state`, `make flat-timing`, `make own-faults` | The project's own checks on the sign-off command's final netlists and parasitics. |
+| `make top-eco` | The routed top's timing and slews on the flow's own extraction (OpenRCX), before the final stage; it writes no database. |
 | `make model` | The two Murphi models (outside CI, about five minutes). |
 
 Build results go to `build/`, which may be a link to a cache folder. Each
