@@ -69,7 +69,9 @@ partitions; both are open. On T14's sign-off netlists the project's own
 checks give: scan shift through all 43 chains and the four-state run pass,
 flat timing across the levels reads the same misses with hold up to
 9.9 ps in shift mode, and the target script passes every target but the
-keep-out. The records are in `runs/routing.rst`, sections 10 to 12.
+keep-out. Each of these checks failed on its bad input in `make
+own-faults` and `make check-faults`, run on T14's netlists. The records are
+in `runs/routing.rst`, sections 10 to 12.
 
 | Item | State |
 | --- | --- |
@@ -85,7 +87,7 @@ keep-out. The records are in `runs/routing.rst`, sections 10 to 12.
 | Four-state simulation | partition passes, 7 control outputs and 37 clock gates known (P9); top passes, 12 control outputs and 196 clock gates known (T14) |
 | Flat timing across the levels | T14: fails with the sign-off command's misses (setup -3.86 ps, hold -3.87 ps at FF and -9.95 ps in shift at SS) |
 | Floorplan and scan target script | partition placed database passes; routed database misses utilization (60.0% against 54%); top placed and routed databases (T14) pass every target but keepout (rows run up to the partitions' east and west edges since T11) |
-| CI (`.ci/run`) | 7 of 7 steps pass on a clean clone in 8.0 minutes (commit 2ca325e) |
+| CI (`.ci/run`) | 7 of 7 steps pass on a clean clone in 9.8 minutes (commit d564f94; later commits change documents and records only) |
 
 The open items of the sign-off command and of the project's own checks
 stand in `signoff/pending`, each with its figure or reason.
