@@ -180,14 +180,17 @@ $(PART_DIR)/final.odb: $(PART_DIR)/route.odb
 # ----------------------------------------------------------------------------
 
 # Timing views for the top, one corner a session, from constraints without
-# set_driving_cell, which write_timing_model would count into every arc.
-$(eval $(call stamp,$(PART)_views,flow/lib/views.tcl $(PART_SDC)))
+# set_driving_cell, which write_timing_model would count into every arc. The
+# abstract's supply straps are written in pieces between the top's M8
+# straps (flow/lib/split_supply_pins.py).
+$(eval $(call stamp,$(PART)_views,flow/lib/views.tcl flow/lib/split_supply_pins.py $(PART_SDC)))
 
 partition-views: $(PART_DIR)/views/$(PART).lef
 
 $(PART_DIR)/views/$(PART).lef: $(PART_DIR)/final.odb $(call stamp_of,$(PART)_views)
 	grep -v 'set_driving_cell' $(PART_SDC) > $(PART_RES)/views.sdc
 	$(call orfs_late,$(PART)) CORNERS=slow run RUN_SCRIPT=flow/lib/views.tcl RUN_LOG_NAME_STEM=views_slow
+	python3 flow/lib/split_supply_pins.py $(PART_DIR)/views/$(PART).lef
 	$(call orfs_late,$(PART)) CORNERS=fast run RUN_SCRIPT=flow/lib/views.tcl RUN_LOG_NAME_STEM=views_fast
 	$(call orfs_late,$(PART)) CORNERS=typical run RUN_SCRIPT=flow/lib/views.tcl RUN_LOG_NAME_STEM=views_typical
 

@@ -127,9 +127,17 @@ shift    1          1            10 ns        10 ns        straight from pins
 8. Hand-Off Views
 =================
 
-The Makefile is planned to build the views below from the signed-off
-databases. None has been built yet, and the README states the sign-off
-status of each level.
+The views below come from the final databases. The Makefile builds the
+partition's abstract and its Liberty at SS, TT and FF (``make
+partition-views``), the final netlists and the GDS of both levels. The
+top's own abstract and Liberty, and SPEF files as hand-off views, are not
+built yet. The README states the sign-off status of each level.
+
+The partition's abstract gives its M5 supply straps as abutting pieces of
+10 um, so that a static IR analysis that loads a block at the middle of
+each supply pin shape draws the current along the straps (specification,
+section 10). The cuts lie between the top's M8 straps, so a partition
+placed elsewhere in y needs them moved.
 
 =========  ====================  =============================================
 View       Levels                Content

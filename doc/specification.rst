@@ -841,6 +841,17 @@ most of M6 free for the signals that cross the partitions. The sign-off
 configuration lists the feed points, and the integration notes repeat the
 pad plan.
 
+The partition's abstract gives each of its M5 supply straps as abutting
+pieces, cut every 10 um in the 4.4 um gaps between the top's M8 straps so
+that no via stack of the top's grid is split. The top's static analysis
+loads a hardened block at the middle of each of its supply pin shapes. With
+whole straps it drew each partition's 33.6 mA through the 2.8 um of 0.12 um
+M5 between the nearest via stack and the strap's middle, and read 3.25%
+(VDD) and 3.55% (VSS) at the partitions in run T14, while the top's own
+cells saw about 1.1%. In pieces the load falls along each strap, as the
+partition's rails draw it. The metal is the same, and so is the
+partition's layout.
+
 11. Clock Structure
 ===================
 
