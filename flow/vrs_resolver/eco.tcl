@@ -16,7 +16,12 @@
 # extract_parasitics drops the detailed router's patches from the database,
 # so a database written after it lost them, and the sign-off run found
 # 12,483 M2 minimum-area and 5,322 corner-spacing violations and two wires
-# missing from the GDS (runs/routing.rst, section 12).
+# missing from the GDS (runs/routing.rst, section 12). A repair in a session
+# of its own on this SPEF was tried next on T14: it made 29 cells and
+# routed their 57 nets again, but the detailed router's first round took
+# 36 minutes at four threads over the whole die and left 1,009 violations,
+# and its second went at the same pace, so the flow repairs at global route
+# with margins instead (runs/routing.rst, section 13).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source flow/lib/route_constraints.tcl

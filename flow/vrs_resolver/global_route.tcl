@@ -19,13 +19,41 @@
 # section 10). The master is therefore taken as CORE for this stage's
 # global routing alone and set back to BLOCK before anything is written.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_cts.odb 4_cts.sdc
-source flow/lib/route_constraints.tcl
+
+# Committed constraints, with reset removal
+# Functional mode leaves the removal of rst_n and presetn unchecked, while
+# shift mode drives both on the scan clocks and checks it: T14 missed it
+# by 16.9 ps at the core reset synchronizer and by 4.8 ps at the APB one.
+# This stage reads the committed constraints without those two cuts and
+# with shift mode's minimum input delay, so that its hold repair serves
+# both modes. The flow's written copy of the constraints has lost the
+# mean-arrival reference of the port budgets, so it is not read.
+set file [open constraints/$::env(DESIGN_NAME).sdc]
+set constraints [read $file]
+close $file
+set cuts [regsub -all -line {^set_false_path -hold -from \[get_ports (rst_n|presetn)\]$} \
+  $constraints {} constraints]
+if { $cuts != 2 } {
+  utl::error FLW 931 "Found $cuts of the two reset removal cuts in the constraints."
+}
+append constraints "\nset_input_delay {*}\$core -min 0 \[get_ports rst_n\]\n"
+append constraints "set_input_delay {*}\$apb -min 0 \[get_ports presetn\]\n"
+set file [open $::env(RESULTS_DIR)/5_1_grt_resets.sdc w]
+puts -nonewline $file $constraints
+close $file
+set ::clock_tree_built 1
+load_design 4_cts.odb 5_1_grt_resets.sdc
 source flow/lib/legalize_reach.tcl
 set_propagated_clock [all_clocks]
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+
+# Scan flops may grow. The flow bars SDF* so that no repair makes a flop,
+# and so no repair could size one either: T14's flops of SDFHx1 drove
+# 95 um over partition 1 to a buffer beyond it and read up to 355 ps of
+# slew at SS on the extraction.
+unset_dont_use [get_lib_cells {SDFHx2_* SDFHx3_* SDFHx4_*}]
 
 # Signals on M2 to M7 and clock nets on M4 to M7, whose resistance the tree
 # was built with (flow/vrs_resolver/setup.tcl). The platform's 25% reserve
@@ -64,7 +92,7 @@ report_worst_slack -min
 # Repair on global route parasitics
 # ----------------------------------------------------------------------------
 
-set ::env(HOLD_SLACK_MARGIN) 10
+set ::env(HOLD_SLACK_MARGIN) 15
 set pad 0
 if { [env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT] } {
   set pad $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -81,10 +109,14 @@ set_placement_padding -global -left $pad -right $pad
 # 10% of margin on slew and capacitance, 5 ps on hold and none on setup,
 # T13's routed top read 273 pins over the slew limit at SS (worst 426 ps),
 # setup -22.3 ps and hold -11.2 ps at sign-off. The margins are now 30% on
-# slew and capacitance, 15 ps on setup and 10 ps on hold.
-set ::env(SLEW_MARGIN) 30
+# slew and capacitance, 15 ps on setup and 10 ps on hold. T14 then read
+# setup -3.9 ps and hold -2.6 ps after extraction, where this stage had
+# ended at +17.3 ps and +7.5 ps, and 13 pins over the slew limit, where
+# this stage had left none over 224 ps. The margins are now 40% on slew,
+# 20 ps on setup and 15 ps on hold.
+set ::env(SLEW_MARGIN) 40
 set ::env(CAP_MARGIN) 30
-set ::env(SETUP_SLACK_MARGIN) 15
+set ::env(SETUP_SLACK_MARGIN) 20
 foreach round {1 2} {
   estimate_parasitics -global_routing
   unset_case_analysis [get_ports {scan_en test_mode}]
