@@ -279,14 +279,26 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/grt.odb
 	$(call orfs_late,$(TOP)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(TOP_RES)/5_route.odb $@
 
-# The routed top's timing and slews on the flow's own extraction, before
-# the final stage (flow/vrs_resolver/eco.tcl); it writes no database.
-top-eco: $(TOP_DIR)/route.odb
+# ECO of the routed top: its own extraction and report (eco.tcl, a session
+# that writes no database), then threshold-voltage swaps on that SPEF
+# (swap.tcl), which change no wire. The final stage reads 5_route.odb, so
+# the swapped database takes its place there, while $(TOP_DIR)/route.odb
+# keeps the routed one.
+$(eval $(call stamp,$(TOP)_swap,flow/$(TOP)/eco.tcl flow/$(TOP)/swap.tcl flow/$(TOP)/apply_swaps.tcl))
+
+top-eco: $(TOP_DIR)/swap.odb
+
+$(TOP_DIR)/swap.odb: $(TOP_DIR)/route.odb $(call stamp_of,$(TOP)_swap)
+	cp $(TOP_DIR)/route.odb $(TOP_RES)/5_route.odb
 	$(call orfs_late,$(TOP)) run RUN_SCRIPT=flow/$(TOP)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call orfs_late,$(TOP)) CORNERS='slow fast typical' run RUN_SCRIPT=flow/$(TOP)/swap.tcl RUN_LOG_NAME_STEM=5_5_swap
+	$(call orfs_late,$(TOP)) run RUN_SCRIPT=flow/$(TOP)/apply_swaps.tcl RUN_LOG_NAME_STEM=5_5_apply_swaps
+	cp $(TOP_RES)/5_5_swap.odb $@
 
 top-final: $(TOP_DIR)/final.odb
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/route.odb $(PART_DIR)/final.odb
+$(TOP_DIR)/final.odb: $(TOP_DIR)/swap.odb $(PART_DIR)/final.odb
+	cp $(TOP_DIR)/swap.odb $(TOP_RES)/5_route.odb
 	$(call orfs_late,$(TOP)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(TOP_RES)/6_final.odb $@
 

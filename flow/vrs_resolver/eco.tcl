@@ -3,16 +3,16 @@
 # Timing and slews of the routed top on the flow's own extraction
 # ============================================================================
 
-# Run on the routed and filled database (5_route.odb) by 'make top-eco'; it
-# writes no database. The timing and slews at global route parasitics were
-# met with 10% of slew margin, and the extracted ones missed them: on T13's
-# routed top the sign-off command read 273 pins over the slew limit at SS
-# (worst 426 ps), setup -22.3 ps and hold -11.2 ps, and the flow's own
-# extraction (OpenRCX with the platform's rules, as the final report uses
-# it) read the same -22.3 and -11.2 ps. This stage gives those figures
-# before the final stage and the sign-off run.
+# Run on the routed and filled database (5_route.odb) by 'make top-eco',
+# ahead of the swaps (swap.tcl), which read its SPEF; it writes no
+# database. The timing and slews at global route parasitics were met with
+# 10% of slew margin, and the extracted ones missed them: on T13's routed
+# top the sign-off command read 273 pins over the slew limit at SS (worst
+# 426 ps), setup -22.3 ps and hold -11.2 ps, and the flow's own extraction
+# (OpenRCX with the platform's rules, as the final report uses it) read the
+# same -22.3 and -11.2 ps.
 #
-# It is no repair stage. A repair here was tried in run T14 and taken out:
+# It repairs nothing itself. A repair here was tried in run T14 and taken out:
 # extract_parasitics drops the detailed router's patches from the database,
 # so a database written after it lost them, and the sign-off run found
 # 12,483 M2 minimum-area and 5,322 corner-spacing violations and two wires
@@ -20,12 +20,20 @@
 # of its own on this SPEF was tried next on T14: it made 29 cells and
 # routed their 57 nets again, but the detailed router's first round took
 # 36 minutes at four threads over the whole die and left 1,009 violations,
-# and its second went at the same pace, so the flow repairs at global route
-# with margins instead (runs/routing.rst, section 13).
+# and its second went at the same pace. The flow repairs at global route
+# with margins instead, and the routed top takes threshold-voltage swaps
+# alone, which change no wire (swap.tcl, runs/routing.rst, section 13).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source flow/lib/route_constraints.tcl
 set_propagated_clock [all_clocks]
+
+# The technology LEF gives the cut layers no resistance, which OpenRCX
+# would then take as zero: they get the platform's values (setRC.tcl).
+set tech [ord::get_db_tech]
+foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+  [$tech findLayer $cut] setResistance $ohms
+}
 
 # OpenRCX annotates no corner by itself here: its SPEF is read into each.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
