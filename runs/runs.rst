@@ -35,7 +35,10 @@ DRC count is the detailed router's after three rounds. T13's figures are
 the sign-off command's; its router ended with no violation, and its DRC
 count is the deck's (M6.W.2 and V7.M7.EN.1 at the core grid's stacks).
 T14's router and deck found no judged violation (the deck ran on 100 of
-the die's 500 windows, as the sign-off command draws them).
+the die's 500 windows, as the sign-off command draws them). T15's figures
+are after its ECO stage of threshold-voltage swaps; on the routed top
+before it the sign-off command read setup -63.4 ps and hold -5.4 ps
+(``routing.rst``, section 13).
 
 =====  =========  ============  ========  ========  =======  ========  =====  ========
 Run    Level      Stage         WNS ps    TNS ps    Hold ps  Overflow  DRC    Area um2
@@ -70,6 +73,7 @@ T11    top        clock tree    -371.3    -50,184   -25.0    108,194   --     --
 T12    top        detail route  -147.8    -37,718   -89.1    45,036    3,306  --
 T13    top        sign-off      -22.3     -22.3     -11.2    0         270    3,729.0
 T14    top        sign-off      -3.9      -3.9      -1.7     0         0      3,804.0
+T15    top        sign-off      +23.4     0         +4.2     0         0      3,835.4
 =====  =========  ============  ========  ========  =======  ========  =====  ========
 
 S1 to S3 and S5 have hold-queue depths of 12, 8, 16 and 16. Synthesis areas

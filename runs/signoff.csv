@@ -17,16 +17,16 @@ vrs_partition,wire_length_um,107405
 vrs_resolver,bench_first_write_cycles,7
 vrs_resolver,bench_forward_cycles,1
 vrs_resolver,bench_px_per_cycle,16
-vrs_resolver,cell_area_um2,3803.98
+vrs_resolver,cell_area_um2,3835.43
 vrs_resolver,core_area_um2,48763.1
 vrs_resolver,die_area_um2,50000
 vrs_resolver,excepted_endpoints,310
 vrs_resolver,exceptions,18
-vrs_resolver,hold_slack_ns,-0.016911
+vrs_resolver,hold_slack_ns,0.004207
 vrs_resolver,max_delays_ns,1.111
 vrs_resolver,period_ns,1.111
-vrs_resolver,power_mw,95.7116
-vrs_resolver,setup_slack_ns,-0.003891
+vrs_resolver,power_mw,95.7436
+vrs_resolver,setup_slack_ns,0.023376
 vrs_resolver,synth_cells,20423
 vrs_resolver,timed_endpoints,20030
-vrs_resolver,wire_length_um,490684
+vrs_resolver,wire_length_um,493718

@@ -74,7 +74,7 @@ $(OWN)/cells.v:
 	yosys -q -l $(OWN)/cells.log -p "$$reads write_verilog -noattr $@.part"
 	mv $@.part $@
 
-OWN_MODELS := $(OWN)/cells.v sim/ICGx1_ASAP7_75t_L.v sim/ICGx3_ASAP7_75t_L.v macros/fakeram7_128x64.v macros/fakeram7_256x32.v
+OWN_MODELS := $(OWN)/cells.v sim/ICGx1_ASAP7_75t_L.v sim/ICGx1_ASAP7_75t_SL.v sim/ICGx3_ASAP7_75t_L.v macros/fakeram7_128x64.v macros/fakeram7_256x32.v
 
 # ============================================================================
 # Scan shift

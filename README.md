@@ -23,55 +23,48 @@ and the logic between them.
 
 ![Top after routing](runs/vrs_resolver_final.png)
 
-The second picture shows the routed top of run T14, its cells without
+The second picture shows the routed top of run T15, its cells without
 wires or fill: the top region with the completion table's two SRAMs at its
 east side, the four partitions, and the relay station filling the middle
 channel. `runs/vrs_resolver_cts.png` shows T12 after its clock tree stage.
 
 ## Status
 
-The RTL is frozen at commit 2972d8c (section RTL Freeze below). The
-partition is signed off: run P9 (flow of commit 8165cf3, RTL of 2972d8c)
-gives SIGNOFF PASS on every check of the sign-off command, and a rebuild
-from an empty build folder repeated its figures exactly. The top is not
-signed off.
+The RTL is frozen at commit 2972d8c (section RTL Freeze below). Both
+levels are signed off. The partition: run P9 (flow of commit 8165cf3, RTL
+of 2972d8c) gives SIGNOFF PASS on every check of the sign-off command, and
+a rebuild from an empty build folder repeated its figures exactly. The
+top: run T15 (flow of commit 25e56b0, on P9's partition) gives SIGNOFF
+PASS, 29 checks passed, none open; frozen, antenna, rebuilt, faults and
+record have nothing to judge.
 
-The top now routes clean. Its global route had overflowed over the
-partitions since T7; the cause was the global router's model, which halves
-the layer above a block's obstructions (M6 over the partitions), while the
-detailed router sees every track. The top's global route stage takes the
-partition as a standard-cell master while it routes, and runs T13 and T14
-routed globally with no overflow and in detail with no violation. T13's
-whole sign-off run (flow of commit 43a9101) found setup and hold misses of
-22.3 and 11.2 ps, 273 pins over the slew limit, 187 ps of clock slew at TT
-against 60, an IR drop of 3.53% and 6.37% against 1.6%, two DRC rules
-broken at the core grid's stacks, a shift-mode output path from ``rst_n``
-and 31 unread inputs not yet allowed. Run T14 (flow of commit d564f94)
-carries the fixes: a stronger top grid, leaf clock clusters of 16 within
-30 um, larger repair margins at global route, shift constraints that time
-the resets as scan-clock inputs, and the allowed inputs.
+T15 closed the three checks that T14 had left open:
 
-T14's whole sign-off run (commit d564f94, SIGNOFF OPEN) passed every
-check but three, which are listed in `signoff/pending` with their figures:
-slack (setup -3.9 ps at SS on one endpoint, hold -2.6 ps at SS and -1.7 ps
-at FF on five, and in shift mode removal at the core reset synchronizer of
--16.9 ps and hold from ``presetn`` of -4.8 ps), electrical (13 pins over
-the 320 ps slew limit at SS, worst 355 ps) and IR drop (3.25% VDD and
-3.55% VSS against the top's 1.6% share, at partition 3's centre). Clock
-slew, LVS, routing, DRC (on 100 of the die's 500 windows, as the command
-draws them), power (95.7 mW at SS), gate simulation, equivalence,
-crossings, levels and the constraint checks pass. The timing and slew
-misses come from parasitics: the flow repairs on global route estimates,
-which the extraction of the routed top exceeds. A repair on the extraction
-needs a stage that keeps the router's patches (section 12 of
-`runs/routing.rst`), and the IR drop a denser feed or more M8 over the
-partitions; both are open. On T14's sign-off netlists the project's own
-checks give: scan shift through all 43 chains and the four-state run pass,
-flat timing across the levels reads the same misses with hold up to
-9.9 ps in shift mode, and the target script passes every target but the
-keep-out. Each of these checks failed on its bad input in `make
-own-faults` and `make check-faults`, run on T14's netlists. The records are
-in `runs/routing.rst`, sections 10 to 12.
+- IR drop. The sign-off command's analysis loads a hardened block at the
+  middle of each of its supply pin shapes, and the partition's abstract
+  gave each M5 strap as one shape, so each partition's 33.6 mA went
+  through 2.8 um of M5 and one via stack per strap. The abstract now gives
+  the straps in 10 um pieces, cut between the top's M8 straps so that the
+  grid's vias stay as they were. Drop: 1.03% VDD and 1.22% VSS against the
+  top's 1.6% (T14: 3.25% and 3.55%).
+- Slews. The global route stage may now size scan flops (T14's slews came
+  from SDFHx1 outputs driving 95 um over partition 1) and repairs with a
+  40% slew margin. No pin is over the 320 ps limit (worst 310.8 ps).
+- Slack. The global route stage's hold repair now covers shift mode's
+  reset checks (removal at the core reset synchronizer +125.3 ps, T14
+  -16.9 ps), and a new ECO stage swaps threshold voltages on the routed
+  top, decided on its own extraction and written in without changing a
+  wire: 71 swaps took setup from -63.4 to +23.4 ps at SS and hold from
+  -5.4 to +4.2 ps at FF.
+
+On T15's sign-off netlists the project's own checks give: scan shift
+through all 43 chains and the four-state run pass, and the target script
+passes every target on the placed and routed databases but the keep-out.
+Flat timing across the levels passes setup (+16.89 ps at SS) and misses
+hold by 2.82 ps at FF on one path inside partition 0, which the
+partition's own run passes; the cause is not traced yet. These two misses
+and the partition's routed utilization stand in `signoff/pending`. The
+records are in `runs/routing.rst`, sections 10 to 13.
 
 | Item | State |
 | --- | --- |
@@ -82,12 +75,12 @@ in `runs/routing.rst`, sections 10 to 12.
 | Coverage | partition 100% of lines and branches; top 98.0% of lines and 97.8% of branches |
 | Mutants | partition 28 of 30 and 18 of 20 caught; top 29 of 30 and 20 of 20; both pass |
 | Partition | routed, GDS, SIGNOFF PASS (P9) |
-| Top | T14: global route overflow 0, detailed routing clean, GDS written, whole sign-off run with three checks open (slack, electrical, IR drop) |
-| Scan shift simulation | partition passes, 8 chains (P9); top passes, 43 chains (T14's sign-off netlist) |
-| Four-state simulation | partition passes, 7 control outputs and 37 clock gates known (P9); top passes, 12 control outputs and 196 clock gates known (T14) |
-| Flat timing across the levels | T14: fails with the sign-off command's misses (setup -3.86 ps, hold -3.87 ps at FF and -9.95 ps in shift at SS) |
-| Floorplan and scan target script | partition placed database passes; routed database misses utilization (60.0% against 54%); top placed and routed databases (T14) pass every target but keepout (rows run up to the partitions' east and west edges since T11) |
-| CI (`.ci/run`) | 7 of 7 steps pass on a clean clone in 9.8 minutes (commit d564f94; later commits change documents and records only) |
+| Top | routed, GDS, SIGNOFF PASS (T15, flow of 25e56b0) |
+| Scan shift simulation | partition passes, 8 chains (P9); top passes, 43 chains (T15's sign-off netlist) |
+| Four-state simulation | partition passes, 7 control outputs and 37 clock gates known (P9); top passes, 12 control outputs and 196 clock gates known (T15) |
+| Flat timing across the levels | T15: setup passes (+16.89 ps at SS); hold misses by 2.82 ps at FF on one path inside partition 0 (listed) |
+| Floorplan and scan target script | partition placed database passes; routed database misses utilization (60.0% against 54%); top placed and routed databases (T15) pass every target but keepout (rows run up to the partitions' east and west edges since T11) |
+| CI (`.ci/run`) | 7 of 7 steps pass on a clean clone in 9.8 minutes (commit 9c2bdcb) |
 
 The open items of the sign-off command and of the project's own checks
 stand in `signoff/pending`, each with its figure or reason.
@@ -100,24 +93,24 @@ extracted parasitics, 5% OCV and 10% on the typical-only SRAM views.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 33 ps uncertainty | 900 MHz, WNS >= 0 | partition +12.4 ps; top -3.9 ps (one endpoint; T13 -22.3 ps) | P9, T14 |
-| Hold at FF, 8 ps uncertainty | >= 0 | partition +13.5 ps; top -1.7 ps at FF and -2.6 ps at SS (five endpoints; T13 -11.2 ps) | P9, T14 |
+| Core clock at SS, 33 ps uncertainty | 900 MHz, WNS >= 0 | partition +12.4 ps; top +23.4 ps (T14 -3.9 ps) | P9, T15 |
+| Hold at FF, 8 ps uncertainty | >= 0 | partition +13.5 ps; top +4.2 ps (T14 -1.7 ps) | P9, T15 |
 | APB clock | 100 MHz, asynchronous | crossings bounded to 1,111 ps | constraints |
-| Modes | functional and scan shift | both timed at SS, TT and FF | P9, T8 |
-| Scan chains | at most 600 flops, one domain | partition 8 of 372; top 10 of 441 (clk) and 1 of 59 (pclk) | P9, T14 |
-| SLVT share | at most 25% | partition 7.4%; top 4.1% (routed) | P9, T14 |
+| Modes | functional and scan shift | both timed at SS, TT and FF | P9, T15 |
+| Scan chains | at most 600 flops, one domain | partition 8 of 372; top 10 of 441 (clk) and 1 of 59 (pclk) | P9, T15 |
+| SLVT share | at most 25% | partition 7.4%; top 4.0% (routed, after the swaps) | P9, T15 |
 | Partition utilization | 54% | 54.4% placed, 60.0% routed (miss) | P9 |
 | Channels | at most 10 um | 9.98, 9.94, 9.94 um | T12 |
-| Layers | partition M1-M5, top M1-M7, power M8-M9 | partition routed on M2-M5; top routed on M2-M7 with its grid on M8-M9 | P9, T14 |
-| Static IR drop at SS | 0.4% partition, 1.6% top | partition 0.29%; top 3.25% VDD and 3.55% VSS (miss; T13 3.53% and 6.37%) | P9, T14 |
-| 256x64 SRAM | none in any view | none in 93 built views, the partition's routed netlist and GDS among them | `make check-no-256x64` |
+| Layers | partition M1-M5, top M1-M7, power M8-M9 | partition routed on M2-M5; top routed on M2-M7 with its grid on M8-M9 | P9, T15 |
+| Static IR drop at SS | 0.4% partition, 1.6% top | partition 0.29%; top 1.03% VDD and 1.22% VSS (T14 3.25% and 3.55%) | P9, T15 |
+| 256x64 SRAM | none in any view | none in 99 built views, both levels' routed netlists and GDS among them | `make check-no-256x64` on T15's build |
 | One-cycle forward | 1 cycle | 1 | bench, forward |
 | First write of a coarse quad | at most 11 cycles | 7 | bench, latency |
 | Sustained rate at a hold limit of 8 | 16 pixels per cycle | 16.000 | bench, workload |
 | Partition size | about 20,000 cells (estimate) | 7,906 logic cells, 12,318 placed | P9 |
-| Top size | about 12,000 cells (estimate), ceiling 24,000 | 24,467 placed after routing (target script count; sign-off's synthesized count 20,423) | T14 |
+| Top size | about 12,000 cells (estimate), ceiling 24,000 | 24,628 placed after routing (target script count; sign-off's synthesized count 20,423) | T15 |
 | Outline | 5:1 strip | 500 x 100 um (50,000 um2); partition 92.016 x 96.12 um (8,844.6 um2) | fixed at RTL freeze |
-| Power at SS | -- | partition 21.2 mW (18.6 mW of it in the SRAMs' estimate); top 95.7 mW, four partitions and two SRAMs included | P9, T14 |
+| Power at SS | -- | partition 21.2 mW (18.6 mW of it in the SRAMs' estimate); top 95.7 mW, four partitions and two SRAMs included | P9, T15 |
 
 The partition is far below its planned size because the plan's unit
 estimates were high (the hold queue costs about 232 cells an entry), and no
@@ -151,10 +144,10 @@ protocol models.
 | `make ci-place` | Setup, partition synthesis, floorplan and global placement, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. |
 | `make early` | `signoff run --early` on both levels. |
 | `make check-targets`, `make check-no-256x64`, `make check-faults` | The project's floorplan and scan target check, the 256x64 search, and each of them failing once on its bad input in `tests/cases/`. |
-| `make flow` | Both levels from the RTL to GDS: synthesis, scan, floorplan, power grid, placement, clock tree, routing, fill, GDS and the partition's views. |
+| `make flow` | Both levels from the RTL to GDS: synthesis, scan, floorplan, power grid, placement, clock tree, routing, the top's ECO, fill, GDS and the partition's views. |
 | `make signoff` | `make flow`, then the sign-off command on both levels and the project's own checks (`own-checks`): target script on the placed and routed databases, 256x64 search, scan shift, four-state, flat timing, and the bad inputs of each. It takes hours and runs outside CI. |
 | `make scan-shift`, `make four-state`, `make flat-timing`, `make own-faults` | The project's own checks on the sign-off command's final netlists and parasitics. |
-| `make top-eco` | The routed top's timing and slews on the flow's own extraction (OpenRCX), before the final stage; it writes no database. |
+| `make top-eco` | The ECO of the routed top, part of `make flow`: its own extraction (OpenRCX), threshold-voltage swaps decided on it at SS, TT and FF, and the swapped database, which changes no wire and which the final stage then fills and streams. |
 | `make model` | The two Murphi models (outside CI, about five minutes). |
 
 Build results go to `build/`, which may be a link to a cache folder. Each
