@@ -62,7 +62,9 @@ through all 43 chains and the four-state run pass, and the target script
 passes every target on the placed and routed databases but the keep-out.
 Flat timing across the levels passes setup (+16.89 ps at SS) and misses
 hold by 2.82 ps at FF on one path inside partition 0, which the
-partition's own run passes; the cause is not traced yet. These two misses
+partition's own run passes; the cause is not traced yet. Each of these
+checks failed on its bad input in `make own-faults` and `make
+check-faults`, run on T15's netlists. These two misses
 and the partition's routed utilization stand in `signoff/pending`. The
 records are in `runs/routing.rst`, sections 10 to 13.
 
@@ -80,7 +82,7 @@ records are in `runs/routing.rst`, sections 10 to 13.
 | Four-state simulation | partition passes, 7 control outputs and 37 clock gates known (P9); top passes, 12 control outputs and 196 clock gates known (T15) |
 | Flat timing across the levels | T15: setup passes (+16.89 ps at SS); hold misses by 2.82 ps at FF on one path inside partition 0 (listed) |
 | Floorplan and scan target script | partition placed database passes; routed database misses utilization (60.0% against 54%); top placed and routed databases (T15) pass every target but keepout (rows run up to the partitions' east and west edges since T11) |
-| CI (`.ci/run`) | 7 of 7 steps pass on a clean clone in 9.8 minutes (commit 9c2bdcb) |
+| CI (`.ci/run`) | 7 of 7 steps pass on a clean clone in about 10 minutes (commit aa05422; later commits change documents only) |
 
 The open items of the sign-off command and of the project's own checks
 stand in `signoff/pending`, each with its figure or reason.
