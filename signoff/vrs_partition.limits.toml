@@ -1,7 +1,7 @@
 # vrs_partition: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 40000                       # ceiling: twice the planned 20,000
+cells = 17000                       # ceiling: twice the 8,566 synthesized at hold-queue depth 16
 
 [limits]
 ir_drop_pct = 0.4                   # partition share of the 2% per rail
@@ -25,3 +25,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# outline fixed at RTL freeze: 92.016 x 96.12 um at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8845.0

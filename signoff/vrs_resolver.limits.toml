@@ -89,3 +89,8 @@ max = 11
 [[goal]]
 figure = "bench_forward_cycles"
 max = 1
+
+# outline fixed at RTL freeze: 500 x 100 um strip
+[[goal]]
+figure = "die_area_um2"
+max = 50000.0
