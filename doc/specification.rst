@@ -117,14 +117,27 @@ top, own cells            12,000           17,359  20,700 (S4)     22,733 (T2)
 the largest accepted depth, because it brings the partition nearest its
 planned size. No logic is added to reach a size. Peak rate does not depend
 on the depth, and the sustained workload must still reach 16 pixels per
-cycle with the hold limit at 8. At depth 16 the design comes to about 57,800
-placed cells (four partitions at the estimate of 8,760 and the top's 22,733
-in T2) against the planned 92,000.
+cycle with the hold limit at 8.
 
-The specification's limits cap each level at twice its planned count,
-40,000 cells per partition and 24,000 for the top's own. The top is the
-tighter of the two. Its 22,733 placed cells in T2 leave about 1,300 for the
-clock tree and hold repair.
+The sign-off limits give each level a cell setting, and the sign-off
+command holds the synthesized count to at most 1.5 times it. The placed
+count, with scan, the clock tree and repair, is not bounded by it. The
+table below gives the settings and the built sizes, synthesized as the
+sign-off command counts them (flops, logic and the macros) and placed after
+routing.
+
+=============  =======  =========  ===========  ===========  ============
+Level          Setting  Bound      Synthesized  Logic cells  Placed
+=============  =======  =========  ===========  ===========  ============
+partition       17,000     25,500        8,566        7,906         9,366
+top, own        24,000     36,000       20,423       18,548        24,628
+whole block         --         --           --       50,172        62,092
+=============  =======  =========  ===========  ===========  ============
+
+The partition's figures come from run P10 and the top's from run T15, built
+on P9. The partition's setting is twice its synthesized count at depth 16. The whole
+block (four partitions and the top's own cells) comes to 62,092 placed
+cells against the requirements' estimate of about 92,000.
 
 3. Tiles and Scoreboard
 =======================
@@ -638,11 +651,15 @@ RTL.
 =========  =====  ======  =====  =============  ==============================
 Level      Clock  Chains  Flops  Length         Note
 =========  =====  ======  =====  =============  ==============================
-partition  clk    8       2,559  319 or 320     hold depth 12, 2,971 flops
-                                                at 16 (S3)
-top        clk    10      4,345  434 or 435     relay station included
+partition  clk    8       2,972  371 or 372     hold depth 16
+top        clk    10      4,408  440 or 441     relay station included
 top        pclk   1       59     59
 =========  =====  ======  =====  =============  ==============================
+
+The lengths are those of the built netlists (runs P9 and T15). Once the
+clock tree is built, each chain is reordered by leaf clock net, latest
+first, so that a shift path between two leaf nets runs from a later clock
+to an earlier one. The chains keep their flops and lengths.
 
 The chain ports are mapped in the interface specification, section 2. Clock
 gates are ``ICGx1`` cells behind ``vrs_clock_gate``, with the bank enable on
@@ -783,7 +800,40 @@ the top region. Each partition carries ``bc_*``, ``credit_out``, ``cpl_*``,
 ``cfg_*``, ``ev_*``, ``clk``, ``rst_n`` and its scan ports on its north edge,
 and its ROP ports on its south edge, all on M5.
 
-9.6 Layers
+9.6 Keep-Outs
+-------------
+
+Rows and cells keep clear of each macro by the keep-out below, on its east
+and west edges (x) and its north and south edges (y). A keep-out of 0 in x
+is allowed only for a macro whose abstract leaves at least 0.54 um free of
+pins and obstructions inside those edges, which is the width of the
+partition's own band between its outline and its core.
+
+=====================  ====  ====  ====================================
+Macro                  x um  y um  Reason
+=====================  ====  ====  ====================================
+``fakeram7_128x64``,   1.0   0.54  access to the M4 pins on the pin
+partition                          edge, with a 2 um soft blockage
+                                   beyond it for hold buffers
+``fakeram7_256x32``,   1.0   1.0   as in the partition
+top
+``vrs_partition``,     0     1.0   the partition keeps 0.54 um free of
+top                                cells and of metal on every layer
+                                   inside its east and west edges (its
+                                   abstract's obstructions run from
+                                   0.54 to 91.476 um), and in y no M5
+                                   strap reaches a single row left
+                                   between it and the core edge
+=====================  ====  ====  ====================================
+
+The top's rows therefore run up to the partitions' east and west edges,
+which leaves each 10 um channel its whole width for the relay station, the
+clock trunk and the repair buffers. A 1 um keep-out there left 7.9 um of
+rows in each channel, and the middle channel was full once the tree and its
+hold repair were in (run T10). The target script holds the placed and the
+routed databases of both levels to this table.
+
+9.7 Layers
 ----------
 
 Layers are assigned as follows.
@@ -855,17 +905,28 @@ partition's layout.
 11. Clock Structure
 ===================
 
-Each partition builds its own clock tree from its ``clk`` pin. The top joins
-the four trees at a common root in the middle of the strip, in the channel
-between partitions 1 and 2, close to where ``clk`` enters at the north edge.
-The top's tree balances the partitions' insertion delay, taken from their
+Each partition builds its own clock tree from its ``clk`` pin. One buffer
+next to the pin (``clkbuf_pin``) drives the tree builder's two roots, one
+for the SRAMs' clock gates and one for the registers, so that every path
+inside the partition shares the clock path up to and through that buffer.
+The bank clock gates are leaves of the partition trees.
+
+The top joins the four trees at a common root in the middle of the strip,
+in the channel between partitions 1 and 2, close to where ``clk`` enters at
+the north edge. Each partition's ``clk`` pin is driven by a ``BUFx24`` of
+its own at the top of a channel, 45 um from the pin, since no row lies over
+a partition. Partitions 0 and 1 take theirs from the first channel, 2 and 3
+from the last, and the middle channel is left to the relay station. The
+top's tree balances the partitions' insertion delay, taken from their
 Liberty views, against its own registers in the top region and the relay
 station, as in "Bringing NoCs to 65 nm" (section "Clock tree insertion").
-Partitions 0 and 3 sit farther from the root than partitions 1 and 2, and
-their trunks absorb the difference. The bank clock gates are leaves of the
-partition trees. ``pclk`` has its own small tree in the top region, from its
-pin above the APB block. Insertion delays and skews are planned to come from
-the first clock tree run.
+``pclk`` has its own small tree in the top region, from its pin above the
+APB block.
+
+Paths that cross a partition pin assume at most 30 ps of skew between the
+partition's registers and the top's (section 12.1). The flat timing check
+measures that skew, and the clock arrivals at the registers of each level,
+at SS and FF.
 
 12. Budgets
 ===========
@@ -876,9 +937,9 @@ checked at FF. Clock uncertainty is 33 ps for setup and 8 ps for hold.
 =======================  =====================================================
 Item                     Budget
 =======================  =====================================================
-cells                    at most 40,000 placed per partition and 24,000 for
-                         the top's own (20,000 and 12,000 planned), built
-                         counts in section 2
+cells                    synthesized at most 25,500 per partition and
+                         36,000 for the top's own (1.5 times the settings of
+                         17,000 and 24,000), built counts in section 2
 utilization              partitions 54%, channels at most 10 um wide
 forward loop             240 ps macro access with the derate, 698 ps of bank
                          select, compare, count detects, update, write data
@@ -892,6 +953,8 @@ ROP ports                445 ps input and output delay, registered in the
 APB                      5 ns input and output delay
 shift mode               3 ns input and output delay on every port at 10 ns
 partition ports          per port group, section 12.1
+hold repair margin       10 ps in the partition, 5 ps at the top's tree
+                         stage and 15 ps at its global route, section 12.2
 Vt mix                   SLVT at most 25% of cells, LVT unrestricted
 IR drop                  0.4% partition, 1.6% top, 2% per rail (section 10)
 throughput               16 pixels per cycle sustained (four write beats per
@@ -936,6 +999,29 @@ Ports              Far end at the top                Wire    Budget ps
 ``scan_*``         scan port, 500 ps beyond          450 um  780
 every port, shift  top port, 3,000 ps beyond         450 um  3,280
 =================  ================================  ======  ==========
+
+12.2 Hold Repair Margin
+-----------------------
+
+The sign-off hold check already holds 8 ps of uncertainty and 5% OCV on
+both clock paths, so the flow's hold margin only covers what the flow's own
+estimate misses. In the partition that is the estimate at global route
+against the extraction after routing. Repaired to 10 ps at global route,
+the partition's worst hold path signed off at +4.9 ps at FF (trial P10c),
+so the estimate read about 5 ps optimistic, and 10 ps leaves about 5 ps.
+Flat timing adds nothing inside the partition, since every path there
+shares the clock path up to ``clkbuf_pin``.
+
+The margin also sets the number of delay cells on the scan paths. Once the
+chains are reordered by leaf clock, a scan path between neighbouring flops
+needs about 15 ps from its launch clock at FF (median of P10c's 2,964
+paths), and its flop and wire give about 33 ps without any cell. At 20 ps
+most of them took a cell (3,111 in P9); at 10 ps, 245 did.
+
+The top repairs to 5 ps at its tree stage, where the margin would put
+delay cells in full channels, and to 15 ps at global route. Its ECO stage
+then swaps threshold voltages on its own extraction, which reads the same
+slack as the sign-off command.
 
 13. Verification
 ================

@@ -38,7 +38,10 @@ T14's router and deck found no judged violation (the deck ran on 100 of
 the die's 500 windows, as the sign-off command draws them). T15's figures
 are after its ECO stage of threshold-voltage swaps; on the routed top
 before it the sign-off command read setup -63.4 ps and hold -5.4 ps
-(``routing.rst``, section 13).
+(``routing.rst``, section 13). P10c and P10 carry the partition's closure
+fixes (``closure.rst``). P10c was a trial with an input transition in place
+of the clock pin's driving cell, which the sign-off command's sdc check
+failed; its other checks passed. P10 gives SIGNOFF PASS.
 
 =====  =========  ============  ========  ========  =======  ========  =====  ========
 Run    Level      Stage         WNS ps    TNS ps    Hold ps  Overflow  DRC    Area um2
@@ -74,6 +77,8 @@ T12    top        detail route  -147.8    -37,718   -89.1    45,036    3,306  --
 T13    top        sign-off      -22.3     -22.3     -11.2    0         270    3,729.0
 T14    top        sign-off      -3.9      -3.9      -1.7     0         0      3,804.0
 T15    top        sign-off      +23.4     0         +4.2     0         0      3,835.4
+P10c   partition  sign-off      +24.0     0         +5.0     0         0      1,865.0
+P10    partition  sign-off      +12.2     0         +4.4     0         0      1,864.6
 =====  =========  ============  ========  ========  =======  ========  =====  ========
 
 S1 to S3 and S5 have hold-queue depths of 12, 8, 16 and 16. Synthesis areas

@@ -38,3 +38,17 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 export PLACE_DENSITY = 0.45
 export SCAN_CHAINS   = clk 0 7
+
+# ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+
+# The stock tree uses BUFx24 for every buffer: 338 of them, 148 um2 and
+# 1.7 points of utilization in run P9. Smaller buffers below a BUFx24 root
+# and leaf clusters of 16 within 30 um, as at the top, serve the same sinks.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+                  -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
+                  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+                  -root_buf BUFx24_ASAP7_75t_L
+
+export HOLD_SLACK_MARGIN = 10
