@@ -217,7 +217,7 @@ top: top-final top-report
 # ----------------------------------------------------------------------------
 
 $(eval $(call stamp,$(TOP)_synth,$(wildcard rtl/*.sv) $(TOP_FLOW) flow/lib/synth.tcl $(TOP_SDC)))
-$(eval $(call stamp,$(TOP)_floorplan,$(TOP_SDC) $(FLOORPLAN_TCL) $(addprefix flow/$(TOP)/,floorplan.tcl pdn.tcl setup.tcl)))
+$(eval $(call stamp,$(TOP)_floorplan,$(TOP_SDC) $(FLOORPLAN_TCL) $(addprefix flow/$(TOP)/,floorplan.tcl pdn.tcl setup.tcl tapcell.tcl)))
 $(eval $(call stamp,$(TOP)_global_place,$(GLOBAL_TCL)))
 $(eval $(call stamp,$(TOP)_place,$(PLACE_TCL) flow/$(TOP)/pre_place.tcl flow/lib/region_members.tcl))
 

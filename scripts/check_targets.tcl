@@ -20,6 +20,9 @@ set targets {
     supply_pin_layer M5
     chains           8
     chain_domains    {clk}
+    keepouts {
+      fakeram7_128x64 {1.0 0.54}
+    }
     edges {
       north {bc_* credit_out cpl_* cfg_* ev_* clk rst_n scan_* test_mode}
       south {rop_wr_* rop_rt_*}
@@ -33,6 +36,10 @@ set targets {
     chain_domains    {clk pclk}
     channel_max      10.0
     centre_ports     {clk rst_n}
+    keepouts {
+      fakeram7_256x32 {1.0 1.0}
+      vrs_partition   {0.0 1.0}
+    }
     edges {
       west  {quad_* rel_*}
       south {rop*}
@@ -44,6 +51,7 @@ set targets {
 set max_chain_length 600
 set slvt_share_max   25.0
 set edge_tolerance   1.0
+set inner_clearance  0.54
 
 # ----------------------------------------------------------------------------
 # Results
@@ -218,56 +226,88 @@ if {[llength $cells] == 0} {
 # Macros: keep-outs and orientation
 # ----------------------------------------------------------------------------
 
-# Keep-outs: no row reaches into a macro's halo, and once the cells are
-# legalized (LEGALIZED=1) no cell does either.
-set halo_x [setting MACRO_ROWS_HALO_X]
-set halo_y [setting MACRO_ROWS_HALO_Y]
-set legalized [expr {[info exists ::env(LEGALIZED)] && $::env(LEGALIZED) eq "1"}]
-if {![string is double -strict $halo_x] || ![string is double -strict $halo_y] \
-      || $halo_x <= 0 || $halo_y <= 0} {
-  report FAIL keepout "MACRO_ROWS_HALO_X/Y must be positive: $halo_x, $halo_y"
-} elseif {[llength $macros] == 0} {
-  report FAIL keepout "no macro in the database"
-} else {
-  set rows_in {}
-  set cells_in {}
-  foreach macro $macros {
-    set box [$macro getBBox]
-    set x0 [expr {[um [$box xMin]] - $halo_x + 0.001}]
-    set x1 [expr {[um [$box xMax]] + $halo_x - 0.001}]
-    set y0 [expr {[um [$box yMin]] - $halo_y + 0.001}]
-    set y1 [expr {[um [$box yMax]] + $halo_y - 0.001}]
-    foreach row [$block getRows] {
-      set other [$row getBBox]
-      if {[um [$other xMax]] > $x0 && [um [$other xMin]] < $x1 \
-            && [um [$other yMax]] > $y0 && [um [$other yMin]] < $y1} {
-        lappend rows_in "[$row getName] at [$macro getName]"
-      }
+# Keep-outs: no row reaches into a macro's keep-out, and once the cells are
+# legalized (LEGALIZED=1) no cell does either. A keep-out of 0 in x is
+# allowed only where the macro's own abstract leaves inner_clearance free of
+# pins and obstructions inside its east and west edges.
+proc master_clearance {master} {
+  set width [$master getWidth]
+  set west $width
+  set east $width
+  set boxes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      lappend boxes {*}[$mpin getGeometry]
     }
-    if {!$legalized} {
+  }
+  foreach box $boxes {
+    set west [expr {min($west, [$box xMin])}]
+    set east [expr {min($east, $width - [$box xMax])}]
+  }
+  return [list [um $west] [um $east]]
+}
+
+set keepouts [dict get $goal keepouts]
+set legalized [expr {[info exists ::env(LEGALIZED)] && $::env(LEGALIZED) eq "1"}]
+set rows_in {}
+set cells_in {}
+set unlisted {}
+set thin {}
+foreach macro $macros {
+  set master [$macro getMaster]
+  set name [$master getName]
+  if {![dict exists $keepouts $name]} {
+    lappend unlisted $name
+    continue
+  }
+  lassign [dict get $keepouts $name] halo_x halo_y
+  if {$halo_x < $inner_clearance} {
+    lassign [master_clearance $master] west east
+    if {$halo_x + min($west, $east) < $inner_clearance - 0.0005} {
+      lappend thin "$name ([format %.3f $west] and [format %.3f $east] um free inside)"
+    }
+  }
+  set box [$macro getBBox]
+  set x0 [expr {[um [$box xMin]] - $halo_x + 0.001}]
+  set x1 [expr {[um [$box xMax]] + $halo_x - 0.001}]
+  set y0 [expr {[um [$box yMin]] - $halo_y + 0.001}]
+  set y1 [expr {[um [$box yMax]] + $halo_y - 0.001}]
+  foreach row [$block getRows] {
+    set other [$row getBBox]
+    if {[um [$other xMax]] > $x0 && [um [$other xMin]] < $x1 \
+          && [um [$other yMax]] > $y0 && [um [$other yMin]] < $y1} {
+      lappend rows_in "[$row getName] at [$macro getName]"
+    }
+  }
+  if {!$legalized} {
+    continue
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
       continue
     }
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] isBlock]} {
-        continue
-      }
-      set other [$inst getBBox]
-      if {[um [$other xMax]] > $x0 && [um [$other xMin]] < $x1 \
-            && [um [$other yMax]] > $y0 && [um [$other yMin]] < $y1} {
-        lappend cells_in "[$inst getName] at [$macro getName]"
-      }
+    set other [$inst getBBox]
+    if {[um [$other xMax]] > $x0 && [um [$other xMin]] < $x1 \
+          && [um [$other yMax]] > $y0 && [um [$other yMin]] < $y1} {
+      lappend cells_in "[$inst getName] at [$macro getName]"
     }
   }
-  set text "$halo_x um (x) and $halo_y um (y) around [llength $macros] macros"
-  if {[llength $rows_in] > 0} {
-    report FAIL keepout "[llength $rows_in] rows inside a keep-out of $text, first [lindex $rows_in 0]"
-  } elseif {[llength $cells_in] > 0} {
-    report FAIL keepout "[llength $cells_in] cells inside a keep-out of $text, first [lindex $cells_in 0]"
-  } elseif {$legalized} {
-    report PASS keepout "no row or cell within $text"
-  } else {
-    report PASS keepout "no row within $text; cells not legalized yet, so not judged"
-  }
+}
+set text [join [lmap {name halo} $keepouts {format "%s %s um (x) and %s um (y)" $name {*}$halo}] ", "]
+if {[llength $macros] == 0} {
+  report FAIL keepout "no macro in the database"
+} elseif {[llength $unlisted] > 0} {
+  report FAIL keepout "no keep-out given for [lsort -unique $unlisted]"
+} elseif {[llength $thin] > 0} {
+  report FAIL keepout "a keep-out of less than $inner_clearance um in x needs that much free inside the macro: [lsort -unique $thin]"
+} elseif {[llength $rows_in] > 0} {
+  report FAIL keepout "[llength $rows_in] rows inside the keep-outs ($text), first [lindex $rows_in 0]"
+} elseif {[llength $cells_in] > 0} {
+  report FAIL keepout "[llength $cells_in] cells inside the keep-outs ($text), first [lindex $cells_in 0]"
+} elseif {$legalized} {
+  report PASS keepout "no row or cell within $text"
+} else {
+  report PASS keepout "no row within $text; cells not legalized yet, so not judged"
 }
 
 # A macro faces its logic when most of its signal pins lie on the same side

@@ -97,6 +97,10 @@ check-faults: $(CHECKS)/vrs_partition_settings.txt
 	  $(call target_env,vrs_partition) SETTINGS=$(CASES)/targets/partition_settings_m6.txt $(CHECK_TCL) scripts/check_targets.tcl)
 	$(call expect_failure,long_chain,^FAIL scan_chains,\
 	  $(call target_env,vrs_partition) CHAINS=$(CASES)/targets/partition_chains_long.txt $(CHECK_TCL) scripts/check_targets.tcl)
+	ODB=$(BUILD)/vrs_partition/$(TARGET_STAGE).odb OUT=$(CHECKS)/row_in_keepout.odb $(CHECK_TCL) $(CASES)/targets/row_in_keepout.tcl \
+	  > $(CHECKS)/row_in_keepout.log 2>&1
+	$(call expect_failure,row_in_keepout,^FAIL keepout *1 rows inside,\
+	  $(call target_env,vrs_partition) ODB=$(CHECKS)/row_in_keepout.odb $(CHECK_TCL) scripts/check_targets.tcl)
 
 # ============================================================================
 # Early sign-off: constraints and taps before routing
@@ -130,13 +134,19 @@ signoff: flow
 	status=0; \
 	$(SIGNOFF) run signoff/vrs_partition.toml || status=1; \
 	$(SIGNOFF) run signoff/vrs_resolver.toml || status=1; \
+	$(MAKE) handoff || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
 own-checks:
-	$(MAKE) check-targets TARGET_LEVELS="$(LEVELS)" TARGET_STAGE=place
-	$(MAKE) check-targets TARGET_LEVELS="$(LEVELS)" TARGET_STAGE=final
-	$(MAKE) check-no-256x64 check-faults
-	$(MAKE) scan-shift four-state flat-timing own-faults
+	status=0; \
+	$(MAKE) check-targets TARGET_LEVELS="$(LEVELS)" TARGET_STAGE=place || status=1; \
+	$(MAKE) check-targets TARGET_LEVELS="$(LEVELS)" TARGET_STAGE=final || status=1; \
+	$(MAKE) -k check-no-256x64 check-faults || status=1; \
+	$(MAKE) -k scan-shift four-state flat-timing own-faults || status=1; \
+	$(MAKE) -k pin-orders-check pin-orders-faults || status=1; \
+	exit $$status
 
 -include scripts/own.mk
+-include scripts/pins.mk
+-include scripts/handoff.mk

@@ -55,6 +55,8 @@ export CORE_AREA = 0.540 1.080 499.460 98.820
 # hold repair were in (run T10).
 export MACRO_ROWS_HALO_X = 0.0
 export MACRO_ROWS_HALO_Y = 1.0
+export SRAM_ROWS_HALO_X  = 1.0
+export TAPCELL_TCL       = $(LEVEL_DIR)/tapcell.tcl
 export MACRO_PLACE_HALO  = 1.0 0.0
 export MAX_ROUTING_LAYER = M7
 
