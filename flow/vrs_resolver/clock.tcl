@@ -12,6 +12,39 @@ read_sdc constraints/$::env(DESIGN_NAME).sdc
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Partition clock pins
+# ----------------------------------------------------------------------------
+
+# Each partition's clock pin gets a buffer of its own, so that its branch
+# can be balanced alone and its edge at the pin is sharp. The tree builder
+# hung partitions 0 and 3 on one BUFx8 leaf with 96 fF of wire between them,
+# which delivered 421 ps of slew inside partition 0 and its flops 90 ps
+# after the top's at FF (T15). No row lies over a partition, so the buffer
+# stands at the top of a channel: partitions 0 and 1 share the first, 2 and
+# 3 the last. The middle channel is left to the relay station, where
+# legalization moved such buffers 10 to 35 um down.
+set block [ord::get_db_block]
+set partitions {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "vrs_partition" } {
+    lappend partitions [list [[$inst getBBox] xMin] $inst]
+  }
+}
+foreach entry [lsort -integer -index 0 $partitions] index {0 1 2 3} {
+  set inst [lindex $entry 1]
+  set box [$inst getBBox]
+  if { $index % 2 == 0 } {
+    set x [expr { [ord::dbu_to_microns [$box xMax]] + 2.0 }]
+  } else {
+    set x [expr { [ord::dbu_to_microns [$box xMin]] - 4.0 }]
+  }
+  set y [expr { [ord::dbu_to_microns [$box yMax]] - 2.0 }]
+  insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins [get_pins [$inst getName]/clk] \
+    -location [list $x $y] -buffer_name clkbuf_[$inst getName] -net_name clknet_[$inst getName]
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Branch balance
 # ----------------------------------------------------------------------------
 
