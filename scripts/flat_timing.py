@@ -69,41 +69,69 @@ def session(options, corner, mode, sdc, libs, folder):
     with open(log, "w") as handle:
         done = subprocess.run(argv, env=environment, stdout=handle, stderr=subprocess.STDOUT)
     elapsed = time.monotonic() - started
-    text = log.read_text(errors="replace")
     print(f"{mode} {corner}: sta {elapsed:.0f} s, exit {done.returncode}, log {log}")
 
-    problems = []
+    results, problems = parse(log.read_text(errors="replace"), options.instances.split(","), options.limits.get(mode))
     if done.returncode:
-        problems.append(f"sta stopped with exit code {done.returncode}")
+        problems.insert(0, f"sta stopped with exit code {done.returncode}")
+    return results, problems, elapsed
+
+
+def pairs(fields):
+    return {fields[index]: fields[index + 1] for index in range(0, len(fields) - 1, 2)}
+
+
+def parse(text, instances, limit):
+    problems = []
     # Liberty's 'timing group from output port' (1212) is a known fault of the kit
     for line in text.splitlines():
         if re.match(r"(Error|Warning)", line) and not line.startswith("Warning 1212"):
             problems.append(line.strip()[:200])
-    results = {"setup": None, "hold": None, "clocks": [], "parasitics": None, "registers": None, "done": False}
+    results = {"setup": None, "hold": None, "clocks": [], "parasitics": None, "drivers": None, "registers": None,
+               "skew": [], "skew_pins": None, "skew_ends": {}, "done": False}
+    driver_keys = ["drivers_unannotated", "unconnected", "unloaded", "loaded_unannotated", "partial"]
+    pin_keys = ["examined", "clock", "paired", "clock_crossing"]
     for line in text.splitlines():
         fields = line.split()
         if not fields or fields[0] != "FLAT":
             continue
-        key = fields[1]
-        if key in ("setup", "hold") and len(fields) == 8:
-            results[key] = {"wns": float(fields[3]), "tns": float(fields[5]), "violators": int(fields[7])}
-        elif key == "clock" and len(fields) == 12:
-            results["clocks"].append({"clock": fields[2], "group": fields[3], "registers": int(fields[5]),
-                                      "min": float(fields[7]), "mean": float(fields[9]), "max": float(fields[11])})
-        elif key == "parasitics":
-            results["parasitics"] = " ".join(fields[2:])
-            numbers = [int(value) for value in fields[3::2]] if fields[2] != "skipped" else []
-            if len(numbers) == 3 and (numbers[1] or numbers[2]):
-                problems.append(f"SPEF leaves nets unannotated: {results['parasitics']}")
-        elif key == "registers" and len(fields) == 6:
-            results["registers"] = (int(fields[3]), int(fields[5]))
-        elif key == "done":
-            results["done"] = True
-        elif key in ("link", "unannotated_net", "error"):
-            if key == "error":
+        key = fields[1] if len(fields) > 1 else ""
+        try:
+            if key in ("setup", "hold") and len(fields) == 8:
+                results[key] = {"wns": float(fields[3]), "tns": float(fields[5]), "violators": int(fields[7])}
+            elif key == "clock" and len(fields) == 12:
+                results["clocks"].append({"clock": fields[2], "group": fields[3], "registers": int(fields[5]),
+                                          "min": float(fields[7]), "mean": float(fields[9]), "max": float(fields[11])})
+            elif key == "parasitics" and fields[2:] == ["skipped"]:
+                results["parasitics"] = "skipped"
+            elif key == "parasitics" and len(fields) == 12 and list(pairs(fields[2:])) == driver_keys:
+                results["parasitics"] = " ".join(fields[2:])
+                results["drivers"] = {name: int(value) for name, value in pairs(fields[2:]).items()}
+                if results["drivers"]["loaded_unannotated"] or results["drivers"]["partial"]:
+                    problems.append(f"SPEF leaves nets unannotated: {results['parasitics']}")
+            elif key == "registers" and len(fields) == 6:
+                results["registers"] = (int(fields[3]), int(fields[5]))
+            elif key == "skew_pins" and len(fields) == 10 and list(pairs(fields[2:])) == pin_keys:
+                results["skew_pins"] = {name: int(value) for name, value in pairs(fields[2:]).items()}
+            elif key == "skew_end" and len(fields) == 5:
+                results["skew_ends"][f"{fields[2]} {fields[3]}"] = int(fields[4])
+            elif key == "skew" and len(fields) == 16 and fields[6] == "max" and fields[11] == "min":
+                results["skew"].append({"instance": fields[2], "from": fields[3], "to": fields[4], "clock": fields[5],
+                                        "max": float(fields[7]), "max_path": fields[8:11],
+                                        "min": float(fields[12]), "min_path": fields[13:16]})
+            elif key == "done" and len(fields) == 2:
+                results["done"] = True
+            elif key == "unannotated_net" and len(fields) == 3:
+                pass
+            elif key == "link" and len(fields) == 4:
+                pass
+            elif key == "error":
                 problems.append(" ".join(fields[2:])[:300])
-        else:
+            else:
+                problems.append(f"unparsed result line '{line.strip()[:120]}'")
+        except ValueError:
             problems.append(f"unparsed result line '{line.strip()[:120]}'")
+
     for part in ("setup", "hold", "parasitics", "registers"):
         if results[part] is None:
             problems.append(f"no {part} result in the log")
@@ -116,7 +144,22 @@ def session(options, corner, mode, sdc, libs, folder):
     for check in ("setup", "hold"):
         if results[check] and (results[check]["wns"] < 0 or results[check]["violators"]):
             problems.append(f"{check} slack {results[check]['wns']:.2f} ps, {results[check]['violators']} violators")
-    return results, problems, elapsed
+
+    # Clock skew across the partition pins
+    if results["skew_pins"] is None:
+        problems.append("no clock skew result in the log")
+    elif not results["skew_pins"]["paired"]:
+        problems.append("no register path crosses a partition pin")
+    for instance in instances:
+        for side, name in (("to", "into"), ("from", "out of")):
+            if not any(entry[side] == instance and entry["instance"] == instance for entry in results["skew"]):
+                problems.append(f"no register path {name} {instance} in the clock skew result")
+    for entry in results["skew"] if limit is not None else []:
+        for bound, value, path in (("max", entry["max"], entry["max_path"]), ("min", entry["min"], entry["min_path"])):
+            if abs(value) > limit:
+                problems.append(f"clock skew {entry['instance']} {entry['from']} to {entry['to']} {bound} {value:+.2f} ps"
+                                f" over {limit:g} ps, through {path[0]} from {path[1]} to {path[2]}")
+    return results, problems
 
 
 # Mean arrival inside the partitions less that at the top's registers, and
@@ -149,6 +192,7 @@ def main():
     parser.add_argument("--platform", required=True, type=Path)
     parser.add_argument("--corners", default="SS,FF")
     parser.add_argument("--modes", required=True, help="MODE=SDC,...")
+    parser.add_argument("--skew-limit", required=True, help="MODE=PS,...; other modes are reported only")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--out", required=True, type=Path)
     options = parser.parse_args()
@@ -161,11 +205,19 @@ def main():
     for sdc in modes.values():
         if not Path(sdc).is_file():
             raise CheckError(f"SDC {sdc} is missing")
+    try:
+        options.limits = {mode: float(limit) for mode, limit in (item.split("=") for item in options.skew_limit.split(","))}
+    except ValueError:
+        raise CheckError(f"unparsed skew limit '{options.skew_limit}'")
 
     failures = []
     rows = []
     clock_rows = []
     level_rows = []
+    driver_rows = []
+    skew_rows = []
+    pair_rows = []
+    cover_rows = []
     for corner in options.corners.split(","):
         folder = options.out / corner
         folder.mkdir(exist_ok=True)
@@ -185,21 +237,57 @@ def main():
                             f" {hold['wns']:10.2f} {hold['tns']:12.2f} {hold['violators']:7d} {elapsed:6.0f}")
             else:
                 rows.append(f"{mode:6} {corner:4} {'(no result)':>10}")
+            if results["drivers"]:
+                drivers = results["drivers"]
+                driver_rows.append(f"{mode:6} {corner:4} {drivers['drivers_unannotated']:11d} {drivers['unconnected']:11d}"
+                                   f" {drivers['unloaded']:9d} {drivers['loaded_unannotated']:9d} {drivers['partial']:9d}")
             if mode == next(iter(modes)):
                 for entry in results["clocks"]:
                     clock_rows.append(f"{corner:4} {entry['clock']:6} {entry['group']:8} {entry['registers']:9d}"
                                       f" {entry['min']:9.2f} {entry['mean']:9.2f} {entry['max']:9.2f}")
                 level_rows += levels(corner, results["clocks"])
 
+            limit = options.limits.get(mode)
+            for entry in results["skew"]:
+                judged = "-" if limit is None else "FAIL" if max(abs(entry["max"]), abs(entry["min"])) > limit else "pass"
+                skew_rows.append(f"{mode:6} {corner:4} {entry['instance']:8} {entry['from']:8} {entry['to']:8} {entry['clock']:6}"
+                                 f" {entry['max']:9.2f} {entry['min']:9.2f} {'-' if limit is None else f'{limit:g}':>6} {judged:>5}")
+                for bound in ("max", "min"):
+                    pin, launch, capture = entry[f"{bound}_path"]
+                    pair_rows.append(f"{mode} {corner} {entry['instance']} {entry['from']} to {entry['to']} {bound}"
+                                     f" {entry[bound]:+.2f} ps through {pin}: {launch} to {capture}")
+            cover = results["skew_pins"]
+            if cover:
+                crossing = [entry for entry in results["skew"] if entry["from"] != "top" and entry["to"] != "top"]
+                ends = ", ".join(f"{end} {count}" for end, count in results["skew_ends"].items()) or "none"
+                cover_rows.append(f"{mode} {corner}: {cover['examined']} partition pins, {cover['clock']} on the clock tree,"
+                                  f" {cover['paired']} joining registers on one clock, {cover['clock_crossing']} joining"
+                                  f" registers on two clocks, {len(crossing)} directions between partitions;"
+                                  f" ends other than registers: {ends}")
+
+    first_mode = next(iter(modes))
+    limits = ", ".join(f"{mode} within {limit:g} ps" for mode, limit in options.limits.items())
     lines = ["Slack (ps)", "",
              f"{'mode':6} {'corn':4} {'setup WNS':>10} {'setup TNS':>12} {'viol':>7} {'hold WNS':>10} {'hold TNS':>12} {'viol':>7} {'time s':>6}",
              *rows, "",
-             f"Clock arrival at rising-edge registers, late, {next(iter(modes))} mode (ps)", "",
+             "Drivers that the SPEF leaves unannotated, by their connection", "",
+             f"{'mode':6} {'corn':4} {'unannotated':>11} {'no net':>11} {'no load':>9} {'loaded':>9} {'partial':>9}",
+             *driver_rows, "",
+             f"Clock arrival at rising-edge registers, late, {first_mode} mode (ps)", "",
              f"{'corn':4} {'clock':6} {'level':8} {'registers':>9} {'min':>9} {'mean':>9} {'max':>9}",
              *clock_rows, "",
              "Partitions against the top, same clock (ps)", "",
              f"{'corn':4} {'clock':6} {'top mean':>9} {'part mean':>9} {'offset':>9} {'spread':>9}",
              *level_rows, "",
+             "Clock skew on register paths across partition pins (ps)", "",
+             "Skew is the capture register's late clock arrival less the launch register's, over every",
+             f"register pair joined through a pin of {options.instances.replace(',', ', ')}. Limits: {limits}.", "",
+             f"{'mode':6} {'corn':4} {'instance':8} {'from':8} {'to':8} {'clock':6} {'max':>9} {'min':>9} {'limit':>6} {'state':>5}",
+             *skew_rows, "",
+             "Register pairs of the largest and smallest skew", "",
+             *pair_rows, "",
+             "Skew coverage", "",
+             *cover_rows, "",
              f"Netlists {options.top_netlist} and {options.block_netlist}"]
     if options.skip_spef:
         lines.append("Parasitics were not read (stand-in netlists).")

@@ -15,22 +15,38 @@ proc number {value} {
     return [format %.2f $value]
 }
 
-# A driver whose net reaches no load needs no parasitics
-proc loaded {name} {
-    set pin [get_pins -quiet $name]
-    if {[llength $pin]} {
-        set net [get_nets -quiet -of_objects $pin]
-    } elseif {[llength [get_ports -quiet $name]]} {
-        set net [get_nets -quiet $name]
-    } else {
-        error "unannotated driver $name is in the netlist neither as a pin nor as a port"
+# Loads of a driver, counted on the timing graph's wire edges, which run
+# from a leaf driver to every leaf load and output port across the levels.
+proc wire_loads {pin} {
+    set count 0
+    foreach vertex [$pin vertices] {
+        set edges [$vertex out_edge_iterator]
+        while {[$edges has_next]} {
+            if {[[$edges next] role] eq "wire"} {
+                incr count
+            }
+        }
+        $edges finish
     }
-    if {![llength $net]} {
-        return 0
+    return $count
+}
+
+proc level {name} {
+    foreach instance $::instances {
+        if {[string match $instance/* $name]} {
+            return $instance
+        }
     }
-    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
-    return [expr {[llength $loads] + [llength $outputs] > 0}]
+    return top
+}
+
+proc on_clock {pin} {
+    foreach leaf [concat [get_fanin -to $pin -flat -pin_levels 1] [get_fanout -from $pin -flat -pin_levels 1]] {
+        if {[sta::is_clock $leaf]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 if {[catch {
@@ -87,16 +103,36 @@ if {$::env(FLAT_SPEF) eq "skip"} {
         || ![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
         error "unparsed annotation report: [string range $report 0 200]"
     }
+
+    # A leaf pin without a net (the output of a clock tree dummy load) gives
+    # the null object 'NULL' as its net. It has no load and needs no
+    # parasitics, and no net command is given it.
+    set unconnected 0
+    set unloaded 0
     set missing 0
     foreach line [split $report \n] {
         set name [string trim $line]
         if {$name eq "" || [string match Found* $name]} continue
-        if {[loaded $name]} {
-            incr missing
-            emit unannotated_net $name
+        set pin [get_pins -quiet $name]
+        if {[llength $pin]} {
+            if {[$pin net] eq "NULL"} {
+                incr unconnected
+                continue
+            }
+        } elseif {[llength [get_ports -quiet $name]]} {
+            set pin [sta::get_port_pin [get_ports $name]]
+        } else {
+            error "unannotated driver $name is in the netlist neither as a pin nor as a port"
         }
+        if {![wire_loads $pin]} {
+            incr unloaded
+            continue
+        }
+        incr missing
+        emit unannotated_net $name
     }
-    emit parasitics drivers_unannotated $count loaded_unannotated $missing partial $partial
+    emit parasitics drivers_unannotated $count unconnected $unconnected unloaded $unloaded \
+        loaded_unannotated $missing partial $partial
 }
 
 # ----------------------------------------------------------------------------
@@ -118,19 +154,15 @@ foreach {check side} {setup max hold min} {
 # ----------------------------------------------------------------------------
 # Clock arrival at the registers of each level
 # ----------------------------------------------------------------------------
-set clocked 0
+set register [dict create]
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set arrivals [dict create]
     foreach pin [all_registers -clock_pins -rise_clock $name] {
-        set group top
-        foreach instance $instances {
-            if {[string match $instance/* [get_full_name $pin]]} {
-                set group $instance
-            }
-        }
-        dict lappend arrivals $group [number [get_property $pin arrival_max_rise]]
-        incr clocked
+        set arrival [number [get_property $pin arrival_max_rise]]
+        set cell [get_full_name [$pin instance]]
+        dict set register $cell [list $name $arrival]
+        dict lappend arrivals [level $cell] $arrival
     }
     dict for {group values} $arrivals {
         set sum [tcl::mathop::+ {*}$values]
@@ -138,8 +170,115 @@ foreach clock [all_clocks] {
             mean [format %.2f [expr {$sum / [llength $values]}]] max [tcl::mathfunc::max {*}$values]
     }
 }
-set registers [llength [all_registers -clock_pins]]
-emit registers all $registers clocked_rising $clocked
+emit registers all [llength [all_registers -clock_pins]] clocked_rising [dict size $register]
+
+# ----------------------------------------------------------------------------
+# Clock skew across the partition pins
+# ----------------------------------------------------------------------------
+# Every register in a pin's fan-in reaches every register in its fan-out
+# through the pin, so the extremes of their clock arrivals give the largest
+# and smallest skew of all register paths across it. Fan-in and fan-out
+# follow the enabled timing arcs and stop at constants, as the timing does.
+# Skew is the capture register's late clock arrival less the launch
+# register's, as in the arrival table. Pairs on two clocks, and ends at
+# ports, clock gates or constants, are counted and not judged. Timing
+# exceptions are not applied to the pairs.
+set worst [dict create]
+set ends [dict create]
+set examined 0
+set clock_pins 0
+set paired 0
+set crossing 0
+foreach instance $instances {
+    foreach boundary [get_pins -of_objects [get_cells $instance]] {
+        incr examined
+        if {[on_clock $boundary]} {
+            incr clock_pins
+            continue
+        }
+
+        # Registers that see the clock first and last, per side, level and clock
+        set found [dict create launch {} capture {}]
+        foreach side {launch capture} pins [list [get_fanin -to $boundary -flat -startpoints_only] \
+                                                 [get_fanout -from $boundary -flat -endpoints_only]] {
+            set extremes [dict create]
+            foreach pin $pins {
+                if {[$pin is_top_level_port]} {
+                    dict incr ends "$side port"
+                    continue
+                }
+                if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+                    dict incr ends "$side constant"
+                    continue
+                }
+                set cell [get_full_name [$pin instance]]
+                if {![dict exists $register $cell]} {
+                    dict incr ends "$side [get_property [$pin instance] ref_name]/[get_property $pin lib_pin_name]"
+                    continue
+                }
+                lassign [dict get $register $cell] clock arrival
+                set key [list [level $cell] $clock]
+                if {![dict exists $extremes $key]} {
+                    dict set extremes $key [list $arrival $cell $arrival $cell]
+                    continue
+                }
+                lassign [dict get $extremes $key] first first_cell last last_cell
+                if {$arrival < $first} {
+                    set first $arrival
+                    set first_cell $cell
+                }
+                if {$arrival > $last} {
+                    set last $arrival
+                    set last_cell $cell
+                }
+                dict set extremes $key [list $first $first_cell $last $last_cell]
+            }
+            dict set found $side $extremes
+        }
+
+        # Largest and smallest skew per direction, over the pins
+        set same_clock 0
+        set two_clocks 0
+        dict for {from launch} [dict get $found launch] {
+            dict for {to capture} [dict get $found capture] {
+                if {[lindex $from 1] ne [lindex $to 1]} {
+                    set two_clocks 1
+                    continue
+                }
+                set same_clock 1
+                lassign $launch launch_first launch_first_cell launch_last launch_last_cell
+                lassign $capture capture_first capture_first_cell capture_last capture_last_cell
+                set high [expr {$capture_last - $launch_first}]
+                set high_path [list [get_full_name $boundary] $launch_first_cell $capture_last_cell]
+                set low [expr {$capture_first - $launch_last}]
+                set low_path [list [get_full_name $boundary] $launch_last_cell $capture_first_cell]
+                set key [list $instance [lindex $from 0] [lindex $to 0] [lindex $from 1]]
+                if {[dict exists $worst $key]} {
+                    lassign [dict get $worst $key] worst_high worst_high_path worst_low worst_low_path
+                    if {$worst_high >= $high} {
+                        set high $worst_high
+                        set high_path $worst_high_path
+                    }
+                    if {$worst_low <= $low} {
+                        set low $worst_low
+                        set low_path $worst_low_path
+                    }
+                }
+                dict set worst $key [list $high $high_path $low $low_path]
+            }
+        }
+        incr paired $same_clock
+        incr crossing $two_clocks
+    }
+}
+emit skew_pins examined $examined clock $clock_pins paired $paired clock_crossing $crossing
+dict for {end count} $ends {
+    emit skew_end {*}$end $count
+}
+dict for {key values} $worst {
+    lassign $values high high_path low low_path
+    emit skew {*}$key max [number $high] {*}$high_path min [number $low] {*}$low_path
+}
 
 } message]} {
     puts "FLAT error [string map {\n { }} $message]"

@@ -140,11 +140,15 @@ four-state: $(OWN)/cells.v $(OWN_NETLISTS)
 # Flat timing
 # ============================================================================
 
+# The partition's port budgets allow 30 ps of skew between its registers and
+# the top's in functional mode. Shift's skew is reported only.
+OWN_SKEW_LIMIT := func=30
+
 # $(call own_flat,TOP_SPEF,CORNERS,MODES,OUT)
 own_flat = $(PYTHON_EXE) scripts/flat_timing.py --top vrs_resolver --top-netlist $(OWN_TOP_NETLIST) \
              --block vrs_partition --block-netlist $(OWN_PART_NETLIST) --instances $(OWN_INSTANCES) \
              --top-spef '$(1)' --block-spef '$(OWN_PART_SPEF)' --platform $(PLATFORM) \
-             --corners $(2) --modes '$(3)' --threads $(OWN_THREADS) --out $(4)
+             --corners $(2) --modes '$(3)' --skew-limit $(OWN_SKEW_LIMIT) --threads $(OWN_THREADS) --out $(4)
 
 flat-timing: $(OWN_NETLISTS)
 	$(call own_flat,$(OWN_TOP_SPEF),$(OWN_CORNERS),$(OWN_MODES),$(OWN)/flat_timing) $(OWN_SKIP_SPEF)
@@ -187,3 +191,5 @@ own-faults: $(OWN)/cells.v $(OWN_NETLISTS)
 	  $(call own_flat,$(OWN_FAULTS)/none/{corner}.spef,SS,$(OWN_MODES),$(OWN_FAULTS)/flat_missing_spef))
 	$(call expect_failure,flat_dropped_net,^FAIL func SS: SPEF leaves nets unannotated,\
 	  $(call own_flat,$(OWN_FAULTS)/drop_net_{corner}.spef,SS,$(OWN_FUNC_MODE),$(OWN_FAULTS)/flat_dropped_net))
+	$(call expect_failure,flat_late_partition,^FAIL func SS: clock skew u_part2 ,\
+	  $(call own_flat,$(OWN_TOP_SPEF),SS,func=$(CASES)/flat_timing/late_partition.sdc,$(OWN_FAULTS)/flat_late_partition) $(OWN_SKIP_SPEF))
