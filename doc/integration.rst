@@ -197,10 +197,12 @@ shift  10 ns                   10 ns                33 ps setup,
                                                     8 ps hold
 =====  ======================  ===================  =================
 
-The clock structure at the partitions' clock pins is being reworked, so that
-each partition's clock pin gets a buffer of its own. The figures below are
-those of T15, with P9 inside the partitions, and the next run's figures will
-replace them.
+Since T16 each partition's clock pin has a buffer of its own, and the
+partition's tree one root at its pin. T16 is not signed off: the sign-off
+command fails its port-register skew (72.7 ps against 55.6 ps) and its
+clock slew at TT (72.1 ps against 60 ps). The figures below are therefore
+those of T15, signed off on P9, and the specification, section 11, gives
+T16's arrivals and cross-level skew.
 
 The sign-off command's reports give the mean arrival at each level's own
 registers, measured from the level's clock pin, as below. At the top these
@@ -493,12 +495,25 @@ judged.
 - The top is timed by the partition's Liberty views, so the sign-off
   command's slack at the top leaves out the paths inside the partitions, and
   its clock figures count only the top's own registers. It does not compare
-  the partition's views with the partition's layout. The flat timing check of
-  T15 with P9 makes that comparison. It passes setup (+16.89 ps at SS) and
-  misses hold by 2.82 ps at FF in both modes on one endpoint inside partition 0
-  (``u_score.d_order[5]`` to the write data of scoreboard bank 4), which
-  P9's own run passes with +13.5 ps. The cause is not traced, and neither
-  are the 1,624 pairs of warnings about an object named ``NULL`` in that run.
+  the partition's views with the partition's layout. The flat timing check
+  makes that comparison. On T15 with P9 it missed hold by 2.82 ps at FF
+  inside partition 0, where the top's wire to the partition's clock pin lay
+  outside the common clock path of the partition's two tree roots; the
+  partition now has one root at its pin, and on T16 with P10 flat hold
+  passes (+3.01 ps at FF). Flat setup misses by 6.39 ps at SS on an input
+  port path of T16, whose budget the flat session counts from the mean
+  arrival over both levels' registers.
+- The Liberty views carry no derate, since ``write_timing_model`` does not
+  apply ``set_timing_derate``. A tool that applies 5% derates scales the
+  clock-to-output arcs but not the setup and hold arcs, which are then
+  optimistic by up to 45 ps for setup and 40 ps for hold (the top's views
+  of T15, measured by ``make handoff``). The partition's views are written
+  the same way, so the top's own sign-off reads its paths into and out of
+  the partitions without derate on the partitions' inside. Flat timing,
+  with both levels' netlists, carries the derates on every cell.
+- Each view keeps the latest clock-to-output only. The earliest output
+  change of the top can come up to 130 ps sooner (``quad_ready``, T15), so
+  a neighbour's hold check on the view needs that margin.
 - The top's worst setup path at SS ends in partition 0's timing view
   (section 3), and its hold margin is +4.2 ps at FF (T15).
 - The clock figures of section 4 and the mean arrival that the port budgets

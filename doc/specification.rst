@@ -926,7 +926,26 @@ APB block.
 Paths that cross a partition pin assume at most 30 ps of skew between the
 partition's registers and the top's (section 12.1). The flat timing check
 measures that skew, and the clock arrivals at the registers of each level,
-at SS and FF.
+at SS and FF. The table below gives the measured insertion delays, as the
+mean late clock arrival at the registers, and the spread between the
+earliest and the latest register. The partition's own figures come from
+its sign-off (P10), the others from the flat timing check of T16 on P10.
+
+=========================  ==============  ==============  ==============
+Registers                  SS (ps)         FF (ps)         Spread SS (ps)
+=========================  ==============  ==============  ==============
+partition alone (P10)      228.5           142.4           29.7
+top's own, ``clk``         594.9           371.3           126.5
+``u_part0``                602.2           376.9           32.7
+``u_part1``                635.8           409.3           32.7
+``u_part2``                614.4           390.9           32.7
+``u_part3``                598.5           374.7           32.7
+top's own, ``pclk``        86.2            52.4            6.5
+=========================  ==============  ==============  ==============
+
+In T16 the skew across the partition pins reaches 97.8 ps (top to
+partition 1 at SS), and the check fails on partitions 0, 1 and 3 ("Closure
+of the Last Misses, P10 and T16", section 6).
 
 12. Budgets
 ===========

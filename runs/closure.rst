@@ -181,3 +181,177 @@ the rule for the free band inside the macro::
 ``make check-faults`` adds a row 0.2 um beside a partition bank in a copy
 of the placed partition and expects the script to fail on it.
 
+4. Flat Timing Warnings
+=======================
+
+Every flat timing session of T15 printed 812 pairs of warnings between the
+link and the parasitics, and the check counted each as a problem::
+
+    Warning 101: flat_timing.tcl line 1, object 'NULL' not found.
+    Warning 361: flat_timing.tcl line 1, net 'NULL' not found.
+
+They came from the check itself. For each driver that
+``report_parasitic_annotation`` lists as unannotated, the check asked for
+its net and the net's loads. 812 of the 855 drivers are the outputs of the
+clock tree's dummy loads (``clkload*``, 203 in each partition), which have
+no net, so the timer returned the null object ``NULL``, and the next
+queries warned about it. The same procedure counted a driver's loads on
+one level only, so a partition driver whose only load lies beyond the
+partition pin would have counted as unloaded.
+
+The check now counts a pin without a net and skips it, and counts loads on
+the timing graph's wire edges, which reach the leaf loads on both levels.
+No warning is filtered. On T15 each session logs::
+
+    FLAT parasitics drivers_unannotated 855 unconnected 812 unloaded 43 loaded_unannotated 0 partial 0
+
+and no warning but the kit's Liberty 1212 lines. The 43 unloaded drivers
+are 31 unused top input ports, four ``test_mode`` port buffers and eight
+unused SRAM read bits.
+
+5. Cross-Level Clock Skew
+=========================
+
+The partition's port budgets assume at most 30 ps of skew between its
+registers and the top's (specification, section 12.1), and no check
+measured it. The flat timing session now takes, for each of the 940 data
+pins of the four partitions, the registers in its fan-in and in its
+fan-out, and from their clock arrivals the largest and smallest skew of
+any register path through the pin (capture's late arrival less launch's).
+Pairs on two clocks and ends at ports, constants or clock-gate enables are
+counted and not judged. It fails where a skew in functional mode exceeds
+30 ps at SS or FF, and reports shift mode. A constraints file that makes
+partition 2's clock about 100 ps late is caught (``make own-faults``).
+
+On T15 with P9 the check fails on every partition. The table below gives
+the largest and smallest skew in functional mode, in ps.
+
+=========  ============  ==================  ==================
+Instance   Direction     SS                  FF
+=========  ============  ==================  ==================
+u_part0    top to part   +110.57 / +57.91    +128.73 / +68.67
+u_part0    part to top   -59.16 / -108.41    -76.29 / -109.80
+u_part1    top to part   +83.80 / -4.11      +69.50 / -7.62
+u_part1    part to top   +2.26 / -46.39      -5.04 / -43.86
+u_part2    top to part   +17.89 / -25.60     +27.27 / -30.19
+u_part2    part to top   +27.16 / +6.07      +28.77 / +14.78
+u_part3    top to part   -16.87 / -56.24     +21.53 / -33.16
+u_part3    part to top   +57.98 / +36.59     +32.13 / +17.63
+=========  ============  ==================  ==================
+
+The worst pair runs from the relay station's ``u_order.bc_data[92]`` to
+``u_part0/u_fifo.in_data[92]``. Partition 0's registers arrived 74 ps (SS)
+and 89 ps (FF) after the top's, behind the shared ``BUFx8`` leaf of
+section 2, and partition 3's about 33 ps before them at SS.
+
+Two limits of the check stand. The skew is late against late, where hold
+sees capture late against launch early (168 ps for the worst pair in place
+of 110.6 ps), and timing exceptions are not applied to the pairs, of which
+the constraints have none between registers of one clock.
+
+6. Top Run T16
+==============
+
+T16 is the top of commit 47b16d6 on P10's views, through detailed routing,
+the ECO stage, fill and GDS at 8 threads. P10's Liberty gives the
+partition 237.7 ps of clock insertion at SS, against 218.1 ps for P9, since
+its tree now starts with ``clkbuf_pin``. The top's own buffers at the
+partition pins add about 35 ps more, and the branch balance put its target
+at 631.9 ps, against 597.5 ps in T15.
+
+A first trial on P10c's views stopped in the global route stage's
+legalization, in the fenced middle channel::
+
+    [ERROR DPL-0017] cannot place instance u_relay.g_lane\[0\].u_lane.g_entry\[1\].stored\[29\]$_DFF_P_.
+
+The channel's rows were 84.3% full after the tree, against 82.9% in T15,
+and the stage's repair put 206 buffers and 120 delay cells there, most of
+the latter on the relay station's own register paths. On P10's views the
+channel stood at 83.2% after the tree, and the stage passed. The same
+stage without the partition pin buffers (variant T16b) read setup -2.9 ps
+and hold +15.0 ps at global route, against -10.8 ps and +8.7 ps for T16.
+
+===========================  ==============  ==============
+Figure                       T15 (on P9)     T16 (on P10)
+===========================  ==============  ==============
+global route: setup, hold    +20.1, +7.3     -10.8, +8.7
+detailed route               0 violations    0 violations,
+                                             76 minutes
+ECO: swaps                   71              11
+before swaps: setup, hold    -63.4, -5.4     -27.4, -14.2
+sign-off setup at SS         +23.4           +12.0
+sign-off hold at FF          +4.2            +3.0
+static IR drop               1.03% VDD       1.10%
+power at SS (mW)             95.7            94.2
+wire length (um)             493,718         520,655
+placed cells                 24,628          24,764
+sign-off verdict             PASS            FAIL: clocks,
+                                             electrical
+===========================  ==============  ==============
+
+The sign-off command fails T16 on three items::
+
+    fail port_skew/func/SS/clk: 0.072688 ns (at most 0.05555), u_input.head_word[206]$_SDFF_PN0_/CLK at 0.4827, mean 0.5554; 144 of 647 port registers over
+    fail slew/func/TT: 72.115 ps (at most 60), u_relay.g_lane[0].u_lane.g_entry[2].stored[18]$_DFF_P_/CLK; 13 of 4483 pins over
+    fail slew/func/SS: 9 pins over; worst u_relay.cpl_order[2]$_SDFF_PN0_/SE 0.3269 ns (at most 0.32)
+
+The input stage's head registers arrive at 483 ps at SS against the mean
+of 555 ps over the top's registers (T15: 545 ps), and 13 clock pins of the
+relay station's gated entries see more than 60 ps of slew at TT. Both came
+with the new branch balance around the partition pin buffers; neither was
+traced further in this run. The slew misses are the relay station's scan
+enable inputs, which the global route stage's 40% slew margin left at
+327 ps after routing.
+
+The project's own checks on T16's sign-off netlists give the following.
+
+- Targets: every target passes on the placed and routed databases of both
+  levels, the new keep-outs among them, and the 256x64 search reads 99
+  built views with no reference.
+- Scan shift: all 8 partition chains and all 43 chains of the top pass.
+- Four-state: both levels pass (7 and 12 control outputs known).
+- Flat timing: hold passes at FF, +3.01 ps, so the miss of section 2 is
+  gone. Setup misses by 6.39 ps at SS on the path from ``quad_valid`` to
+  the enable of the input stage's head clock gate, whose clock arrives at
+  262 ps. The input's budget counts from the mean clock arrival at the
+  registers, which the flat session takes over both levels (610.1 ps)
+  while the top's sign-off takes it over the top's own (555.4 ps), where
+  the path passes. The session prints no warning but the kit's.
+- Hand-off views: ``make handoff`` passes 61 checks; the top's Liberty
+  agrees with its own timing at SS within 3.35 ps. The pin-order files of
+  T16 equal T15's pin for pin, and ``make pin-orders-check`` passes.
+- Every bad input of ``make check-faults``, ``make own-faults``,
+  ``make pin-orders-faults`` and the hand-off (24 in all) is caught.
+- Cross-level skew fails on partitions 0, 1 and 3. The partitions now
+  arrive within 34 ps of each other at SS (602.2 to 635.8 ps), against
+  107 ps in T15, while the top's registers spread from 519 to 645 ps.
+
+=========  ============  ==================  ==================
+Instance   Direction     SS                  FF
+=========  ============  ==================  ==================
+u_part0    top to part   +59.72 / -36.35     +41.89 / -21.01
+u_part0    part to top   +43.16 / -13.69     +1.52 / -12.71
+u_part1    top to part   +97.82 / -2.81      +75.27 / +11.39
+u_part1    part to top   +9.21 / -76.48      -31.31 / -80.09
+u_part2    top to part   +24.11 / -16.86     +24.95 / +0.32
+u_part2    part to top   +16.43 / +1.49      -2.63 / -10.95
+u_part3    top to part   +16.45 / -33.32     +19.66 / -16.40
+u_part3    part to top   +32.62 / +17.48     +14.37 / +5.70
+=========  ============  ==================  ==================
+
+7. Next Steps
+=============
+
+1. The top's tree. The partition pin buffers make each partition a branch
+   of its own, but they add insertion delay that the whole top then
+   follows. They are to take their clock from the trunk rather than from
+   the leaves, so that the target stays near T15's, and the balance is to
+   hold the registers on the partitions' paths (the relay station, the
+   completion and credit registers) within 30 ps of their partitions. The
+   input stage's clock gates sit high in their branches, so their enables
+   from the ports need their own balance against the mean.
+2. The ECO stage swaps the drivers of pins over the slew limit to SLVT.
+3. The flat session is to take the port budgets' mean arrival over the
+   top's own registers, as the sign-off command does.
+4. A clean ``make signoff`` follows once the top passes.
+

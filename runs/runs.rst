@@ -41,7 +41,11 @@ before it the sign-off command read setup -63.4 ps and hold -5.4 ps
 (``routing.rst``, section 13). P10c and P10 carry the partition's closure
 fixes (``closure.rst``). P10c was a trial with an input transition in place
 of the clock pin's driving cell, which the sign-off command's sdc check
-failed; its other checks passed. P10 gives SIGNOFF PASS.
+failed; its other checks passed. P10 gives SIGNOFF PASS. T16 is the top on
+P10 with the partition pin buffers; its slack passes, and the sign-off
+command fails its clocks (port skew 72.7 ps against 55.6 ps, clock slew
+72.1 ps against 60 ps at TT) and electrical (9 pins at up to 326.9 ps
+against 320 ps) checks (``closure.rst``, section 6).
 
 =====  =========  ============  ========  ========  =======  ========  =====  ========
 Run    Level      Stage         WNS ps    TNS ps    Hold ps  Overflow  DRC    Area um2
@@ -79,6 +83,7 @@ T14    top        sign-off      -3.9      -3.9      -1.7     0         0      3,
 T15    top        sign-off      +23.4     0         +4.2     0         0      3,835.4
 P10c   partition  sign-off      +24.0     0         +5.0     0         0      1,865.0
 P10    partition  sign-off      +12.2     0         +4.4     0         0      1,864.6
+T16    top        sign-off      +12.0     0         +3.0     0         0      3,845.3
 =====  =========  ============  ========  ========  =======  ========  =====  ========
 
 S1 to S3 and S5 have hold-queue depths of 12, 8, 16 and 16. Synthesis areas

@@ -4,7 +4,7 @@
 # ============================================================================
 
 # PIN_RUN names the run that PIN_ODB comes from, and changes with it.
-PIN_RUN       ?= T15
+PIN_RUN       ?= T16
 PIN_ODB       ?= $(BUILD)/vrs_resolver/final.odb
 PIN_EDGES     := scripts/pin_edges.txt
 PIN_REFERENCE := doc/pins
