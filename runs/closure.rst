@@ -350,7 +350,13 @@ u_part3    part to top   +32.62 / +17.48     +14.37 / +5.70
    completion and credit registers) within 30 ps of their partitions. The
    input stage's clock gates sit high in their branches, so their enables
    from the ports need their own balance against the mean.
-2. The ECO stage swaps the drivers of pins over the slew limit to SLVT.
+2. The relay station's scan enables need a stronger driver than the ECO
+   stage can give. A trial of the stage on T16 with a swap to SLVT for the
+   driver of each pin over the slew limit swapped one ``BUFx8``
+   (``wire10366``) and brought the worst pin from 326.9 ps to 320.26 ps on
+   the stage's own extraction, still over 320 ps. The global route stage
+   is to size that tree, or the ECO stage to resize within the footprint's
+   row space.
 3. The flat session is to take the port budgets' mean arrival over the
    top's own registers, as the sign-off command does.
 4. A clean ``make signoff`` follows once the top passes.
