@@ -91,7 +91,7 @@ gives the next steps for the top's clock tree.
 | Scan shift, four-state | pass at both levels on P10 and T16's sign-off netlists |
 | Flat timing, cross-level skew | hold passes, setup misses by 6.39 ps, skew misses (T16 on P10) |
 | Hand-off views, pin orders | `make handoff` and `make pin-orders-check` on P10 and T16 (see `runs/closure.rst`) |
-| CI (`.ci/run`) | 7 of 7 steps on a clean clone of 07ee4de in 8 minutes 46 seconds |
+| CI (`.ci/run`) | 7 of 7 steps on a clean clone of 0208c2d in 9 minutes (later commits change documents only) |
 
 The open items stand in `signoff/pending`, each with its figure. No
 `make signoff` from an empty build folder has been run on this flow yet.
