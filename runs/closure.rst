@@ -344,12 +344,30 @@ u_part3    part to top   +32.62 / +17.48     +14.37 / +5.70
 
 1. The top's tree. The partition pin buffers make each partition a branch
    of its own, but they add insertion delay that the whole top then
-   follows. They are to take their clock from the trunk rather than from
-   the leaves, so that the target stays near T15's, and the balance is to
-   hold the registers on the partitions' paths (the relay station, the
-   completion and credit registers) within 30 ps of their partitions. The
-   input stage's clock gates sit high in their branches, so their enables
-   from the ports need their own balance against the mean.
+   follows. A trial of the tree stage on T16's placement took each pin
+   buffer's clock from the output of the macro tree's root
+   (``clknet_0_clk``) instead of from a leaf. With placement parasitics
+   at SS it read as below, against T16's own tree stage.
+
+   ====================================  ===============  ===============
+   Registers (late arrival, ps)          T16              trial
+   ====================================  ===============  ===============
+   branch balance target                 631.9            517.3
+   partitions (pin plus view latency)    634.1 to 660.3   530.1 to 555.3
+   ``u_order.bc_data``                   625.1 to 643.4   520.3 to 600.1
+   relay station, stored entries         625.2 to 665.4   520.3 to 556.4
+   ``u_table.cpl_order_q``               575.7 to 660.4   513.0 to 552.0
+   ``u_input.head_word``                 636.8 to 670.8   516.9 to 623.5
+   slew at the partition pins            32.5 to 36.1     33.3 to 41.4
+   delay cells of the tree stage's       1,052            1,368
+   hold repair
+   ====================================  ===============  ===============
+
+   The trial was not routed. The next run takes it further, with the
+   balance holding the registers on the partitions' paths within 30 ps of
+   their partitions. The input stage's clock gates sit high in their
+   branches, so their enables from the ports need their own balance
+   against the mean.
 2. The relay station's scan enables need a stronger driver than the ECO
    stage can give. A trial of the stage on T16 with a swap to SLVT for the
    driver of each pin over the slew limit swapped one ``BUFx8``
