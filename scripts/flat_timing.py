@@ -88,7 +88,7 @@ def parse(text, instances, limit):
         if re.match(r"(Error|Warning)", line) and not line.startswith("Warning 1212"):
             problems.append(line.strip()[:200])
     results = {"setup": None, "hold": None, "clocks": [], "parasitics": None, "drivers": None, "registers": None,
-               "skew": [], "skew_pins": None, "skew_ends": {}, "done": False}
+               "skew": [], "skew_pins": None, "skew_ends": {}, "references": [], "done": False}
     driver_keys = ["drivers_unannotated", "unconnected", "unloaded", "loaded_unannotated", "partial"]
     pin_keys = ["examined", "clock", "paired", "clock_crossing"]
     for line in text.splitlines():
@@ -119,6 +119,10 @@ def parse(text, instances, limit):
                 results["skew"].append({"instance": fields[2], "from": fields[3], "to": fields[4], "clock": fields[5],
                                         "max": float(fields[7]), "max_path": fields[8:11],
                                         "min": float(fields[12]), "min_path": fields[13:16]})
+            elif key == "reference" and len(fields) == 9 and fields[3] == "registers" and fields[5] == "mean" \
+                    and fields[7] == "pin":
+                results["references"].append({"clock": fields[2], "registers": int(fields[4]),
+                                               "mean": float(fields[6]), "pin": fields[8]})
             elif key == "done" and len(fields) == 2:
                 results["done"] = True
             elif key == "unannotated_net" and len(fields) == 3:
@@ -139,6 +143,8 @@ def parse(text, instances, limit):
         problems.append("the session did not finish")
     if not results["clocks"]:
         problems.append("no clock arrival at any register")
+    if not results["references"]:
+        problems.append("no port budget reference from the top's registers")
     if results["registers"] and results["registers"][0] != results["registers"][1]:
         problems.append(f"{results['registers'][0] - results['registers'][1]} of {results['registers'][0]} registers have no rising clock")
     for check in ("setup", "hold"):
@@ -218,6 +224,7 @@ def main():
     skew_rows = []
     pair_rows = []
     cover_rows = []
+    reference_rows = []
     for corner in options.corners.split(","):
         folder = options.out / corner
         folder.mkdir(exist_ok=True)
@@ -247,6 +254,9 @@ def main():
                                       f" {entry['min']:9.2f} {entry['mean']:9.2f} {entry['max']:9.2f}")
                 level_rows += levels(corner, results["clocks"])
 
+            for entry in results["references"]:
+                reference_rows.append(f"{mode:6} {corner:4} {entry['clock']:6} {entry['registers']:9d}"
+                                      f" {entry['mean']:9.2f}  {entry['pin']}")
             limit = options.limits.get(mode)
             for entry in results["skew"]:
                 judged = "-" if limit is None else "FAIL" if max(abs(entry["max"]), abs(entry["min"])) > limit else "pass"
@@ -276,6 +286,10 @@ def main():
              f"Clock arrival at rising-edge registers, late, {first_mode} mode (ps)", "",
              f"{'corn':4} {'clock':6} {'level':8} {'registers':>9} {'min':>9} {'mean':>9} {'max':>9}",
              *clock_rows, "",
+             "Port budget reference: the top register nearest the mean of the top's registers,",
+             "each midway between its early and late arrival (ps)", "",
+             f"{'mode':6} {'corn':4} {'clock':6} {'registers':>9} {'mean':>9}  pin",
+             *reference_rows, "",
              "Partitions against the top, same clock (ps)", "",
              f"{'corn':4} {'clock':6} {'top mean':>9} {'part mean':>9} {'offset':>9} {'spread':>9}",
              *level_rows, "",

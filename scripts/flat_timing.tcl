@@ -140,8 +140,82 @@ if {$::env(FLAT_SPEF) eq "skip"} {
 # ----------------------------------------------------------------------------
 # Clocks are propagated once the tree is built, as the SDC's helper does for
 # sign-off.
+#
+# The port budgets count from the mean clock arrival at the top's own
+# registers: sign-off times the top with the partitions as timing views,
+# whose flops are no registers of its session. The constraints' helper,
+# read flat, would take the mean over both levels' registers (610.1 ps
+# against 555.4 ps on T16 at SS), so this session reads a copy of the
+# constraints in which each 'at_mean_arrival CLOCK' reads
+# 'flat_top_mean_arrival CLOCK': the same words, for the top register
+# nearest the mean of the top's registers, each register's arrival taken
+# midway between its early and late arrival as the helper does.
+proc flat_top_mean_arrival {clock} {
+    set_propagated_clock [get_clocks $clock]
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+        if {[level [get_full_name $pin]] ne "top"} {
+            continue
+        }
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late]
+            || abs($early) > 1e20 || abs($late) > 1e20} {
+            continue
+        }
+        lappend arrivals [list $pin [expr {($early + $late) / 2.0}]]
+    }
+    if {![llength $arrivals]} {
+        error "flat_top_mean_arrival: no top register with an arrival of $clock"
+    }
+    set sum 0.0
+    foreach entry $arrivals {
+        set sum [expr {$sum + [lindex $entry 1]}]
+    }
+    set mean [expr {$sum / [llength $arrivals]}]
+    set best ""
+    foreach entry $arrivals {
+        set off [expr {abs([lindex $entry 1] - $mean)}]
+        if {$best eq "" || $off < [lindex $best 0]} {
+            set best [list $off [lindex $entry 0]]
+        }
+    }
+    emit reference $clock registers [llength $arrivals] mean [format %.2f $mean] \
+        pin [get_full_name [lindex $best 1]]
+    return [list -clock $clock -reference_pin [lindex $best 1]]
+}
+
+# A copy of an SDC with that change, in TMPDIR, and of each SDC that it
+# sources; returns the copy's path
+set flat_copies {}
+set flat_references 0
+proc flat_sdc_copy {path} {
+    set stream [open $path]
+    set text [read $stream]
+    close $stream
+    incr ::flat_references [regsub -all {\[at_mean_arrival } $text {[flat_top_mean_arrival } text]
+    set lines {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*source\s+(\S+\.sdc)\s*$} $line -> inner]} {
+            set line "source [flat_sdc_copy $inner]"
+        }
+        lappend lines $line
+    }
+    set folder [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}]
+    set copy [file join $folder flat_[pid]_[llength $::flat_copies].sdc]
+    lappend ::flat_copies $copy
+    set stream [open $copy w]
+    puts -nonewline $stream [join $lines "\n"]
+    close $stream
+    return $copy
+}
+set flat_sdc [flat_sdc_copy $::env(FLAT_SDC)]
+if {$flat_references == 0} {
+    error "no at_mean_arrival reference in $::env(FLAT_SDC) or the constraints that it sources"
+}
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+read_sdc $flat_sdc
+file delete {*}$flat_copies
 
 # ----------------------------------------------------------------------------
 # Slack

@@ -193,3 +193,5 @@ own-faults: $(OWN)/cells.v $(OWN_NETLISTS)
 	  $(call own_flat,$(OWN_FAULTS)/drop_net_{corner}.spef,SS,$(OWN_FUNC_MODE),$(OWN_FAULTS)/flat_dropped_net))
 	$(call expect_failure,flat_late_partition,^FAIL func SS: clock skew u_part2 ,\
 	  $(call own_flat,$(OWN_TOP_SPEF),SS,func=$(CASES)/flat_timing/late_partition.sdc,$(OWN_FAULTS)/flat_late_partition) $(OWN_SKIP_SPEF))
+	$(call expect_failure,flat_no_reference,^FAIL func SS: .*no at_mean_arrival reference,\
+	  $(call own_flat,$(OWN_TOP_SPEF),SS,func=$(CASES)/flat_timing/no_reference.sdc,$(OWN_FAULTS)/flat_no_reference) $(OWN_SKIP_SPEF))

@@ -41,6 +41,31 @@ foreach entry [lsort -integer -index 0 $partitions] index {0 1 2 3} {
   set y [expr { [ord::dbu_to_microns [$box yMax]] - 2.0 }]
   insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins [get_pins [$inst getName]/clk] \
     -location [list $x $y] -buffer_name clkbuf_[$inst getName] -net_name clknet_[$inst getName]
+
+  # The pin buffer takes its clock from the root buffer's output. Left on
+  # the leaf net that the tree builder had given the partition's pin, it
+  # stood one or two tree levels down, and the branch balance's target,
+  # the mean arrival of the partitions' flops, rose from 597.5 ps (T15) to
+  # 631.9 ps (T16), with every top branch delayed to meet it. Fed from the
+  # root, the same placement gave a target of 517.3 ps.
+  set root [$block findNet clknet_0_clk]
+  if { $root == "NULL" } {
+    utl::error FLW 953 "No root net clknet_0_clk of the clock tree."
+  }
+  # insert_buffer may add a number to the name that it is given, so the
+  # buffer is found as the driver of the partition's clock pin
+  set buffer ""
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set buffer [$iterm getInst]
+    }
+  }
+  if { $buffer eq "" } {
+    utl::error FLW 949 "No buffer drives the clock pin of [$inst getName]."
+  }
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $root
 }
 estimate_parasitics -placement
 

@@ -92,6 +92,11 @@ report_worst_slack -min
 # Repair on global route parasitics
 # ----------------------------------------------------------------------------
 
+# A buffer in each region that a scan enable net reaches across a
+# partition (flow/vrs_resolver/scan_enable_split.tcl), ahead of the repairs
+# that size, legalize and route it
+source flow/vrs_resolver/scan_enable_split.tcl
+
 set ::env(HOLD_SLACK_MARGIN) 15
 set pad 0
 if { [env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT] } {

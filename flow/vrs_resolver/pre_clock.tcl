@@ -12,3 +12,8 @@
 source flow/lib/legalize_reach.tcl
 
 source flow/lib/clock_gates.tcl
+
+# A copy of a clock gate for each region that its registers stand in
+# (flow/vrs_resolver/clock_gate_split.tcl); the copies are new cells, so the
+# tree stage's legalization places them.
+source flow/vrs_resolver/clock_gate_split.tcl

@@ -1,0 +1,156 @@
+# ============================================================================
+# scan_enable_split.tcl
+# A buffer in each region that a scan enable net reaches across a partition
+# ============================================================================
+
+# The scan enable's tree is built at placement with the case analysis
+# lifted (flow/lib/scan_stitch.tcl). On T16 one of its BUFx8 stood at the
+# north end of the first channel and drove 20 scan enable pins of the relay
+# station in the middle channel, across partition 1 on M6: the global
+# route stage read the net within its 40% slew margin, and sign-off read
+# up to 326.9 ps at SS against 320 ps on 9 of those pins after extraction.
+#
+# Here, before the global route stage's repairs, each net of the scan
+# enable and test mode trees whose loads stand in another region than its
+# driver gets a buffer at the centroid of those loads for each such region
+# that holds at least two of them,
+# so that the wire across the partition drives one input. The repairs that
+# follow size and legalize the new buffers with the rest.
+
+namespace eval scan_enable_split {
+  variable buffer_cell BUFx8_ASAP7_75t_L
+  # A single load far away gains nothing from a buffer beside it
+  variable min_loads 2
+}
+
+# Regions as x intervals in DBU, west to east: the top region, the
+# channels and the east strip
+proc scan_enable_split::regions { block } {
+  set edges {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq "vrs_partition" } {
+      set box [$inst getBBox]
+      lappend edges [list [$box xMin] [$box xMax]]
+    }
+  }
+  if { [llength $edges] != 4 } {
+    utl::error FLW 965 "Scan enable split: [llength $edges] partitions found, 4 expected."
+  }
+  set core [$block getCoreArea]
+  set west [$core xMin]
+  set regions {}
+  foreach edge [lsort -integer -index 0 $edges] {
+    lappend regions [list $west [lindex $edge 0]]
+    set west [lindex $edge 1]
+  }
+  lappend regions [list $west [$core xMax]]
+  return $regions
+}
+
+# Region of a point; -1 over a partition
+proc scan_enable_split::region_of { regions x } {
+  set index -1
+  foreach region $regions {
+    incr index
+    lassign $region x1 x2
+    if { $x >= $x1 && $x < $x2 } {
+      return $index
+    }
+  }
+  return -1
+}
+
+proc scan_enable_split::centre_x { inst } {
+  set box [$inst getBBox]
+  return [expr { ([$box xMin] + [$box xMax]) / 2 }]
+}
+
+# Nets of the buffer and inverter tree below a port
+proc scan_enable_split::tree_nets { bterm } {
+  set nets {}
+  set todo [list [$bterm getNet]]
+  while { [llength $todo] > 0 } {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    if { $net == "NULL" || [lsearch -exact $nets $net] >= 0 } {
+      continue
+    }
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
+        foreach out [$inst getITerms] {
+          if { [$out isOutputSignal] && [$out getNet] != "NULL" } {
+            lappend todo [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc scan_enable_split::run { ports } {
+  variable buffer_cell
+  variable min_loads
+  set block [ord::get_db_block]
+  set regions [regions $block]
+  set inserted 0
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    if { $bterm == "NULL" } {
+      utl::error FLW 966 "Scan enable split: no port $port."
+    }
+    foreach net [tree_nets $bterm] {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver $iterm
+        }
+      }
+      if { $driver eq "" } {
+        continue
+      }
+      set home [region_of $regions [centre_x [$driver getInst]]]
+      set groups [dict create]
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock] } {
+          continue
+        }
+        set region [region_of $regions [centre_x [$iterm getInst]]]
+        if { $region >= 0 && $region != $home } {
+          dict lappend groups $region $iterm
+        }
+      }
+      dict for {region iterms} $groups {
+        if { [llength $iterms] < $min_loads } {
+          continue
+        }
+        set pins {}
+        set sx 0.0
+        set sy 0.0
+        foreach iterm $iterms {
+          set inst [$iterm getInst]
+          lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+          set box [$inst getBBox]
+          set sx [expr { $sx + ([$box xMin] + [$box xMax]) / 2.0 }]
+          set sy [expr { $sy + ([$box yMin] + [$box yMax]) / 2.0 }]
+        }
+        set n [llength $iterms]
+        set x [ord::dbu_to_microns [expr { round($sx / $n) }]]
+        set y [ord::dbu_to_microns [expr { round($sy / $n) }]]
+        insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list $x $y] \
+          -buffer_name scan_split_$inserted -net_name scan_split_net_$inserted
+        utl::info FLW 967 [format "Scan enable split: %d loads of %s in region %d (driver in region %d) behind a buffer at (%.1f, %.1f)." \
+                             $n [$net getName] $region $home $x $y]
+        incr inserted
+      }
+    }
+  }
+  utl::info FLW 968 "Scan enable split: $inserted buffers."
+}
+
+scan_enable_split::run {scan_en test_mode}
