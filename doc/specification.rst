@@ -916,8 +916,13 @@ in the channel between partitions 1 and 2, close to where ``clk`` enters at
 the north edge. Each partition's ``clk`` pin is driven by a ``BUFx24`` of
 its own at the top of a channel, 45 um from the pin, since no row lies over
 a partition. Partitions 0 and 1 take theirs from the first channel, 2 and 3
-from the last, and the middle channel is left to the relay station. The
-top's tree balances the partitions' insertion delay, taken from their
+from the last, and the middle channel is left to the relay station. Each
+of these buffers takes its clock from the root buffer's output, so that
+the partitions' branches are the shortest of the tree and the top's own
+branches are balanced to them. A top clock gate whose registers stand in
+more than one region (the top region, a channel, the east strip) has a
+copy in each region that holds at least four of them, each on the same
+enable, so that no gated tree crosses a partition. The top's tree balances the partitions' insertion delay, taken from their
 Liberty views, against its own registers in the top region and the relay
 station, as in "Bringing NoCs to 65 nm" (section "Clock tree insertion").
 ``pclk`` has its own small tree in the top region, from its pin above the

@@ -339,8 +339,8 @@ u_part3    top to part   +16.45 / -33.32     +19.66 / -16.40
 u_part3    part to top   +32.62 / +17.48     +14.37 / +5.70
 =========  ============  ==================  ==================
 
-7. Next Steps
-=============
+7. Next Steps After T16
+=======================
 
 1. The top's tree. The partition pin buffers make each partition a branch
    of its own, but they add insertion delay that the whole top then
@@ -378,4 +378,107 @@ u_part3    part to top   +32.62 / +17.48     +14.37 / +5.70
 3. The flat session is to take the port budgets' mean arrival over the
    top's own registers, as the sign-off command does.
 4. A clean ``make signoff`` follows once the top passes.
+
+8. Changes for T17
+==================
+
+Each item of section 7 was traced on T16's placement with the tree stage
+alone (``clean_cts do-4_1_cts``, 6 threads, placement parasitics at SS),
+and the fixes went into commit f295b37.
+
+Clock gates by region
+---------------------
+
+The tree builder moves each clock gate to the centroid of its registers
+before it builds the gated tree. A short session on T16's placement showed
+the moves::
+
+    before u_input.u_head_cg.u_icg (62.2,84.2)   after (150.7,49.8)
+    before u_order.u_data_cg.u_icg (72.2,84.2)   after (189.2,50.1)
+
+Both centroids lie over partition 0, and the tree stage's legalization put
+the gates into the first channel at x = 194 um. The head gate served 256
+registers in the top region and 22 in each of the first two channels, the
+data gate 25, 131 and 155. From the first channel, one ``BUFx24`` of the
+head gate's tree drove leaf buffers at x = 11 to 29 um across the
+partition, and those leaves' registers arrived at 605 to 624 ps, against
+517 to 549 ps for the head gate's other leaves. The spread inside one
+gated tree was larger than the 111 ps that the sign-off's port skew limit
+leaves for all port registers together.
+
+``flow/vrs_resolver/clock_gate_split.tcl`` now runs before the tree
+(``pre_clock.tcl``): a gate whose registers stand in more than one region
+(the top region, the three channels, the east strip) keeps the region
+that holds most of them and gets a copy, on the same clock, enable and
+test enable, for each other region with at least 4 of them. On T16's
+placement it made 5 copies of 3 gates (the head, skid and data gates).
+
+Partition pin buffers from the root
+-----------------------------------
+
+The trial of section 7 is now in ``clock.tcl``: each partition pin buffer
+takes its clock from the root buffer's net ``clknet_0_clk``. The buffer is
+found as the driver of the partition's clock pin, since ``insert_buffer``
+may add a number to the name that it is given.
+
+With both changes the tree stage on T16's placement read as follows at SS
+(placement parasitics; the port registers are those on a path from or to
+a port, found by walking the netlist from each port, 648 in all).
+
+====================================  ===============  ===============
+Figure                                T16              f295b37 trial
+====================================  ===============  ===============
+branch balance target                 631.9            519.8
+balance changes                       -                99
+``u_input.head_word``                 636.8 to 670.8   514.5 to 561.4
+``u_input.skid_word``                 -                526.4 to 557.3
+``u_table`` release registers         -                513.6 to 519.8
+partitions (pin plus view latency)    634.1 to 660.3   537.6 to 557.7
+port registers, mean                  -                543.4
+tree stage hold cells                 1,052            714
+tree stage setup after repair         -                +6.5
+====================================  ===============  ===============
+
+All port registers stand within 30 ps of their mean in this trial,
+against 55.6 ps allowed.
+
+Scan enable buffers by region
+-----------------------------
+
+The relay station's scan enables that missed the slew limit were 20 loads
+in the middle channel on one net, driven by a ``BUFx8`` at the north end
+of the first channel (197.9, 98.3) across partition 1; its output slew was
+95.5 ps, the far pins read 318.7 to 326.9 ps at SS. The global route stage
+now first runs ``flow/vrs_resolver/scan_enable_split.tcl``: each net of
+the scan enable and test mode trees whose loads stand in another region
+than its driver gets a ``BUFx8`` at the centroid of those loads, for each
+such region with at least 2 of them. On T16's tree database it inserted 3
+such buffers (12 loads in the first channel, 19 in the middle channel, and
+one more). The stage's repairs then size and legalize them.
+
+Flat budgets from the top's registers
+-------------------------------------
+
+The flat session reads the committed constraints, whose port budgets count
+from ``at_mean_arrival``; read flat, the helper takes the mean over both
+levels' registers. The session now reads a copy of the constraints (and of
+any constraints file that they source) in which each ``at_mean_arrival``
+reads ``flat_top_mean_arrival``: the top register nearest the mean of the
+top's own registers, each midway between its early and late arrival. On
+T16's sign-off netlists and parasitics at SS the reference is
+``u_core_regs.rel_count[14]`` with a mean of 555.37 ps (sign-off: 555.4
+ps), and flat setup reads +12.01 ps (was -6.39 ps; sign-off +12.0 ps). The
+summary prints the reference of each session. Constraints without any
+``at_mean_arrival`` stop the session, and ``make own-faults`` checks that
+(``tests/cases/flat_timing/no_reference.sdc``).
+
+Tried and not kept
+------------------
+
+A step that moved every leaf clock buffer standing more than 10 um from
+the centroid of its registers to that centroid (63 of 455 leaves) was
+tried in the tree stage. The stage's legalization put the relay station's
+leaves back 35 to 41 um from their centroids, in the full middle channel,
+so the step was dropped. The relay station's clock slew at TT (section 6)
+has no fix in f295b37.
 

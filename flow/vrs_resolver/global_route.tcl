@@ -93,9 +93,13 @@ report_worst_slack -min
 # ----------------------------------------------------------------------------
 
 # A buffer in each region that a scan enable net reaches across a
-# partition (flow/vrs_resolver/scan_enable_split.tcl), ahead of the repairs
-# that size, legalize and route it
+# partition (flow/vrs_resolver/scan_enable_split.tcl), legalized and routed
+# incrementally ahead of the repairs, which may size it
+route_as_core -start_incremental
 source flow/vrs_resolver/scan_enable_split.tcl
+global_connect
+detailed_placement
+route_as_core -end_incremental
 
 set ::env(HOLD_SLACK_MARGIN) 15
 set pad 0

@@ -14,8 +14,9 @@
 # enable and test mode trees whose loads stand in another region than its
 # driver gets a buffer at the centroid of those loads for each such region
 # that holds at least two of them,
-# so that the wire across the partition drives one input. The repairs that
-# follow size and legalize the new buffers with the rest.
+# so that the wire across the partition drives one input. The stage
+# legalizes and routes the new buffers incrementally before its repairs,
+# which may size them.
 
 namespace eval scan_enable_split {
   variable buffer_cell BUFx8_ASAP7_75t_L
@@ -97,6 +98,10 @@ proc scan_enable_split::run { ports } {
   variable buffer_cell
   variable min_loads
   set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  if { $master == "NULL" } {
+    utl::error FLW 969 "Scan enable split: no master $buffer_cell."
+  }
   set regions [regions $block]
   set inserted 0
   foreach port $ports {
@@ -129,23 +134,34 @@ proc scan_enable_split::run { ports } {
         if { [llength $iterms] < $min_loads } {
           continue
         }
-        set pins {}
-        set sx 0.0
-        set sy 0.0
+        set sx 0
+        set sy 0
         foreach iterm $iterms {
-          set inst [$iterm getInst]
-          lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-          set box [$inst getBBox]
-          set sx [expr { $sx + ([$box xMin] + [$box xMax]) / 2.0 }]
-          set sy [expr { $sy + ([$box yMin] + [$box yMax]) / 2.0 }]
+          set box [[$iterm getInst] getBBox]
+          incr sx [expr { ([$box xMin] + [$box xMax]) / 2 }]
+          incr sy [expr { ([$box yMin] + [$box yMax]) / 2 }]
         }
         set n [llength $iterms]
-        set x [ord::dbu_to_microns [expr { round($sx / $n) }]]
-        set y [ord::dbu_to_microns [expr { round($sy / $n) }]]
-        insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list $x $y] \
-          -buffer_name scan_split_$inserted -net_name scan_split_net_$inserted
-        utl::info FLW 967 [format "Scan enable split: %d loads of %s in region %d (driver in region %d) behind a buffer at (%.1f, %.1f)." \
-                             $n [$net getName] $region $home $x $y]
+        # The buffer is made in the database: insert_buffer legalizes its
+        # buffer at once, and in this stage's session that stopped with a
+        # floating point exception in the legalizer (run T17's first
+        # attempt). The stage's legalization places it.
+        set buffer [odb::dbInst_create $block $master scan_split_$inserted]
+        set split_net [odb::dbNet_create $block scan_split_net_$inserted]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $split_net
+        foreach iterm $iterms {
+          set sink [$iterm getInst]
+          set mterm [[$iterm getMTerm] getName]
+          $iterm disconnect
+          [$sink findITerm $mterm] connect $split_net
+        }
+        set box [$buffer getBBox]
+        $buffer setLocation [expr { $sx / $n - ([$box xMax] - [$box xMin]) / 2 }] \
+          [expr { $sy / $n - ([$box yMax] - [$box yMin]) / 2 }]
+        $buffer setPlacementStatus PLACED
+        utl::info FLW 967 [format "Scan enable split: %d loads of %s in region %d (driver in region %d) behind scan_split_%d." \
+                             $n [$net getName] $region $home $inserted]
         incr inserted
       }
     }
