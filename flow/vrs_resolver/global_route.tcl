@@ -94,10 +94,13 @@ report_worst_slack -min
 
 # A buffer in each region that a scan enable net reaches across a
 # partition (flow/vrs_resolver/scan_enable_split.tcl), legalized and routed
-# incrementally ahead of the repairs, which may size it
-route_as_core -start_incremental
+# incrementally ahead of the repairs, which may size it. As with the
+# repairs below, the change comes before -start_incremental: made inside
+# the incremental window, the closing route stopped with EST-0104
+# (inconsistent parasitics state, run T17's second attempt).
 source flow/vrs_resolver/scan_enable_split.tcl
 global_connect
+route_as_core -start_incremental
 detailed_placement
 route_as_core -end_incremental
 
