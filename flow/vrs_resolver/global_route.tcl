@@ -80,6 +80,17 @@ proc route_as_core { args } {
   }
 }
 
+# A buffer in each region that a scan enable net reaches across a
+# partition (flow/vrs_resolver/scan_enable_split.tcl), legalized before the
+# first global route. Made after it, the new nets stopped the stage: with
+# insert_buffer a floating point exception in the legalizer, inside an
+# incremental window EST-0104, and before one a segmentation fault in the
+# router's callback when the legalizer moved the buffer (T17's first three
+# attempts).
+source flow/vrs_resolver/scan_enable_split.tcl
+global_connect
+detailed_placement
+
 pin_access
 route_as_core -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   -congestion_iterations 30 -verbose
@@ -92,17 +103,6 @@ report_worst_slack -min
 # Repair on global route parasitics
 # ----------------------------------------------------------------------------
 
-# A buffer in each region that a scan enable net reaches across a
-# partition (flow/vrs_resolver/scan_enable_split.tcl), legalized and routed
-# incrementally ahead of the repairs, which may size it. As with the
-# repairs below, the change comes before -start_incremental: made inside
-# the incremental window, the closing route stopped with EST-0104
-# (inconsistent parasitics state, run T17's second attempt).
-source flow/vrs_resolver/scan_enable_split.tcl
-global_connect
-route_as_core -start_incremental
-detailed_placement
-route_as_core -end_incremental
 
 set ::env(HOLD_SLACK_MARGIN) 15
 set pad 0

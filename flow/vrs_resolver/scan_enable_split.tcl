@@ -10,13 +10,13 @@
 # route stage read the net within its 40% slew margin, and sign-off read
 # up to 326.9 ps at SS against 320 ps on 9 of those pins after extraction.
 #
-# Here, before the global route stage's repairs, each net of the scan
-# enable and test mode trees whose loads stand in another region than its
+# Here, before the global route stage's first global route, each net of
+# the scan enable and test mode trees whose loads stand in another region than its
 # driver gets a buffer at the centroid of those loads for each such region
 # that holds at least two of them,
 # so that the wire across the partition drives one input. The stage
-# legalizes and routes the new buffers incrementally before its repairs,
-# which may size them.
+# legalizes the new buffers before it routes, and its repairs may size
+# them.
 
 namespace eval scan_enable_split {
   variable buffer_cell BUFx8_ASAP7_75t_L
@@ -144,8 +144,8 @@ proc scan_enable_split::run { ports } {
         set n [llength $iterms]
         # The buffer is made in the database: insert_buffer legalizes its
         # buffer at once, and in this stage's session that stopped with a
-        # floating point exception in the legalizer (run T17's first
-        # attempt). The stage's legalization places it.
+        # floating point exception in the legalizer (T17's first attempt).
+        # The stage's legalization places it.
         set buffer [odb::dbInst_create $block $master scan_split_$inserted]
         set split_net [odb::dbNet_create $block scan_split_net_$inserted]
         [$buffer findITerm A] connect $net
