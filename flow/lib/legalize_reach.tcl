@@ -34,39 +34,6 @@ proc legalize::snapshot { } {
 # for each such cell held one legalization for over 8 minutes (run T10, at
 # the tree's hold repair). A cell to be placed that stands on a macro or its
 # halo is first moved to the nearer side of it, on the same row.
-#
-# A buffer or inverter goes to the side of the loads that it drives
-# instead. Repair buffers a wire across a partition with cells over the
-# block, and moved to the nearer side the last of them can land in the
-# channel that the wire leaves: on T17's global route stage a BUFx8 at the
-# west side of partition 1 drove 55 loads in the middle channel across the
-# block and read 685 ps of slew at SS, with 97 pins over the 320 ps limit
-# after the stage's last repair.
-proc legalize::load_centre { inst } {
-  set sum 0
-  set count 0
-  foreach iterm [$inst getITerms] {
-    if { ![$iterm isOutputSignal] || [$iterm getNet] == "NULL" } {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      if { [$load isInputSignal] && [$load getInst] != $inst } {
-        set box [$load getBBox]
-        incr sum [expr { ([$box xMin] + [$box xMax]) / 2 }]
-        incr count
-      }
-    }
-    foreach bterm [[$iterm getNet] getBTerms] {
-      set box [$bterm getBBox]
-      incr sum [expr { ([$box xMin] + [$box xMax]) / 2 }]
-      incr count
-    }
-  }
-  if { $count == 0 } {
-    return ""
-  }
-  return [expr { $sum / $count }]
-}
 proc legalize::off_macros { held } {
   set block [ord::get_db_block]
   set halo [ord::microns_to_dbu 1.0]
@@ -94,16 +61,7 @@ proc legalize::off_macros { held } {
       }
       set west [expr { $x1 - $width }]
       set east $x2
-      # The side nearer to the cell, or for a buffer or inverter the side
-      # nearer to its loads
-      set target $centre
-      if { [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
-        set loads [load_centre $inst]
-        if { $loads ne "" } {
-          set target $loads
-        }
-      }
-      if { $west < [$core xMin] || ($east + $width <= [$core xMax] && $x2 - $target < $target - $x1) } {
+      if { $west < [$core xMin] || ($east + $width <= [$core xMax] && $x2 - $centre < $centre - $x1) } {
         set x $east
       } else {
         set x $west
