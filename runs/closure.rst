@@ -456,6 +456,42 @@ such region with at least 2 of them. On T16's tree database it inserted 3
 such buffers (12 loads in the first channel, 19 in the middle channel, and
 one more). The stage's repairs then size and legalize them.
 
+The first three attempts of T17 stopped in the global route stage on the
+new buffers. Made with ``insert_buffer`` after the first global route, the
+first buffer stopped the stage with a floating point exception in the
+legalizer (``Opendp::pointOffMacro``, called by ``insert_buffer``). Made
+with odb inside an incremental window, the closing route stopped with
+EST-0104 (inconsistent parasitics state); made with odb before the window,
+the legalizer's move of the buffer stopped it with a segmentation fault in
+the router's callback (``GlobalRouter::addDirtyNet``). The split now runs
+right after the stage loads its database, before the first global route,
+and the stage's legalization places the buffers (commit a335b17).
+
+Buffers moved off a partition
+-----------------------------
+
+The fourth attempt passed its global route stage at setup +22.06 ps and
+hold +15.02 ps (T16: -10.8 ps and +8.7 ps), but its last report read 97
+pins over the 320 ps slew limit, up to 685 ps (T16: 2 pins, up to 323 ps).
+All were loads of one net in the middle channel, 55 gate inputs of the
+relay station, driven by ``wire10114``, a ``BUFx8`` at (200.0, 2.4) on the
+west side of partition 1, behind two more of the repair's buffers on the
+same side. Repair buffers such a wire with cells over the partition, and
+the legalization of this flow (``flow/lib/legalize_reach.tcl``) first moves
+a cell that stands on a macro to the nearer side of it. The last buffer
+then landed in the channel that the wire leaves and drove the whole
+length of the partition and all 55 loads.
+
+A fifth attempt moved every buffer or inverter on a partition to the side
+of its loads instead (commit 4acc422). Its global route stage ended worse:
+229 pins over the limit, up to 773 ps, most of them buffer inputs now
+driven across the partition by weak drivers, and setup at -236.9 ps. That
+rule was reverted. The stage now ends with a targeted step after its two
+repair rounds: a buffer with a load over 80% of the slew limit, whose
+loads mostly stand in another region than itself, moves to their
+centroid, and one more round of electrical repair serves the wire that
+now reaches it (commit of the sixth attempt, T17).
+
 Flat budgets from the top's registers
 -------------------------------------
 

@@ -148,6 +148,107 @@ foreach round {1 2} {
   route_as_core -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing_$round.rpt
 }
+
+# ----------------------------------------------------------------------------
+# Buffers left across a partition from their loads
+# ----------------------------------------------------------------------------
+
+# Repair buffers a wire across a partition with cells over the block, and
+# the legalization (flow/lib/legalize_reach.tcl) moves each to the nearer
+# side of the block. The last buffer of such a wire can then land in the
+# channel that the wire leaves and drive the block's whole width and all
+# its loads: T17's fourth attempt ended this stage with a BUFx8 on partition
+# 1's west side driving 55 loads in the middle channel, at 685 ps of slew
+# at SS (97 pins over 320 ps). Moving every buffer on a partition to its
+# loads' side instead left the wires' drivers weak and far (fifth attempt:
+# 229 pins over, up to 773 ps, and setup -236.9 ps). Here only a buffer
+# with a load over 80% of the slew limit, whose loads mostly stand in
+# another region, moves to their centroid; one round of electrical repair
+# then serves the wire that now reaches it.
+estimate_parasitics -global_routing
+set split_regions [scan_enable_split::regions [ord::get_db_block]]
+set slew_limit [expr { 0.8 * 320.0 }]
+set moves {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![regexp {^BUF} [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED" } {
+    continue
+  }
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set output $iterm
+    }
+  }
+  if { $output eq "" || [$output getNet] == "NULL" || [[$output getNet] getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set home [scan_enable_split::region_of $split_regions [scan_enable_split::centre_x $inst]]
+  set counts [dict create]
+  set worst 0.0
+  set sx 0
+  set sy 0
+  set loads {}
+  foreach load [[$output getNet] getITerms] {
+    if { ![$load isInputSignal] || [[[$load getInst] getMaster] isBlock] } {
+      continue
+    }
+    set region [scan_enable_split::region_of $split_regions [scan_enable_split::centre_x [$load getInst]]]
+    dict incr counts $region
+    lappend loads [list $region $load]
+    set pin [get_pins -quiet "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    if { [llength $pin] == 1 } {
+      foreach property {slew_max_rise slew_max_fall} {
+        set value [get_property $pin $property]
+        if { [string is double -strict $value] && $value > $worst && $value < 1e6 } {
+          set worst $value
+        }
+      }
+    }
+  }
+  if { $worst <= $slew_limit || [dict size $counts] == 0 } {
+    continue
+  }
+  set best ""
+  dict for {region count} $counts {
+    if { $best eq "" || $count > [dict get $counts $best] } {
+      set best $region
+    }
+  }
+  if { $best == $home || $best < 0 || [dict get $counts $best] < 2 } {
+    continue
+  }
+  set n 0
+  foreach entry $loads {
+    lassign $entry region load
+    if { $region == $best } {
+      set box [[$load getInst] getBBox]
+      incr sx [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      incr sy [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      incr n
+    }
+  }
+  lappend moves [list $inst [expr { $sx / $n }] [expr { $sy / $n }] $worst]
+}
+route_as_core -start_incremental
+foreach move $moves {
+  lassign $move inst x y worst
+  utl::info FLW 976 [format "Buffer %s (%.0f ps at a load) moved to its loads at (%.1f, %.1f)." \
+                       [$inst getName] $worst [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  $inst setLocation $x $y
+}
+detailed_placement
+route_as_core -end_incremental
+utl::info FLW 977 "Buffers moved to their loads across a partition: [llength $moves]."
+if { [llength $moves] > 0 } {
+  estimate_parasitics -global_routing
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design_helper
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  route_as_core -start_incremental
+  detailed_placement
+  route_as_core -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_move.rpt
+}
 check_placement -verbose
 
 estimate_parasitics -global_routing
