@@ -384,7 +384,7 @@ u_part3    part to top   +32.62 / +17.48     +14.37 / +5.70
 
 Each item of section 7 was traced on T16's placement with the tree stage
 alone (``clean_cts do-4_1_cts``, 6 threads, placement parasitics at SS),
-and the fixes went into commit f295b37.
+and the fixes went into commits f295b37 to 286f1b9.
 
 Clock gates by region
 ---------------------
@@ -517,4 +517,77 @@ tried in the tree stage. The stage's legalization put the relay station's
 leaves back 35 to 41 um from their centroids, in the full middle channel,
 so the step was dropped. The relay station's clock slew at TT (section 6)
 has no fix in f295b37.
+
+9. Top Run T17
+==============
+
+T17 is the top of commit 286f1b9 on P10's views, through detailed routing,
+the ECO stage, fill and GDS at 8 threads, started from T16's placement
+(whose inputs are unchanged) in a build folder of its own. Its sign-off
+below is the sign-off command's run on it alone; the partition's own run
+was not repeated there, so the ``levels`` and ``record`` checks of that
+run do not count (the clean ``make signoff`` of section 10 runs both
+levels).
+
+===========================  ==============  ==============
+Figure                       T16             T17
+===========================  ==============  ==============
+tree stage: balance target   631.9 ps        519.8 ps
+tree stage: hold cells       1,052           733
+global route: setup, hold    -10.8, +8.7     -8.2, +15.0
+global route: pins over      2               3
+the slew limit
+detailed route               0 violations,   0 violations,
+                             76 minutes      90 minutes
+before swaps: setup, hold    -27.4, -14.2    -26.5, -8.7
+ECO: swaps                   11              5
+sign-off setup at SS         +12.0           +16.8
+sign-off hold at FF          +3.0            -4.35
+port registers from the      72.7 ps         51.0 ps
+mean, SS (at most 55.6)
+clock slew at TT (at most    72.1 ps         57.3 ps
+60)
+pins over 320 ps             9, up to        3, up to
+                             326.9 ps        366.2 ps
+static IR drop               1.10% VDD       0.97%
+wire length (um)             520,655         518,253
+placed cells                 24,764          24,687
+===========================  ==============  ==============
+
+The clocks check passes on every item: the port registers stand within
+51.0 ps of their mean at SS, and the relay station's clock pins, which
+missed at 72.1 ps in T16, read at most 57.3 ps at TT. The scan enables of
+the relay station no longer appear among the slew misses. Two classes
+still miss::
+
+    fail slew/func/SS: 3 pins over; worst clkbuf_u_part38043/A 0.3662 ns (at most 0.32), clkbuf_u_part28042/A 0.3656 ns (at most 0.32)
+    fail hold/func/FF: -0.004349 ns (at least 0), u_table.head[4]$_SDFFE_PN0P_/QN to u_table.u_bank0.u_ram/addr_in[3]; 1 of 9630 endpoints miss, by 0.004349 ns in all
+
+The first two pins are the inputs of the pin buffers of partitions 2 and
+3, which since commit f295b37 take their clock from the root buffer in the
+first channel: the root's net runs 205 um across partitions 1 and 2 to
+them. The tree-stage trial of section 8 measured the pin buffers' outputs
+and the partitions' pins (33 to 42 ps), not these inputs, which read 324 ps
+at placement parasitics already. The third pin is the input of
+``wire10259``, a repair buffer. The hold miss is one SRAM address input of
+the completion table, whose Liberty view asks about 50 ps of hold at every
+corner; the ECO stage's swaps left it (-8.66 ps before them).
+
+A tree-stage trial on T17's placement gave the pin buffers of partitions
+2 and 3 their clock through one more ``BUFx24`` at the north end of the
+middle channel (at 297.9, 96.0 um): their input slew fell from 324 ps to
+111 ps at placement parasitics, the balance target to 498.1 ps, the
+partitions' flops to 498.1 ps (partitions 0 and 1) and 542.3 ps (2 and 3),
+and the port registers stood between 500.1 and 545.4 ps around a mean of
+528.0 ps. The trial was not routed and is not in the flow.
+
+10. Next Steps
+==============
+
+1. The repeater on the root's net to partitions 2 and 3 (section 9), then
+   a routed run, with the partitions' arrival difference (44 ps in the
+   trial) measured by the cross-level skew check.
+2. The table SRAM's address hold: a delay cell on ``addr_in[3]`` of
+   ``u_table.u_bank0.u_ram`` by ECO, or the global route stage's hold
+   margin on the SRAMs' inputs, which sign off 4.35 ps short.
 
