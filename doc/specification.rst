@@ -934,23 +934,25 @@ measures that skew, and the clock arrivals at the registers of each level,
 at SS and FF. The table below gives the measured insertion delays, as the
 mean late clock arrival at the registers, and the spread between the
 earliest and the latest register. The partition's own figures come from
-its sign-off (P10), the others from the flat timing check of T16 on P10.
+its sign-off (P10), the others from the flat timing check of T17 on P10.
 
 =========================  ==============  ==============  ==============
 Registers                  SS (ps)         FF (ps)         Spread SS (ps)
 =========================  ==============  ==============  ==============
 partition alone (P10)      228.5           142.4           29.7
-top's own, ``clk``         594.9           371.3           126.5
-``u_part0``                602.2           376.9           32.7
-``u_part1``                635.8           409.3           32.7
-``u_part2``                614.4           390.9           32.7
-``u_part3``                598.5           374.7           32.7
-top's own, ``pclk``        86.2            52.4            6.5
+top's own, ``clk``         507.1           323.9           98.7
+``u_part0``                514.1           321.2           32.7
+``u_part1``                516.1           322.6           32.7
+``u_part2``                555.8           381.9           32.7
+``u_part3``                558.6           383.7           32.7
+top's own, ``pclk``        86.1            52.3            6.0
 =========================  ==============  ==============  ==============
 
-In T16 the skew across the partition pins reaches 97.8 ps (top to
-partition 1 at SS), and the check fails on partitions 0, 1 and 3 ("Closure
-of the Last Misses, P10 and T16", section 6).
+In T17 partitions 2 and 3 arrive about 42 ps after partitions 0 and 1 at
+SS, since their pin buffers take the root's net over 205 um, and the skew
+across the partition pins reaches 102.9 ps (top to partition 3 at FF); the
+check fails on all four partitions ("Closure of the Last Misses, P10 to
+T17", section 9).
 
 12. Budgets
 ===========

@@ -1,11 +1,11 @@
 ..
    ============================================================================
    closure.rst
-   Closure of the last misses, P10 and T16
+   Closure of the last misses, P10 to T17
    ============================================================================
 
 =======================================
-Closure of the Last Misses, P10 and T16
+Closure of the Last Misses, P10 to T17
 =======================================
 
 After runs P9 and T15 both levels gave SIGNOFF PASS, while the project's own
@@ -13,7 +13,9 @@ checks still missed the partition's routed utilization, flat hold inside
 partition 0 and the top's keep-out, flat timing printed warnings that no
 record explained, and no check measured the clock skew across the levels.
 This record takes each class in turn: the tool's lines, the cause, the fix
-and the figures before and after. Runs P10 and T16 carry every fix.
+and the figures before and after. Runs P10 and T16 carry the fixes of
+sections 1 to 5; sections 8 and 9 give T17's, and section 10 the next
+steps.
 
 1. Partition Utilization
 ========================
@@ -526,8 +528,8 @@ the ECO stage, fill and GDS at 8 threads, started from T16's placement
 (whose inputs are unchanged) in a build folder of its own. Its sign-off
 below is the sign-off command's run on it alone; the partition's own run
 was not repeated there, so the ``levels`` and ``record`` checks of that
-run do not count (the clean ``make signoff`` of section 10 runs both
-levels).
+run do not count. The clean ``make signoff`` of the release
+(``release.rst``) rebuilt and judged both levels.
 
 ===========================  ==============  ==============
 Figure                       T16             T17
@@ -543,8 +545,9 @@ before swaps: setup, hold    -27.4, -14.2    -26.5, -8.7
 ECO: swaps                   11              5
 sign-off setup at SS         +12.0           +16.8
 sign-off hold at FF          +3.0            -4.35
-port registers from the      72.7 ps         51.0 ps
-mean, SS (at most 55.6)
+port registers from the      72.7 ps (SS)    51.0 ps (FF;
+mean, worst corner (at                       44.1 at SS)
+most 55.6)
 clock slew at TT (at most    72.1 ps         57.3 ps
 60)
 pins over 320 ps             9, up to        3, up to
@@ -554,9 +557,10 @@ wire length (um)             520,655         518,253
 placed cells                 24,764          24,687
 ===========================  ==============  ==============
 
-The clocks check passes on every item: the port registers stand within
-51.0 ps of their mean at SS, and the relay station's clock pins, which
-missed at 72.1 ps in T16, read at most 57.3 ps at TT. The scan enables of
+The clocks check passes on every item: the 650 port registers stand
+within 44.1 ps of their mean at SS, 47.5 ps at TT and 51.0 ps at FF, and
+the relay station's clock pins, which missed at 72.1 ps in T16, read at
+most 57.3 ps at TT (``g_entry[3].stored[19]``), 2.7 ps inside the limit. The scan enables of
 the relay station no longer appear among the slew misses. Two classes
 still miss::
 

@@ -45,7 +45,13 @@ failed; its other checks passed. P10 gives SIGNOFF PASS. T16 is the top on
 P10 with the partition pin buffers; its slack passes, and the sign-off
 command fails its clocks (port skew 72.7 ps against 55.6 ps, clock slew
 72.1 ps against 60 ps at TT) and electrical (9 pins at up to 326.9 ps
-against 320 ps) checks (``closure.rst``, section 6).
+against 320 ps) checks (``closure.rst``, section 6). T17 is the top of
+286f1b9 on P10, with the top's clock gates copied by region, the
+partition pin buffers fed from the root and the scan enables buffered by
+region; its clocks pass, and the sign-off command fails its electrical
+check (3 pins at up to 366.2 ps) and hold (-4.35 ps at FF on one SRAM
+input) (``closure.rst``, section 9). Its first five attempts stopped or
+were stopped in the global route stage (``closure.rst``, section 8).
 
 =====  =========  ============  ========  ========  =======  ========  =====  ========
 Run    Level      Stage         WNS ps    TNS ps    Hold ps  Overflow  DRC    Area um2
@@ -84,6 +90,7 @@ T15    top        sign-off      +23.4     0         +4.2     0         0      3,
 P10c   partition  sign-off      +24.0     0         +5.0     0         0      1,865.0
 P10    partition  sign-off      +12.2     0         +4.4     0         0      1,864.6
 T16    top        sign-off      +12.0     0         +3.0     0         0      3,845.3
+T17    top        sign-off      +16.8     0         -4.35    0         0      3,851.9
 =====  =========  ============  ========  ========  =======  ========  =====  ========
 
 S1 to S3 and S5 have hold-queue depths of 12, 8, 16 and 16. Synthesis areas

@@ -17,7 +17,7 @@ partition, because the memory release withdraws the 256x64 SRAM.
 
 ![Top after routing](runs/vrs_resolver_final.png)
 
-The picture shows the routed top of run T16, its cells without wires or
+The picture shows the routed top of run T17, its cells without wires or
 fill: the top region with the completion table's two SRAMs at its east
 side, the four partitions, and the relay station filling the middle
 channel. The partition's own picture is `runs/vrs_partition_final.png`.
@@ -28,55 +28,50 @@ The table below holds each target against its measured figure, with the
 run and the commit of the flow that made it. Timing figures are the
 sign-off command's, with extracted parasitics, 5% OCV and 10% on the
 typical-only SRAM views. The partition's figures come from run P10 (flow
-of cea8096) and the top's from run T16 on P10 (flow of 47b16d6). T16 is
-not signed off; the last top that was, T15 on P9 (flow of 25e56b0), is
-given in brackets where it differs.
+of cea8096) and the top's from run T17 on P10 (flow of 286f1b9); the
+release run of section Release 1.0 rebuilt both from an empty build
+folder. Neither T17 nor the release is signed off at the top: it misses
+the slew limit on three pins and hold by 4.35 ps on one SRAM input.
 
 | Target | Required | Measured | Run, flow commit |
 | --- | --- | --- | --- |
-| Core clock at SS, 33 ps uncertainty | 900 MHz, WNS >= 0 | partition +12.2 ps; top +12.0 ps (T15 +23.4 ps) | P10 cea8096; T16 47b16d6 |
-| Hold at FF, 8 ps uncertainty | >= 0 | partition +4.4 ps; top +3.0 ps (T15 +4.2 ps) | P10; T16 |
-| Port registers from the mean clock arrival | at most 55.6 ps (5%) | top 72.7 ps, 144 of 647 over (miss; T15 passed) | T16 |
-| Clock slew at TT | at most 60 ps | partition 57.3 ps; top 72.1 ps on 13 relay clock pins (miss; T15 passed) | P10; T16 |
-| Slew at SS | at most 320 ps | top 326.9 ps on 9 relay scan enables (miss; T15 310.8 ps) | T16 |
-| Cross-level clock skew (own check) | at most 30 ps | up to 97.8 ps, partitions 0, 1 and 3 (miss; T15 up to 110.6 ps) | T16 on P10 |
-| Flat timing (own check) | setup and hold >= 0 | hold +3.01 ps at FF (T15 -2.82 ps); setup -6.39 ps at SS on an input port path (miss) | T16 on P10 |
+| Core clock at SS, 33 ps uncertainty | 900 MHz, WNS >= 0 | partition +12.2 ps; top +16.8 ps | P10 cea8096; T17 286f1b9 |
+| Hold at FF, 8 ps uncertainty | >= 0 | partition +4.4 ps; top -4.35 ps on 1 of 9,630 endpoints, a table SRAM address input (miss) | P10; T17 |
+| Port registers from the mean clock arrival | at most 55.6 ps (5%) | top 51.0 ps at FF, 44.1 ps at SS (T16 72.7 ps) | T17 |
+| Clock slew at TT | at most 60 ps | partition 57.3 ps; top 57.3 ps, a relay station clock pin (T16 72.1 ps) | P10; T17 |
+| Slew at SS | at most 320 ps | top 366.2 ps on 3 pins, the pin buffers of partitions 2 and 3 and one repair buffer (miss; T16 326.9 ps on 9) | T17 |
+| Cross-level clock skew (own check) | at most 30 ps | up to 102.9 ps, all four partitions (miss) | T17 on P10 |
+| Flat timing (own check) | setup and hold >= 0 | setup +16.78 ps at SS; hold -4.35 ps at FF, the sign-off's miss | T17 on P10 |
 | APB clock | 100 MHz, asynchronous | crossings bounded to 1,111 ps | constraints |
-| Modes | functional and scan shift | both timed at SS, TT and FF | P10; T16 |
-| Scan chains | at most 600 flops, one domain | partition 8, longest 372; top 10 of clk (longest 441) and 1 of pclk (59); all shift through (own check) | P10; T16 |
-| SLVT share | at most 25% | partition 8.9%; top 4.1% | P10; T16 |
-| Partition utilization | 54% +- 3 | 56.0% routed (P9 60.0%) | P10 |
-| Keep-outs | specification, section 9.6 | both levels pass, placed and routed | P10; T16 |
-| Channels | at most 10 um | 9.98, 9.94, 9.94 um | T16 |
-| Layers | partition M1-M5, top M1-M7, power M8-M9 | partition routed on M2-M5; top on M2-M7 with its grid on M8-M9 | P10; T16 |
-| Static IR drop at SS | 0.4% partition, 1.6% top | partition 0.19%; top 1.10% | P10; T16 |
-| 256x64 SRAM | none in any view | none in the built views and the hand-off views | `make check-no-256x64`, `make handoff` on P10 and T16 |
+| Modes | functional and scan shift | both timed at SS, TT and FF | P10; T17 |
+| Scan chains | at most 600 flops, one domain | partition 8, longest 372; top 10 of clk (longest 441) and 1 of pclk (59) | P10; T17 |
+| Partition utilization | 54% +- 3 | 56.0% routed | P10 |
+| Keep-outs | specification, section 9.6 | both levels, placed and routed | P10; T17 |
+| Channels | at most 10 um | 9.98, 9.94, 9.94 um | T17 |
+| Layers | partition M1-M5, top M1-M7, power M8-M9 | partition routed on M2-M5; top on M2-M7 with its grid on M8-M9 | P10; T17 |
+| Static IR drop at SS | 0.4% partition, 1.6% top | partition 0.19%; top 0.97% | P10; T17 |
+| 256x64 SRAM | none in any view | none in the built views and the hand-off views | `make check-no-256x64`, `make handoff` |
 | One-cycle forward | 1 cycle | 1 | bench, forward |
 | First write of a coarse quad | at most 11 cycles | 7 | bench, latency |
 | Sustained rate at a hold limit of 8 | 16 pixels per cycle | 16.000 | bench, workload |
-| Synthesized size | at most 1.5 times the cells setting: 25,500 and 36,000 | partition 8,566; top 20,423 | P10; T16 |
+| Synthesized size | at most 1.5 times the cells setting: 25,500 and 36,000 | partition 8,566; top 20,423 | P10; T17 |
 | Die area | partition at most 8,845 um2, top at most 50,000 um2 | 8,844.6 um2 and 50,000 um2 | fixed at RTL freeze |
-| Power at SS | -- | partition 20.8 mW (18.6 mW of it the SRAMs' estimate); top 94.2 mW, four partitions and two SRAMs included | P10; T16 |
 
-The placed sizes, 9,366 cells in the partition (P10) and 24,764 in the top
-(T16), are given against the plan in the specification, section 2.
+The placed sizes, 9,366 cells in the partition (P10) and 24,687 in the top
+(T17), are given against the plan in the specification, section 2. Rows
+of the own checks and of the release come from the release run where it
+gives them (section Release 1.0).
 
 ## Status
 
 The RTL is frozen at commit 2972d8c. The partition is signed off: run P10
-gives SIGNOFF PASS on every check of the sign-off command. The top is not
-signed off at this commit. Run T16, the top's current flow on P10, passes
-slack, IR drop, DRC and LVS, and the sign-off command fails its clocks
-check (port-register skew and clock slew) and its electrical check (slew
-on the relay station's scan enables). T15, the last top that gave SIGNOFF
-PASS, was built on P9 with the top's earlier clock flow.
-
-The closure work of this step is recorded in `runs/closure.rst`: the
-partition's utilization (60.0% to 56.0%), the flat hold miss inside
-partition 0 (traced to the partition's two clock roots on its pin and
-fixed), the flat timing check's warnings (its own load test, fixed), a new
-cross-level skew check, and keep-outs stated for each macro. Its section 7
-gives the next steps for the top's clock tree.
+gives SIGNOFF PASS on every check of the sign-off command, and the release
+run rebuilt it bit for bit. The top is not signed off. T17 passes every
+check of the sign-off command but two: electrical (3 pins over the slew
+limit) and slack (hold -4.35 ps on one SRAM address input at FF). Both
+stand in `signoff/pending` with their figures and causes; the records of
+the closure work are in `runs/closure.rst`, whose last section gives the
+next steps.
 
 | Item | State |
 | --- | --- |
@@ -87,14 +82,8 @@ gives the next steps for the top's clock tree.
 | Coverage | partition 100% of lines and branches; top 98.0% of lines and 97.8% of branches |
 | Mutants | partition 28 of 30 and 18 of 20 caught; top 29 of 30 and 20 of 20; both pass |
 | Partition | routed, GDS, SIGNOFF PASS (P10) |
-| Top | routed, GDS, SIGNOFF FAIL on clocks and electrical (T16); T15 on P9 was SIGNOFF PASS |
-| Scan shift, four-state | pass at both levels on P10 and T16's sign-off netlists |
-| Flat timing, cross-level skew | hold passes, setup misses by 6.39 ps, skew misses (T16 on P10) |
-| Hand-off views, pin orders | `make handoff` and `make pin-orders-check` on P10 and T16 (see `runs/closure.rst`) |
-| CI (`.ci/run`) | 7 of 7 steps on a clean clone of 0208c2d in 9 minutes (later commits change documents only) |
-
-The open items stand in `signoff/pending`, each with its figure. No
-`make signoff` from an empty build folder has been run on this flow yet.
+| Top | routed, GDS, sign-off fails electrical and slack (T17) |
+| CI (`.ci/run`) | see section Release 1.0 |
 
 ## RTL Freeze
 
@@ -143,4 +132,4 @@ stage is redone when the content of its inputs changes.
 | `doc/verification.rst` | The testbench, its runs and figures. |
 | `doc/integration.rst` | Integration notes, as a datasheet: outline, pin orders, port budgets, clocks, resets, scan, power, hand-off views and known weaknesses. |
 | `doc/pins/` | Pin-order files for the north, south and west neighbours, generated by `make pin-orders`. |
-| `runs/` | The runs table, the records of runs that decided something (`closure.rst` for P10 and T16), the sign-off figures (`signoff.csv`) and the layout pictures. |
+| `runs/` | The runs table, the records of runs that decided something (`closure.rst` for P10, T16 and T17), the sign-off figures (`signoff.csv`) and the layout pictures. |
