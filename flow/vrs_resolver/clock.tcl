@@ -24,6 +24,7 @@ estimate_parasitics -placement
 # 3 the last. The middle channel is left to the relay station, where
 # legalization moved such buffers 10 to 35 um down.
 set block [ord::get_db_block]
+set pin_buffers {}
 set partitions {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq "vrs_partition" } {
@@ -66,6 +67,33 @@ foreach entry [lsort -integer -index 0 $partitions] index {0 1 2 3} {
   set input [$buffer findITerm A]
   $input disconnect
   $input connect $root
+  lappend pin_buffers $buffer
+}
+
+# The root buffer stands in the first channel, and its net ran 205 um
+# across partitions 1 and 2 to the pin buffers of partitions 2 and 3 in
+# the last: on T17's routed top their inputs read 366 ps of slew at SS
+# against 320 ps. A pin buffer more than 150 um from the root therefore
+# takes the root through a BUFx24 repeater at the north end of the middle
+# channel, between partitions 1 and 2. In a tree-stage trial on T17's
+# placement their input slew fell from 324 ps to 111 ps at placement
+# parasitics (runs/closure.rst, section 9).
+set root_inst [$block findInst clkbuf_0_clk]
+set far {}
+foreach buffer $pin_buffers {
+  set dx [expr { abs([lindex [$buffer getLocation] 0] - [lindex [$root_inst getLocation] 0]) }]
+  if { $dx > [ord::microns_to_dbu 150] } {
+    lappend far [get_pins [$buffer getName]/A]
+  }
+}
+if { [llength $far] > 0 } {
+  set p1 [[$block findInst u_part1] getBBox]
+  set p2 [[$block findInst u_part2] getBBox]
+  set x [expr { ([ord::dbu_to_microns [$p1 xMax]] + [ord::dbu_to_microns [$p2 xMin]]) / 2.0 - 2.0 }]
+  set y [expr { [ord::dbu_to_microns [$p1 yMax]] - 2.0 }]
+  insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins $far -location [list $x $y] \
+    -buffer_name clkbuf_root_east -net_name clknet_root_east
+  utl::info FLW 978 "Root repeater for [llength $far] partition pin buffers at ($x, $y)."
 }
 estimate_parasitics -placement
 

@@ -105,6 +105,29 @@ report_worst_slack -min
 
 
 set ::env(HOLD_SLACK_MARGIN) 15
+
+# The SRAMs' inputs lose more hold slack to detailed routing than the 15 ps
+# of margin: on T17 this stage ended with every hold slack at +15.0 ps or
+# more, and the extracted routed top read -8.66 ps before the ECO stage's
+# swaps (-4.35 ps at sign-off) at addr_in[3] of the table SRAM
+# u_table.u_bank0.u_ram, whose typical-only view asks about 50 ps of hold
+# at every corner. The swaps change no wire and could not close it. For
+# this stage's repairs alone, a path captured at an SRAM's clock pin has
+# 20 ps more hold uncertainty than the constraints' 8 ps; it is taken off
+# before the stage reports and writes its constraints.
+set sram_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+  if { $iterm ne "" && $iterm != "NULL"
+       && [string match fakeram* [[[$iterm getInst] getMaster] getName]] } {
+    lappend sram_clock_pins $pin
+  }
+}
+if { [llength $sram_clock_pins] == 0 } {
+  utl::error FLW 989 "No SRAM clock pin found for the hold margin."
+}
+set_clock_uncertainty -hold [expr { 8 + 20 }] $sram_clock_pins
+utl::info FLW 990 "Hold margin of 20 ps more on [llength $sram_clock_pins] SRAM clock pins."
 set pad 0
 if { [env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT] } {
   set pad $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -250,6 +273,7 @@ if { [llength $moves] > 0 } {
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_move.rpt
 }
 check_placement -verbose
+unset_clock_uncertainty -hold $sram_clock_pins
 
 estimate_parasitics -global_routing
 report_worst_slack -max
