@@ -20,7 +20,8 @@ ports and transfer rules are given in the interface specification, and the
 architecture, floorplan and budgets in the specification. Figures name the
 run that made them, T15 for the top and P9 for the partition in sections 1
 to 9, the last pair that both gave SIGNOFF PASS. Section 10 gives the
-figures of Release 1.0 (P10 and T17), whose top is not signed off.
+state of Release 1.0 and the figures of the latest top, T18 on P10,
+which is not signed off.
 
 The block is a strip 500 um long from west to east and 100 um high
 (50,000 um2), a 5:1 outline fixed at RTL freeze (specification, section
@@ -202,9 +203,10 @@ shift  10 ns                   10 ns                33 ps setup,
 Since T16 each partition's clock pin has a buffer of its own, and the
 partition's tree one root at its pin; since T17 those buffers take the
 top's root net, and the top's clock gates have a copy in each region that
-they serve. The figures below are those of T15, signed off on P9; section
-10 gives T17's, and the specification, section 11, its arrivals and
-cross-level skew.
+they serve; since T18 the pin buffers of partitions 2 and 3 take it
+through a repeater. The figures below are those of T15, signed off on P9;
+section 10 gives T18's, and the specification, section 11, T17's arrivals
+and cross-level skew.
 
 The sign-off command's reports give the mean arrival at each level's own
 registers, measured from the level's clock pin, as below. At the top these
@@ -531,36 +533,33 @@ judged.
 10. Release 1.0
 ===============
 
-Release 1.0 is the clean ``make signoff`` of the README's section Release
-1.0: both levels rebuilt from the committed files in an empty build
-folder, the partition identical to P10 and the top to T17. The partition
-is signed off; the top is not. Its figures differ from those of sections
-3 and 4 as below (sign-off command, functional mode).
+Release 1.0 is not made: no clean ``make signoff`` has yet ended in SIGNOFF
+PASS at both levels (``runs/release.rst``). The latest build of both levels
+is the clean run R3 on commit 499990e: its partition gives SIGNOFF PASS
+under ``signoff run --release`` with P10's figures, and its top, T18, is
+not signed off. T18's figures differ from those of sections 3 and 4 as
+below (sign-off command, functional mode, unless the flat session is
+named).
 
 =====================================  ===========================================
-Figure                                 Release 1.0 (T17 on P10)
+Figure                                 T18 on P10 (R3)
 =====================================  ===========================================
-setup slack at SS                      +16.8 ps
-hold slack at FF                       -4.35 ps on one endpoint, ``u_table.head[4]``
-                                       to ``addr_in[3]`` of the table SRAM
-                                       ``u_table.u_bank0.u_ram`` (open)
-``clk`` mean arrival at the top's      472.7 / 364.0 / 302.6 ps
-registers, SS / TT / FF
-port registers from the mean,          44.1 / 47.5 / 51.0 ps, against 55.6 ps
-SS / TT / FF
-clock slew at TT                       57.3 ps, against 60 ps
-pins over the 320 ps slew limit        3 at SS, up to 366.2 ps: the inputs of the
-                                       pin buffers of partitions 2 and 3 and of
-                                       one repair buffer (open)
-partitions' flops, mean late arrival   514.1, 516.1, 555.8 and 558.6 ps for
-at SS (flat)                           ``u_part0`` to ``u_part3``
-static IR drop at SS                   0.97% of VDD
+setup slack at SS                      +31.6 ps
+hold slack at FF                       +1.2 ps
+``clk`` mean arrival at the top's      484.0 / 306.5 ps (flat session)
+registers, SS / FF
+partitions' flops, mean late arrival   477.0, 478.3, 487.0 and 488.6 ps for
+at SS (flat session)                   ``u_part0`` to ``u_part3``
+clock skew across partition pins       up to +33.18 and -34.31 ps (open, against
+(flat session)                         30 ps)
+clock slew at TT                       63.2 ps on 8 relay station clock pins,
+                                       against 60 ps (open)
+pins over the 320 ps slew limit        none
+static IR drop at SS                   0.94% of VDD
 =====================================  ===========================================
 
-The open items are listed in ``signoff/pending`` with their causes.
-Partitions 2 and 3 take their clock about 42 ps after partitions 0 and 1
-at SS. Their ROP ports are timed through the partitions' views against
-the port budgets of section 3, counted from the top's mean arrival, and
-pass in T17's sign-off at every corner: its only timing miss is the hold
-path above, inside the top.
-
+The open items are listed in ``signoff/pending`` with their causes. The
+root's net reaches the pin buffers of partitions 2 and 3 through a
+repeater at the north end of the middle channel, and those partitions now
+take their clock about 10 ps after partitions 0 and 1 at SS (42 ps in
+T17).

@@ -14,8 +14,8 @@ partition 0 and the top's keep-out, flat timing printed warnings that no
 record explained, and no check measured the clock skew across the levels.
 This record takes each class in turn: the tool's lines, the cause, the fix
 and the figures before and after. Runs P10 and T16 carry the fixes of
-sections 1 to 5; sections 8 and 9 give T17's, and section 10 the next
-steps.
+sections 1 to 5; sections 8 and 9 give T17's, section 10 the steps
+that followed it, and section 11 run T18, which took them.
 
 1. Partition Utilization
 ========================
@@ -585,8 +585,8 @@ partitions' flops to 498.1 ps (partitions 0 and 1) and 542.3 ps (2 and 3),
 and the port registers stood between 500.1 and 545.4 ps around a mean of
 528.0 ps. The trial was not routed and is not in the flow.
 
-10. Next Steps
-==============
+10. Next Steps After T17
+========================
 
 1. The repeater on the root's net to partitions 2 and 3 (section 9), then
    a routed run, with the partitions' arrival difference (44 ps in the
@@ -595,3 +595,97 @@ and the port registers stood between 500.1 and 545.4 ps around a mean of
    ``u_table.u_bank0.u_ram`` by ECO, or the global route stage's hold
    margin on the SRAMs' inputs, which sign off 4.35 ps short.
 
+11. Top Run T18
+===============
+
+T18 is the top of commit 499990e, built inside the clean ``make signoff``
+run R3 (``release.rst``) at 8 threads, on a partition rebuilt in the same
+run with P10's flow and figures. It takes both steps of section 10.
+
+1. ``flow/vrs_resolver/clock.tcl``: a partition pin buffer more than
+   150 um from the root buffer takes the root through a ``BUFx24``
+   repeater, ``clkbuf_root_east``, at the north end of the middle channel.
+   The tree stage placed it at (297.9, 96.0) um for the pin buffers of
+   partitions 2 and 3 (``FLW-0978``), and its balance target came out at
+   498.1 ps, as in the trial of section 9.
+2. ``flow/vrs_resolver/global_route.tcl``: for the stage's repairs alone,
+   a path captured at an SRAM clock pin has 28 ps of hold uncertainty
+   (the constraints' 8 ps and 20 ps more) on top of the stage's 15 ps
+   hold margin; the stage takes it off before it reports and writes its
+   constraints. It found the two table SRAMs (``FLW-0990``). On T17 this
+   stage had ended with every hold slack at +15.0 ps or more, and the
+   extracted routed top read -8.66 ps on the table SRAM's ``addr_in[3]``,
+   so the SRAMs' inputs lose about 24 ps to detailed routing and
+   extraction.
+
+===========================  ==============  ==============
+Figure                       T17             T18
+===========================  ==============  ==============
+tree stage: balance target   519.8 ps        498.1 ps
+tree stage: hold cells       733             688
+global route: hold cells     -               643
+global route: setup, hold    -8.2, +15.0     +32.8, +15.0
+global route: pins over      3               0
+the slew limit
+detailed route               0 violations,   0 violations,
+                             90 minutes      165 minutes
+before swaps: setup, hold    -26.5, -8.7     +39.1, -4.8
+ECO: swaps                   5               5
+sign-off setup at SS         +16.8           +31.6
+sign-off hold at FF          -4.35           +1.2
+port registers from the      51.0 ps (FF)    pass (figure
+mean, worst corner (at                       not read)
+most 55.6)
+clock slew at TT (at most    57.3 ps         63.2 ps, 8 pins
+60)
+pins over 320 ps             3, up to        none
+                             366.2 ps
+static IR drop               0.97% VDD       0.94%
+wire length (um)             518,253         515,030 (router)
+placed cells                 24,687          24,695
+flat setup at SS, hold at    +16.78, -4.35   +23.10, +1.15
+FF
+cross-level skew (at most    +102.94,        +33.18,
+30 ps)                       -97.82          -34.31
+===========================  ==============  ==============
+
+Both of T17's sign-off misses are gone. No pin exceeds the slew limit
+at any corner, and hold passes at FF; after the global route stage, 7
+hold cells stood in front of the SRAMs' inputs. Before the ECO stage's swaps the
+flow's own extraction read hold -4.82 ps on a scan input,
+``u_order.bc_data[351]`` in shift mode, and four swaps to SLVT on its
+capturing clock path (the ``u_order`` data clock gate and three of its
+buffers) brought it to +1.15 ps. The repeater also took the partitions'
+clocks closer together: the flat session read partitions 2 and 3 about
+10 ps after 0 and 1 at SS (T17: 42 ps), and the cross-level skew fell
+from +102.94 ps to +33.18 ps, still 3.2 to 4.3 ps over its 30 ps on six
+paths (``u_part0`` and ``u_part1`` from the top's ``bc_data`` registers,
+``u_part2`` and ``u_part3`` to the relay station's credit counters).
+
+One class is new. The sign-off command's clocks check reads 63.2 ps of
+clock slew at TT on 8 of 4,483 clock pins, against 60 ps::
+
+    fail slew/func/TT: 63.244 ps (at most 60), u_relay.g_lane[1].u_lane.g_entry[1].stored[18]$_DFF_P_/CLK; 8 of 4483 pins over
+
+The pins are registers of the relay station in the middle channel. The
+worst one's leaf buffer, a ``BUFx24`` at (300.0, 42.9) um, drives 18
+registers at y = 1.6 to 22.4 um, so 20 to 41 um of its wire runs down the
+channel before the first load. T17 met the same limit by 2.7 ps with the
+same kind of placement (section 8, "Tried and not kept"). The detailed
+router took 165 minutes against T17's 90; its first two rounds (13,755
+and 2,720 violations) shared the cores with a CI run and the partition's
+release run, and the last rounds went from 101 violations to none.
+
+12. Next Steps
+==============
+
+1. The relay station's leaf clock buffers next to their registers: the
+   middle channel has no free row near the registers, so the tree stage
+   needs room reserved for them there (for example a placement blockage
+   over the channel's bottom rows until the tree is built), then a routed
+   run, which must keep T18's slew, hold and cross-level figures.
+2. The cross-level skew's last 3 to 4 ps: the top's ``bc_data`` registers
+   of ``u_order`` and the relay station's credit counters against the
+   partitions, whose mean arrivals now lie within 12 ps of the top's.
+3. A clean ``make signoff`` on the commit that carries them, then
+   ``signoff run --release`` at both levels (``release.rst``).

@@ -51,7 +51,15 @@ partition pin buffers fed from the root and the scan enables buffered by
 region; its clocks pass, and the sign-off command fails its electrical
 check (3 pins at up to 366.2 ps) and hold (-4.35 ps at FF on one SRAM
 input) (``closure.rst``, section 9). Its first five attempts stopped or
-were stopped in the global route stage (``closure.rst``, section 8).
+were stopped in the global route stage (``closure.rst``, section 8). T18
+is the top of 499990e, built in the clean release run R3
+(``release.rst``) with a repeater on the root's net to partitions 2 and
+3 and more hold margin at the SRAMs in its global route stage
+(``closure.rst``, section 11); its figures are those of the global route
+stage and of the sign-off command's run on the top of R3; it fails
+only the clocks check (clock slew at TT, 63.2 ps on 8 relay station pins
+against 60 ps) of those that had ended; its router left no violation, and
+its DRC deck had not ended when this table was written.
 
 =====  =========  ============  ========  ========  =======  ========  =====  ========
 Run    Level      Stage         WNS ps    TNS ps    Hold ps  Overflow  DRC    Area um2
@@ -91,6 +99,8 @@ P10c   partition  sign-off      +24.0     0         +5.0     0         0      1,
 P10    partition  sign-off      +12.2     0         +4.4     0         0      1,864.6
 T16    top        sign-off      +12.0     0         +3.0     0         0      3,845.3
 T17    top        sign-off      +16.8     0         -4.35    0         0      3,851.9
+T18    top        global route  +32.8     0         +15.0    0         --     --
+T18    top        sign-off      +31.6     0         +1.2     0         --     3,855.1
 =====  =========  ============  ========  ========  =======  ========  =====  ========
 
 S1 to S3 and S5 have hold-queue depths of 12, 8, 16 and 16. Synthesis areas

@@ -17,7 +17,7 @@ partition, because the memory release withdraws the 256x64 SRAM.
 
 ![Top after routing](runs/vrs_resolver_final.png)
 
-The picture shows the routed top of run T17, its cells without wires or
+The picture shows the routed top of run T18, its cells without wires or
 fill: the top region with the completion table's two SRAMs at its east
 side, the four partitions, and the relay station filling the middle
 channel. The partition's own picture is `runs/vrs_partition_final.png`.
@@ -28,20 +28,21 @@ The table below holds each target against its measured figure, with the
 run and the commit of the flow that made it. Timing figures are the
 sign-off command's, with extracted parasitics, 5% OCV and 10% on the
 typical-only SRAM views. The partition's figures come from run P10 (flow
-of cea8096) and the top's from run T17 on P10 (flow of 286f1b9); the
-release run of section Release 1.0 rebuilt both from an empty build
-folder. Neither T17 nor the release is signed off at the top: it misses
-the slew limit on three pins and hold by 4.35 ps on one SRAM input.
+of cea8096), which the clean run R3 rebuilt with the same figures, and
+the top's from run T18, the top of R3 (flow of 499990e), where it
+measured them; rows that name T17 (flow of 286f1b9) were not measured
+again on T18. T18 is not signed off: it misses the clock slew limit at
+TT on 8 relay station pins (63.2 ps against 60 ps).
 
 | Target | Required | Measured | Run, flow commit |
 | --- | --- | --- | --- |
-| Core clock at SS, 33 ps uncertainty | 900 MHz, WNS >= 0 | partition +12.2 ps; top +16.8 ps | P10 cea8096; T17 286f1b9 |
-| Hold at FF, 8 ps uncertainty | >= 0 | partition +4.4 ps; top -4.35 ps on 1 of 9,630 endpoints, a table SRAM address input (miss) | P10; T17 |
-| Port registers from the mean clock arrival | at most 55.6 ps (5%) | top 51.0 ps at FF, 44.1 ps at SS (T16 72.7 ps) | T17 |
-| Clock slew at TT | at most 60 ps | partition 57.3 ps; top 57.3 ps, a relay station clock pin (T16 72.1 ps) | P10; T17 |
-| Slew at SS | at most 320 ps | top 366.2 ps on 3 pins, the pin buffers of partitions 2 and 3 and one repair buffer (miss; T16 326.9 ps on 9) | T17 |
-| Cross-level clock skew (own check) | at most 30 ps | up to 102.9 ps, all four partitions (miss) | T17 on P10 |
-| Flat timing (own check) | setup and hold >= 0 | setup +16.78 ps at SS; hold -4.35 ps at FF, the sign-off's miss | T17 on P10 |
+| Core clock at SS, 33 ps uncertainty | 900 MHz, WNS >= 0 | partition +12.2 ps; top +31.6 ps (T17 +16.8 ps) | P10 cea8096; T18 499990e |
+| Hold at FF, 8 ps uncertainty | >= 0 | partition +4.4 ps; top +1.2 ps (T17 -4.35 ps) | P10; T18 |
+| Port registers from the mean clock arrival | at most 55.6 ps (5%) | top passes in T18's clocks check; 51.0 ps at FF in T17 | T18; T17 |
+| Clock slew at TT | at most 60 ps | partition 57.3 ps; top 63.2 ps on 8 relay station clock pins (miss; T17 57.3 ps) | P10; T18 |
+| Slew at SS | at most 320 ps | top: no pin over (T17 366.2 ps on 3 pins) | T18 |
+| Cross-level clock skew (own check) | at most 30 ps | up to 34.3 ps, all four partitions (miss; T17 102.9 ps) | T18 on P10 |
+| Flat timing (own check) | setup and hold >= 0 | setup +23.10 ps at SS; hold +1.15 ps at FF, both modes | T18 on P10 |
 | APB clock | 100 MHz, asynchronous | crossings bounded to 1,111 ps | constraints |
 | Modes | functional and scan shift | both timed at SS, TT and FF | P10; T17 |
 | Scan chains | at most 600 flops, one domain | partition 8, longest 372; top 10 of clk (longest 441) and 1 of pclk (59) | P10; T17 |
@@ -49,7 +50,7 @@ the slew limit on three pins and hold by 4.35 ps on one SRAM input.
 | Keep-outs | specification, section 9.6 | both levels, placed and routed | P10; T17 |
 | Channels | at most 10 um | 9.98, 9.94, 9.94 um | T17 |
 | Layers | partition M1-M5, top M1-M7, power M8-M9 | partition routed on M2-M5; top on M2-M7 with its grid on M8-M9 | P10; T17 |
-| Static IR drop at SS | 0.4% partition, 1.6% top | partition 0.19%; top 0.97% | P10; T17 |
+| Static IR drop at SS | 0.4% partition, 1.6% top | partition 0.19%; top 0.94% | P10; T18 |
 | 256x64 SRAM | none in any view | none in the built views and the hand-off views | `make check-no-256x64`, `make handoff` |
 | One-cycle forward | 1 cycle | 1 | bench, forward |
 | First write of a coarse quad | at most 11 cycles | 7 | bench, latency |
@@ -57,21 +58,22 @@ the slew limit on three pins and hold by 4.35 ps on one SRAM input.
 | Synthesized size | at most 1.5 times the cells setting: 25,500 and 36,000 | partition 8,566; top 20,423 | P10; T17 |
 | Die area | partition at most 8,845 um2, top at most 50,000 um2 | 8,844.6 um2 and 50,000 um2 | fixed at RTL freeze |
 
-The placed sizes, 9,366 cells in the partition (P10) and 24,687 in the top
-(T17), are given against the plan in the specification, section 2. Rows
-of the own checks and of the release come from the release run where it
-gives them (section Release 1.0).
+The placed sizes, 9,366 cells in the partition (P10) and 24,695 in the top
+(T18), are given against the plan in the specification, section 2.
 
 ## Status
 
 The RTL is frozen at commit 2972d8c. The partition is signed off: run P10
-gives SIGNOFF PASS on every check of the sign-off command, and the release
-run rebuilt it bit for bit. The top is not signed off. T17 passes every
-check of the sign-off command but two: electrical (3 pins over the slew
-limit) and slack (hold -4.35 ps on one SRAM address input at FF). Both
-stand in `signoff/pending` with their figures and causes; the records of
-the closure work are in `runs/closure.rst`, whose last section gives the
-next steps.
+gives SIGNOFF PASS on every check of the sign-off command, and the
+partition of release run R3 gives SIGNOFF PASS under `signoff run
+--release` with the same figures. The top is not signed off. T18, the
+top of R3, passes every check of the sign-off command that had its result
+when this was written but one: clocks, with 8 relay station clock pins at
+63.2 ps of slew at TT against 60 ps. It closed T17's two misses (slew at
+SS and hold at FF). The miss stands in `signoff/pending` with its figure
+and cause, next to the cross-level skew own check (34.3 ps against
+30 ps); `runs/closure.rst`, sections 11 and 12, gives T18 and the next
+steps.
 
 | Item | State |
 | --- | --- |
@@ -82,8 +84,33 @@ next steps.
 | Coverage | partition 100% of lines and branches; top 98.0% of lines and 97.8% of branches |
 | Mutants | partition 28 of 30 and 18 of 20 caught; top 29 of 30 and 20 of 20; both pass |
 | Partition | routed, GDS, SIGNOFF PASS (P10) |
-| Top | routed, GDS, sign-off fails electrical and slack (T17) |
-| CI (`.ci/run`) | see section Release 1.0 |
+| Top | routed, GDS, sign-off fails clocks: clock slew at TT on 8 pins (T18) |
+| CI (`.ci/run`) | 7 passed, 0 failed on a clean clone of f5051d1 at NUM_CORES=4, in 24.7 minutes while R3's sign-off ran beside it (about 10 minutes on an idle machine, 614ce61) |
+
+## Release 1.0
+
+Release 1.0 is not made: the top is not signed off. A release needs one
+clean `make signoff NUM_CORES=8` (a fresh clone, an empty build folder, an
+empty HOME) that ends in SIGNOFF PASS at both levels with every own check
+passing, then `signoff run --release` at both levels. Three such runs
+were started (`runs/release.rst`):
+
+| Run | Commit | State |
+| --- | --- | --- |
+| R1 | 286f1b9 | flow complete (partition 37 minutes, top 2 hours 17 minutes); partition SIGNOFF PASS; stopped by a restart of the build machine during the top's sign-off, which took its build folder |
+| R2 | 0e05767 | stopped in the partition's detailed routing, to leave the cores to R3 |
+| R3 | 499990e | flow of both levels complete in 5 hours (partition as P10, top T18); partition under `signoff run --release`: SIGNOFF PASS (29 passed); top: fails the clocks check (clock slew at TT, 63.2 ps on 8 pins); its `make signoff` steps after the flow were still running when this was written |
+
+Open, each with its figure and cause in `signoff/pending`:
+
+- Top, clocks: clock slew at TT 63.2 ps against 60 ps on 8 relay station
+  clock pins, whose leaf buffer stands 20 to 41 um from its registers in
+  the middle channel (T18).
+- Own check, cross-level skew: up to 34.3 ps against 30 ps on six paths,
+  all four partitions (T18 on P10).
+
+The hand-off views (`make handoff`) and the pin-order files are built by
+make from the final databases; no release run has recorded them yet.
 
 ## RTL Freeze
 
