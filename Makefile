@@ -107,7 +107,9 @@ PART      := vrs_partition
 PART_DIR  := $(BUILD)/$(PART)
 PART_RES  := $(call results,$(PART))
 PART_SDC  := $(call sdc_of,$(PART))
-PART_FLOW := flow/$(PART)/config.mk flow/lib/common.mk
+PART_FLOW := flow/$(PART)/config.mk flow/$(PART)/rtl.mk flow/lib/common.mk
+
+include flow/$(PART)/rtl.mk
 
 partition: partition-final partition-views partition-report
 
@@ -115,7 +117,7 @@ partition: partition-final partition-views partition-report
 # Synthesis to placement
 # ----------------------------------------------------------------------------
 
-$(eval $(call stamp,$(PART)_synth,$(wildcard rtl/*.sv) $(PART_FLOW) flow/lib/synth.tcl $(PART_SDC)))
+$(eval $(call stamp,$(PART)_synth,$(PARTITION_RTL) $(PART_FLOW) flow/lib/synth.tcl $(PART_SDC)))
 $(eval $(call stamp,$(PART)_floorplan,$(PART_SDC) $(FLOORPLAN_TCL) $(addprefix flow/$(PART)/,floorplan.tcl pdn.tcl setup.tcl)))
 $(eval $(call stamp,$(PART)_global_place,$(GLOBAL_TCL)))
 $(eval $(call stamp,$(PART)_place,$(PLACE_TCL)))

@@ -8,10 +8,14 @@ export DESIGN_NICKNAME = vrs_partition
 SRAMS                  = fakeram7_128x64
 
 include flow/lib/common.mk
+include flow/vrs_partition/rtl.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
+
+# The partition's own hierarchy only (rtl.mk).
+export VERILOG_FILES = $(PARTITION_RTL)
 
 # The RTL's own HOLD_DEPTH is built unless make is given another.
 export VERILOG_TOP_PARAMS = $(if $(HOLD_DEPTH),HOLD_DEPTH $(HOLD_DEPTH))
