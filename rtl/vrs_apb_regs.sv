@@ -32,7 +32,7 @@ module vrs_apb_regs
 
   // Core state
   input  logic                    core_ready,
-  input  logic                    core_alive
+  input  logic                    limit_wanted
 );
 
   // --------------------------------------------------------------------------
@@ -64,14 +64,14 @@ module vrs_apb_regs
   logic read_ack_sync;
   logic control_ack_sync;
   logic ready_sync;
-  logic alive_sync;
+  logic wanted_sync;
 
   vrs_sync #(
     .WIDTH (4)
   ) u_core_sync (
     .clk      (pclk),
-    .async_in ({core_alive, core_ready, control_ack, read_ack}),
-    .sync_out ({alive_sync, ready_sync, control_ack_sync, read_ack_sync})
+    .async_in ({limit_wanted, core_ready, control_ack, read_ack}),
+    .sync_out ({wanted_sync, ready_sync, control_ack_sync, read_ack_sync})
   );
 
   // --------------------------------------------------------------------------
@@ -140,9 +140,17 @@ module vrs_apb_regs
   logic        read_request_q;
   logic [1:0]  read_select_q;
   logic        fault_q;
+  logic [2:0]  wait_q;
+  logic        core_done;
   logic        control_written;
 
   assign control_written = (state_q == COMPLETE) & write_control_q & psel & penable & pwrite;
+
+  // A core-register access ends no sooner than its sixth wait state, and
+  // ready_sync is checked at every edge up to its end. A core reset asserted
+  // before the third pclk edge of the access has then reached ready_sync,
+  // whenever the acknowledge falls.
+  assign core_done = !read_ack_sync & (wait_q == 3'd5);
 
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
@@ -152,9 +160,15 @@ module vrs_apb_regs
       prdata_q        <= '0;
       write_control_q <= 1'b0;
       read_request_q  <= 1'b0;
-      read_select_q   <= '0;
       fault_q         <= 1'b0;
+      wait_q          <= '0;
     end else begin
+      if (state_q == IDLE) begin
+        wait_q <= '0;
+      end else if (wait_q != 3'd5) begin
+        wait_q <= wait_q + 3'd1;
+      end
+
       case (state_q)
         IDLE: begin
           if (start) begin
@@ -170,12 +184,10 @@ module vrs_apb_regs
               prdata_q  <= '0;
             end else if (core_register && !read_ack_sync) begin
               state_q        <= CORE_WAIT;
-              read_select_q  <= core_select;
               read_request_q <= 1'b1;
               fault_q        <= 1'b0;
             end else if (core_register) begin
               state_q       <= CORE_OPEN;
-              read_select_q <= core_select;
               fault_q       <= 1'b0;
             end else begin
               state_q         <= COMPLETE;
@@ -221,14 +233,11 @@ module vrs_apb_regs
           end
         end
 
-        // The acknowledge falls two cycles after the capture at the soonest.
-        // A core reset before the capture has reached ready_sync by then, so
-        // data taken from a register that was being reset is never returned.
         CORE_DRAIN: begin
           if (!ready_sync) begin
             fault_q <= 1'b1;
           end
-          if (!read_ack_sync) begin
+          if (core_done) begin
             state_q   <= COMPLETE;
             pready_q  <= 1'b1;
             pslverr_q <= fault_q | !ready_sync;
@@ -245,6 +254,14 @@ module vrs_apb_regs
     end
   end
 
+  // The select lines have no reset, so an APB reset that drops the request
+  // leaves the select that a core still answering it sees
+  always_ff @(posedge pclk) begin
+    if (rst_n && state_q == IDLE && start && core_register) begin
+      read_select_q <= core_select;
+    end
+  end
+
   assign pready  = pready_q;
   assign pslverr = pslverr_q;
   assign prdata  = prdata_q;
@@ -255,47 +272,43 @@ module vrs_apb_regs
   // --------------------------------------------------------------------------
   // CONTROL register and its copy to the core
   // --------------------------------------------------------------------------
-  // The edge detectors reset to one, so an APB reset alone sends nothing and
-  // the core keeps its last hold limit.
+  // A copy is sent after every write and while the core asks for one. The
+  // value register has no reset, so an APB reset that drops the request
+  // leaves the value that a core still taking it sees.
   logic                    control_request_q;
   logic [HOLD_LIMIT_W-1:0] control_hold_q;
   logic                    send_pending_q;
-  logic                    alive_prev_q;
-  logic                    ready_prev_q;
-  logic                    core_restart;
   logic                    start_send;
 
-  assign core_restart = (alive_sync & !alive_prev_q) | (ready_sync & !ready_prev_q);
-  assign start_send   = send_pending_q & !control_request_q & !control_ack_sync;
+  assign start_send = (send_pending_q | wanted_sync) & !control_request_q & !control_ack_sync;
 
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       control_q         <= HOLD_LIMIT_RESET;
-      control_hold_q    <= HOLD_LIMIT_RESET;
       control_request_q <= 1'b0;
       send_pending_q    <= 1'b0;
-      alive_prev_q      <= 1'b1;
-      ready_prev_q      <= 1'b1;
     end else begin
-      alive_prev_q <= alive_sync;
-      ready_prev_q <= ready_sync;
-
       if (control_written) begin
         control_q <= pwdata[HOLD_LIMIT_W-1:0];
       end
 
       if (start_send) begin
-        control_hold_q    <= control_q;
         control_request_q <= 1'b1;
       end else if (control_request_q && control_ack_sync) begin
         control_request_q <= 1'b0;
       end
 
-      if (control_written || core_restart) begin
+      if (control_written) begin
         send_pending_q <= 1'b1;
       end else if (start_send) begin
         send_pending_q <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (rst_n && start_send) begin
+      control_hold_q <= control_q;
     end
   end
 

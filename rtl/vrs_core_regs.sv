@@ -30,7 +30,7 @@ module vrs_core_regs
 
   // Core state
   output logic [HOLD_LIMIT_W-1:0] hold_limit,
-  output logic                    core_alive
+  output logic                    limit_wanted
 );
 
   localparam logic [HOLD_LIMIT_W-1:0] HOLD_LIMIT_RESET = HOLD_LIMIT_W'(PARTITION_HOLD_DEPTH);
@@ -122,7 +122,9 @@ module vrs_core_regs
   // Register read
   // --------------------------------------------------------------------------
   // The select lines are held by the APB side while the request is high,
-  // and the data is held here while the acknowledge is high.
+  // and the data is held here while the acknowledge is high. The data
+  // register has no reset, so that a core reset cannot change a word that
+  // the APB side is taking on an acknowledge it has not yet seen fall.
   logic        read_ack_q;
   logic [31:0] read_data_q;
   logic [31:0] selected;
@@ -138,13 +140,17 @@ module vrs_core_regs
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_ack_q  <= 1'b0;
-      read_data_q <= '0;
+      read_ack_q <= 1'b0;
     end else if (read_request_sync && !read_ack_q) begin
-      read_ack_q  <= 1'b1;
-      read_data_q <= selected;
+      read_ack_q <= 1'b1;
     end else if (!read_request_sync) begin
-      read_ack_q  <= 1'b0;
+      read_ack_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && read_request_sync && !read_ack_q) begin
+      read_data_q <= selected;
     end
   end
 
@@ -173,18 +179,20 @@ module vrs_core_regs
   assign hold_limit  = hold_limit_q;
 
   // --------------------------------------------------------------------------
-  // Out of reset flag for the APB side
+  // Hold limit request
   // --------------------------------------------------------------------------
-  logic core_alive_q;
+  // Raised by every core reset and held until the core takes a copy, so the
+  // APB side sees it however short the reset is.
+  logic limit_wanted_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      core_alive_q <= 1'b0;
-    end else begin
-      core_alive_q <= 1'b1;
+      limit_wanted_q <= 1'b1;
+    end else if (control_request_sync && !control_ack_q) begin
+      limit_wanted_q <= 1'b0;
     end
   end
 
-  assign core_alive = core_alive_q;
+  assign limit_wanted = limit_wanted_q;
 
 endmodule

@@ -279,7 +279,7 @@ module vrs_resolver
   logic                    control_request;
   logic [HOLD_LIMIT_W-1:0] control_value;
   logic                    control_ack;
-  logic                    core_alive;
+  logic                    limit_wanted;
 
   vrs_core_regs u_core_regs (
     .clk             (clk),
@@ -298,7 +298,7 @@ module vrs_resolver
     .control_value   (control_value),
     .control_ack     (control_ack),
     .hold_limit      (near_hold_limit),
-    .core_alive      (core_alive)
+    .limit_wanted    (limit_wanted)
   );
 
   vrs_apb_regs u_apb_regs (
@@ -320,7 +320,7 @@ module vrs_resolver
     .control_value   (control_value),
     .control_ack     (control_ack),
     .core_ready      (core_ready),
-    .core_alive      (core_alive)
+    .limit_wanted    (limit_wanted)
   );
 
   // ==========================================================================

@@ -106,7 +106,7 @@ reason = "APB requests, levels held until acknowledged, into the core's two-flop
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core_regs.read_ack", "u_core_regs.control_ack", "u_core_regs.core_alive", "u_input.core_ready"]
+from   = ["u_core_regs.read_ack", "u_core_regs.control_ack", "u_core_regs.limit_wanted", "u_input.core_ready"]
 reason = "core acknowledges and status, levels into the APB side's two-flop synchronizer"
 
 [[crossing]]
