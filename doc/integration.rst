@@ -285,7 +285,9 @@ Reset          Synchronizer             Clock     Reaches the logic     With ``t
 
 Each partition and the relay station take the synchronized core reset
 through one register of their own, one ``clk`` cycle later. Every other flop
-resets synchronously, because the kit's scan flops have no reset pin. Each
+resets synchronously, because the kit's scan flops have no reset pin, except
+three held registers of the APB crossing (read data, hold limit value and
+read select), which load only when a request is taken. Each
 reset must therefore stay low for at least four cycles of its own clock with
 that clock running. The two resets can be asserted and released in either
 order.
@@ -301,15 +303,21 @@ Event               Ports                         Behaviour
 ``rst_n`` low       ``ropN_wr_valid``,            fall at the first ``clk`` edge, with the
                     ``ropN_rt_ready``             partition logic behind them, and stay low
                                                   until the release
-``rst_n`` low       ``apb_*``                     the APB registers keep their values, core
-                                                  registers answer with ``apb_pslverr``, and
-                                                  a read under way ends with it and
-                                                  ``apb_prdata`` zero
+``rst_n`` low       ``apb_*``                     the APB registers keep their values and
+                                                  core registers answer with
+                                                  ``apb_pslverr``. A core-register read ends
+                                                  with it and ``apb_prdata`` zero when the
+                                                  reset is asserted before the third
+                                                  ``pclk`` edge after its setup phase. A
+                                                  reset asserted later can let it end with
+                                                  the value sampled before the reset.
 ``rst_n`` released  ``ropN_rt_ready``             rises one cycle after its partition's
                                                   128-cycle scoreboard sweep
 ``rst_n`` released  ``quad_ready``, ``STATUS``    rise once every partition has swept and
                     bit 0                         every link credit is back, and a quad
-                                                  offered then is accepted in that cycle
+                                                  offered then is accepted in that cycle,
+                                                  under the hold limit in ``CONTROL`` when
+                                                  ``pclk`` runs
 ``presetn`` low     ``apb_pready``                low from the second or third ``pclk``
                                                   edge, when all APB registers take their
                                                   reset together, until the release has

@@ -179,7 +179,7 @@ all their outstanding writes, retires and quads with it.
 Fragments are ordered by acceptance. For every pixel, the resolver guarantees
 the following.
 
-- Fine writes are offered in acceptance order.
+- Fine writes to one slot are offered in acceptance order.
 - A coarse write is offered only after every older fine write to a slot of
   its tile has been retired.
 - A write of any kind is offered after every older coarse write to its tile.
@@ -246,7 +246,9 @@ changes nothing. ``apb_paddr[1:0]`` is ignored.
 Offset   Name             Type   Reset       Description
 =======  ===============  =====  ==========  ================================
 0x00     ``ID``           RO     0x56525301  block identifier
-0x04     ``CONTROL``      RW     HOLD_DEPTH  [4:0] hold limit; APB register
+0x04     ``CONTROL``      RW     HOLD_DEPTH  [4:0] hold limit, bits 31:5 read
+                                             as zero and ignore writes; APB
+                                             register
 0x08     ``STATUS``       RO     0x00000000  [0] core ready; APB register
 0x0C     ``QUAD_COUNT``   RO     0x00000000  quads accepted, counted as they
                                              leave the input stage; core
@@ -264,9 +266,11 @@ Offset   Name             Type   Reset       Description
 
 The hold limit takes effect as min(max(value, 1), HOLD_DEPTH), where
 HOLD_DEPTH is the hold queue's depth (16). Its value is copied to
-the core after every write, and again each time the core leaves reset. The
-32-bit counters wrap. ``STATUS`` bit 0 is high while the core is out of reset
-with every partition swept.
+the core after every write, and again after every core reset. With ``pclk``
+running and ``presetn`` high, that copy reaches the core before
+``quad_ready`` rises. The 32-bit counters wrap. ``STATUS`` bit 0 is high
+while the core is out of reset with every partition swept, and follows a
+change of that state within three ``pclk`` cycles.
 
 7. Resets
 =========
@@ -285,8 +289,13 @@ partition writes zeros to its 1,024 scoreboard words in 128 cycles, and
 ``quad_ready`` rises only when every partition has finished and every link
 credit has returned. The first quad can be accepted in that cycle, with the
 normal latency. A core reset alone empties the completion table, the links,
-the partitions and the core counters. The APB registers keep their values.
-Accesses to core registers end with ``apb_pslverr`` until the core is ready.
+the partitions and the core counters. The APB registers keep their values,
+and with ``pclk`` running the hold limit in ``CONTROL`` applies from the
+first ``quad_ready`` cycle. Accesses to core registers end with ``apb_pslverr`` until the core is
+ready. A core-register read ends with ``apb_pslverr`` and ``apb_prdata`` zero
+when the core reset is asserted before the third ``pclk`` edge after its
+setup phase. A reset asserted later can let it end with the value sampled
+before the reset.
 
 7.2 APB Reset
 -------------
@@ -301,6 +310,9 @@ traffic running with the last hold limit that reached the core. A
 ``CONTROL`` write whose access ends shortly before ``presetn`` is asserted
 may still be sent. The core then ends with the last hold limit that reached
 it or with the written one, and never with a mix of the two values' bits.
+
+The core needs no ``pclk``. Until ``presetn`` has been applied with ``pclk``
+running, its hold limit can be any value from 1 to ``HOLD_DEPTH``.
 
 8. Partition Ports
 ==================

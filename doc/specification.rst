@@ -199,9 +199,10 @@ Bits     Field    Meaning
 
 After a core reset each partition writes zeros to all 1,024 words, one row of
 all eight banks per cycle. Counting edge 0 as the first ``clk`` edge at which
-the partition's ``rst_n`` is high, the rows are written at edges 1 to 128,
-and ``ev_sweep_done`` is high for the one cycle after edge 128. Operations
-can enter from that cycle, and ``rop_rt_ready`` rises one cycle later.
+the partition's reset register, one edge behind its ``rst_n`` port, is high,
+the rows are written at edges 1 to 128, and ``ev_sweep_done`` is high for the
+one cycle after edge 128. Operations can enter from that cycle, and
+``rop_rt_ready`` rises one cycle later.
 
 4. Ordering and Pipeline
 ========================
@@ -438,6 +439,8 @@ Partitions  Partitions  Stage
 6           7           first write on ``ropN_wr_*``
 ==========  ==========  ========================================================
 
+A fine quad takes the same path and cycles.
+
 The first write comes at cycle 6 for partitions 0 and 1 and at cycle 7 for
 partitions 2 and 3, against the bound of 11 cycles. The plan's table had one
 more stage, an expander input register between the decision and the ROP
@@ -558,20 +561,33 @@ the synchronized qualifier samples it.
 The APB port decodes addresses by word. Accesses to ``ID``, ``CONTROL`` and
 ``STATUS``, and every access refused with ``apb_pslverr``, complete with no
 wait state. An access whose setup phase fell in the APB reset is taken from
-its access phase, with one wait state. A core-register read takes six wait
-states for the following handshake.
+its access phase, with one wait state more than otherwise (seven for a
+core-register read). A core-register read takes six wait states for the
+following handshake.
 
 1. The APB side raises the request at the end of the setup phase, with the
    select lines held.
 2. The core samples the counter into a held register and raises the
    acknowledge at the same edge.
 3. The APB side captures the data, drops the request and ends the access
-   once the acknowledge has fallen.
+   once the acknowledge has fallen, but not before its sixth wait state.
+
+The APB side checks the synchronized ``core_ready`` at every ``pclk`` edge
+until the access ends, and ends it with ``apb_pslverr`` and ``apb_prdata``
+zero if it was low at any of them. The decision therefore never depends on
+the order in which two separately synchronized signals arrive. The held
+registers of the crossing (the counter value, the hold limit being sent and
+the select lines) have no reset and load only when a request is taken, so
+neither reset changes a value while the other side may be taking it.
 
 ``CONTROL`` is copied to the core by a second handshake of the same kind
-after every write, and each time the core leaves reset or becomes ready. The
-core's copy resets to ``HOLD_DEPTH`` (16). It drives partitions 0 and 1
-directly and partitions 2 and 3 one cycle later, through the relay
+after every write and while the core asks for it. The core raises that
+request at every core reset and holds it until it takes a copy, so the APB
+side sees it however short the reset. With ``pclk`` running and ``presetn``
+high, the copy reaches the core within about ten ``pclk`` cycles of the
+reset's assertion, well before the 128-cycle sweep ends and ``quad_ready``
+rises. The core's copy resets to ``HOLD_DEPTH`` (16). It drives partitions 0
+and 1 directly and partitions 2 and 3 one cycle later, through the relay
 register.
 
 ``QUAD_COUNT`` and the reserved-rate field of ``ERROR_COUNT`` count a quad
@@ -585,8 +601,9 @@ when it leaves the input stage, ``REL_COUNT`` counts ``rel_valid``, and
 assertion and synchronized release, and the core's flops take that reset.
 ``presetn`` passes through a two-flop synchronizer (``vrs_sync``), so the APB
 registers take their reset at the second or third ``pclk`` edge after it is
-asserted, all of them at the same edge. Every flop outside the synchronizers
-has a synchronous reset, because the ASAP7 scan flops have no reset pin.
+asserted, all of them at the same edge. Every flop outside the synchronizers,
+except the three held registers of the APB crossing (section 8.1), has a
+synchronous reset, because the ASAP7 scan flops have no reset pin.
 ``quad_ready`` and ``rel_valid`` are gated by the synchronized core reset, so
 each falls as soon as the core reset is asserted. ``apb_pready`` comes from a
 register and falls with the APB registers' reset. A gate from ``presetn`` to
@@ -611,10 +628,13 @@ After the release every partition sweeps its scoreboard (section 3.3).
 ``quad_ready`` rises once every partition has pulsed ``ev_sweep_done`` and
 every first-hop credit is back, four cycles after the pulse at the pins of
 partitions 2 and 3. A quad offered then is accepted in that first ready
-cycle, with the normal latency. The APB registers keep their values.
-Core-register accesses end with ``apb_pslverr`` until the core is ready, and
-a read under way when the core reset arrives ends with ``apb_pslverr`` and
-``apb_prdata`` zero.
+cycle, with the normal latency. The APB registers keep their values, and
+``CONTROL`` reaches the core again during the sweep (section 8.1).
+Core-register accesses end with ``apb_pslverr`` until the core is ready. A
+core-register read ends with ``apb_pslverr`` and ``apb_prdata`` zero when the
+core reset is asserted before the third ``pclk`` edge after its setup phase.
+A reset asserted later can let it end with the value sampled before the
+reset.
 
 An APB reset alone returns the APB registers to their reset values, holds
 ``apb_pready`` low while it lasts, sends nothing to the core, and leaves core
@@ -635,9 +655,8 @@ it, and a send could leave with some bits reset and others written. A core
 reset alone also resets the ROP and the arbiter and lasts at least four
 ``clk`` cycles, so a core flop that takes a wrong value at the first edge is
 reset at the next one. What leaves the core for ``pclk`` is synchronized and
-checked there, and a read that meets a core reset ends with
-``apb_pslverr``. The core therefore keeps the asynchronously asserted
-reset.
+checked there (section 8.1). The core therefore keeps the asynchronously
+asserted reset.
 
 8.3 Scan
 --------
