@@ -67,6 +67,22 @@ module vrs_resolver_tb;
     cycle <= cycle + 1;
   end
 
+  realtime clk_rise_time;
+  realtime pclk_rise_time;
+
+  initial begin
+    clk_rise_time  = 0.0;
+    pclk_rise_time = 0.0;
+  end
+
+  always @(posedge clk) begin
+    clk_rise_time = $realtime;
+  end
+
+  always @(posedge pclk) begin
+    pclk_rise_time = $realtime;
+  end
+
   // ===========================================================================
   // Device under test
   // ===========================================================================
@@ -1745,6 +1761,141 @@ module vrs_resolver_tb;
     random_traffic(300, 16, 40, 30, 1, 70, 5, 1'b0);
     wait_idle(10000);
     check_counters(-1);
+
+    short_reset_sweep();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Hold limit after a four-cycle core reset
+  // ---------------------------------------------------------------------------
+  localparam int SHORT_RESET_PHASES = 20;
+  localparam int SHORT_RESET_LIMIT  = 8;
+
+  int short_reset_misses [2];
+  int apb_reset_misses;
+
+  // Starts a reset of exactly four clk cycles at phase_ns after a pclk edge,
+  // moved to at least 0.15 clk periods from a clk edge
+  task automatic short_core_reset(real phase_ns, output real start_ns);
+    realtime since_edge;
+    realtime pclk_edge;
+
+    @(posedge pclk);
+    pclk_edge = $realtime;
+    #(phase_ns);
+    since_edge = $realtime - clk_rise_time;
+    if (since_edge < 0.15 * period_ns) begin
+      #(0.15 * period_ns - since_edge);
+    end else if (since_edge > 0.85 * period_ns) begin
+      #(1.15 * period_ns - since_edge);
+    end
+    since_edge = $realtime - clk_rise_time;
+    start_ns   = $realtime - pclk_edge;
+    rst_n      = 1'b0;
+    clocks(4);
+    #(since_edge);
+    rst_n         = 1'b1;
+    release_cycle = cycle;
+    expected_fine_strays   = 0;
+    expected_coarse_strays = 0;
+    expected_orphans       = 0;
+  endtask
+
+  // The fine quad on tile (0, 0) is offered before quad_ready rises, so it is
+  // taken in the first ready cycle and the twenty 2x2 quads in the next
+  // twenty. HOLD_COUNT restarts from zero at the core reset. With apb_reset
+  // set, presetn is asserted for four pclk cycles starting within twelve clk
+  // cycles of the first ready cycle, and the core must then still hold the
+  // limit afterwards.
+  task automatic short_reset_probe(int phase, logic apb_reset);
+    real         phase_ns;
+    real         start_ns;
+    int          first;
+    int          held;
+    logic [31:0] data;
+    logic        error;
+    string       what;
+
+    wait_idle(20000);
+    apb_read(REG_CONTROL, data, error);
+    if (data != 32'(SHORT_RESET_LIMIT)) begin
+      expect_write(REG_CONTROL, 32'(SHORT_RESET_LIMIT), 1'b0, "hold limit 8 before a short core reset");
+      clocks(100);
+    end
+
+    set_all_rops(4, 12, 100, 100);
+    set_rop(0, 500, 500, 100, 100);
+    phase_ns = 2.0 * pclk_half_ns * real'(phase) / real'(SHORT_RESET_PHASES);
+    short_core_reset(phase_ns, start_ns);
+    what = $sformatf("reset %0.3f ns after a pclk edge", start_ns);
+    if (apb_reset) begin
+      what = {what, ", then an APB reset"};
+    end
+
+    first = send(make_fine(0, 0, 0, 16'hFFFF, new_tag(), new_export()));
+    for (int i = 0; i < HOLD_DEPTH + 4; i++) begin
+      void'(send(make_coarse2(0, 0, {64{1'b1}}, new_tag(), new_export())));
+    end
+    wait_quad_ready(2000);
+    check_ready_rise("short core reset");
+
+    if (apb_reset) begin
+      @(posedge pclk);
+      #3.3;
+      presetn = 1'b0;
+      repeat (4) @(posedge pclk);
+      #3.5;
+      presetn = 1'b1;
+      repeat (2) @(posedge pclk);
+    end
+
+    clocks(int'(ready_rise_cycle + 60 - cycle));
+    set_rop(0, 4, 12, 100, 100);
+    clocks(int'(ready_rise_cycle + 200 - cycle));
+    apb_read(REG_HOLD_COUNT, data, error);
+    held = error ? -1 : int'(data);
+    $display("short core reset: %s, quad_ready %0d cycles after release, %0d fragments held",
+             what, ready_rise_cycle - release_cycle, held);
+    if (u_reference.accept_cycle[first] != ready_rise_cycle) begin
+      report_error("core_reset", $sformatf("%s: fine quad accepted in cycle %0d, quad_ready rose in cycle %0d",
+                                           what, u_reference.accept_cycle[first], ready_rise_cycle));
+    end
+    if (held != SHORT_RESET_LIMIT) begin
+      short_reset_misses[apb_reset]++;
+      report_error("core_reset", $sformatf("%s: %0d fragments held from the first ready cycle, expected %0d",
+                                           what, held, SHORT_RESET_LIMIT));
+    end
+    wait_idle(20000);
+
+    if (apb_reset) begin
+      measure_hold_limit(held);
+      $display("short core reset: %s, hold limit %0d after the APB reset", what, held);
+      if (held != SHORT_RESET_LIMIT) begin
+        apb_reset_misses++;
+        report_error("core_reset", $sformatf("%s: %0d fragments held after the APB reset, expected %0d",
+                                             what, held, SHORT_RESET_LIMIT));
+      end
+    end
+  endtask
+
+  task automatic short_reset_sweep();
+    short_reset_misses = '{0, 0};
+    apb_reset_misses   = 0;
+    expect_write(REG_CONTROL, 32'(SHORT_RESET_LIMIT), 1'b0, "hold limit 8");
+    clocks(100);
+    probe_hold_limit(SHORT_RESET_LIMIT, "limit 8 before the short core resets");
+
+    for (int phase = 0; phase < SHORT_RESET_PHASES; phase++) begin
+      short_reset_probe(phase, 1'b0);
+    end
+    for (int phase = 0; phase < SHORT_RESET_PHASES; phase++) begin
+      short_reset_probe(phase, 1'b1);
+    end
+    $display("short core reset: first ready cycles missed the limit at %0d of %0d phases",
+             short_reset_misses[0], SHORT_RESET_PHASES);
+    $display("short core reset with an APB reset: first ready cycles missed it at %0d of %0d phases, the cycles after the APB reset at %0d",
+             short_reset_misses[1], SHORT_RESET_PHASES, apb_reset_misses);
+    check_counters(-1);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1896,6 +2047,90 @@ module vrs_resolver_tb;
     probe_hold_limit(7, "limit 7");
     expect_read(REG_CONTROL, 32'd7, "CONTROL 7");
     check_counters(-1);
+
+    read_reset_sweep();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core register read that meets a core reset
+  // ---------------------------------------------------------------------------
+  // The reset is asserted at points 100 ps apart from the pclk edge that
+  // starts the setup phase to past the end of the access, and lasts at
+  // least four clk cycles. Asserted before the third pclk edge after the
+  // setup phase, counting the edge that ends it, it must end the read with
+  // pslverr and zero data. Asserted later, it may also let the read return
+  // the count sampled before the reset. The read is never to end OKAY with
+  // a cleared or mixed word.
+  localparam int  READ_RESET_POINTS   = 800;
+  localparam int  READ_RESET_QUADS    = 5;
+  localparam real READ_RESET_STEP_NS  = 0.1;
+
+  int read_reset_errors;
+  int read_reset_counts;
+  int read_reset_misses;
+
+  task automatic read_reset_point(int point);
+    real         offset_ns;
+    realtime     setup_edge;
+    realtime     start_ns;
+    realtime     since_edge;
+    logic [31:0] data;
+    logic        error;
+    logic        strict;
+
+    wait_quad_ready(2000);
+    wait_status_ready();
+    for (int i = 0; i < READ_RESET_QUADS; i++) begin
+      void'(send(make_quad(RATE_RESERVED, 8 * i, 4, '0, new_tag(), new_export())));
+    end
+    wait_idle(2000);
+
+    offset_ns = READ_RESET_STEP_NS * real'(point);
+    fork
+      apb_read(REG_QUAD_COUNT, data, error);
+      begin
+        @(posedge pclk);
+        setup_edge = $realtime;
+        #(offset_ns);
+        start_ns = $realtime - setup_edge;
+        rst_n    = 1'b0;
+        since_edge = $realtime - clk_rise_time;
+        clocks(4);
+        #(since_edge < 0.5 * period_ns ? 0.5 * period_ns : since_edge);
+        rst_n         = 1'b1;
+        release_cycle = cycle;
+        expected_fine_strays   = 0;
+        expected_coarse_strays = 0;
+        expected_orphans       = 0;
+      end
+    join
+
+    strict = start_ns < 6.0 * pclk_half_ns;
+    if (error === 1'b1 && data === 32'd0) begin
+      read_reset_errors++;
+    end else if (error === 1'b0 && data === 32'(READ_RESET_QUADS) && !strict) begin
+      read_reset_counts++;
+    end else begin
+      read_reset_misses++;
+      report_error("apb", $sformatf("QUAD_COUNT read with the core reset %0.1f ns after its setup edge ended with %h (pslverr %b), expected %s",
+                                    start_ns, data, error,
+                                    strict ? "pslverr and zero" : "pslverr and zero, or 5"));
+    end
+  endtask
+
+  task automatic read_reset_sweep();
+    read_reset_errors = 0;
+    read_reset_counts = 0;
+    read_reset_misses = 0;
+    set_all_rops(4, 12, 100, 100);
+    for (int point = 0; point < READ_RESET_POINTS; point++) begin
+      read_reset_point(point);
+    end
+    wait_quad_ready(2000);
+    wait_status_ready();
+    $display("read at a core reset: %0d points, %0d ended with pslverr, %0d with the count, %0d wrong",
+             READ_RESET_POINTS, read_reset_errors, read_reset_counts, read_reset_misses);
+    check_counters(0);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1943,6 +2178,7 @@ module vrs_resolver_tb;
       "core_reset":   run_core_reset();
       "apb_reset":    run_apb_reset();
       "apb":          run_apb_registers();
+      "read_reset":   read_reset_sweep();
       "random":       run_random(seed);
       default: begin
         report_error("bench", $sformatf("unknown run %s", test_name));
