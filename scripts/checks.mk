@@ -103,6 +103,52 @@ check-faults: $(CHECKS)/vrs_partition_settings.txt
 	  $(call target_env,vrs_partition) ODB=$(CHECKS)/row_in_keepout.odb $(CHECK_TCL) scripts/check_targets.tcl)
 
 # ============================================================================
+# Core status crossings with skew
+# ============================================================================
+
+# The testbench's read at a core reset, with core_ready or read_ack late at
+# the APB side's synchronizer by up to one core period. The sign-off bench
+# cannot delay a net inside the design, so this build wraps it.
+SKEW          := $(CHECKS)/crossing_skew
+SKEW_PS       ?= 0 300 600 900 1100
+SKEW_NETS     ?= core_ready read_ack
+SKEW_RTL      := rtl/vrs_pkg.sv $(filter-out rtl/vrs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SKEW_BENCH    := tb/vrs_tb_pkg.sv $(filter-out tb/vrs_tb_pkg.sv,$(sort $(wildcard tb/*.sv)))
+SKEW_MODELS   := sim/ICGx1_ASAP7_75t_L.v sim/ICGx1_ASAP7_75t_SL.v sim/ICGx3_ASAP7_75t_L.v \
+                 macros/fakeram7_128x64.v macros/fakeram7_256x32.v
+SKEW_SOURCES  := $(SKEW_MODELS) $(SKEW_RTL) $(SKEW_BENCH) sim/vrs_crossing_skew_tb.sv
+
+.PHONY: crossing-skew
+
+$(SKEW)/obj/crossing_skew: $(SKEW_SOURCES)
+	mkdir -p $(SKEW)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+	  --output-groups $(CHECK_THREADS) --output-split-cfuncs 1000 -j $(CHECK_THREADS) \
+	  --MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  --top-module vrs_crossing_skew_tb -Itb -Irtl --Mdir $(SKEW)/obj -o crossing_skew \
+	  $(SKEW_SOURCES) > $(SKEW)/build.log 2>&1 || { tail -20 $(SKEW)/build.log; exit 1; }
+
+# Every run must end with BENCH PASS and no failure
+crossing-skew: $(SKEW)/obj/crossing_skew
+	status=0; \
+	for net in $(SKEW_NETS); do \
+	  for skew in $(SKEW_PS); do \
+	    log=$(SKEW)/$${net}_$${skew}ps.log; \
+	    $< +test=read_reset +skewed=$$net +skew_ps=$$skew +period_ns=1.111 > $$log 2>&1; \
+	    code=$$?; \
+	    summary=$$(grep -m1 '^read at a core reset' $$log); \
+	    if [ $$code -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && \
+	       ! grep -q 'BENCH FAIL\|%Error' $$log && [ -n "$$summary" ]; then \
+	      echo "PASS $$net $$skew ps: $$summary"; \
+	    else \
+	      echo "FAIL $$net $$skew ps: $${summary:-no summary}, see $$log"; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
+
+# ============================================================================
 # Early sign-off: constraints and taps before routing
 # ============================================================================
 
