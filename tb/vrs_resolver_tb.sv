@@ -2092,8 +2092,14 @@ module vrs_resolver_tb;
         @(posedge pclk);
         setup_edge = $realtime;
         #(offset_ns);
-        start_ns = $realtime - setup_edge;
-        rst_n    = 1'b0;
+
+        // Moved off a clk edge, where the port checks would race the reset
+        since_edge = $realtime - clk_rise_time;
+        if (since_edge < 0.03 || since_edge > period_ns - 0.03) begin
+          #0.06;
+        end
+        start_ns   = $realtime - setup_edge;
+        rst_n      = 1'b0;
         since_edge = $realtime - clk_rise_time;
         clocks(4);
         #(since_edge < 0.5 * period_ns ? 0.5 * period_ns : since_edge);
