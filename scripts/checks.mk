@@ -125,7 +125,7 @@ $(SKEW)/obj/crossing_skew: $(SKEW_SOURCES)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
 	  --output-groups $(CHECK_THREADS) --output-split-cfuncs 1000 -j $(CHECK_THREADS) \
-	  --MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  --MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
 	  --top-module vrs_crossing_skew_tb -Itb -Irtl --Mdir $(SKEW)/obj -o crossing_skew \
 	  $(SKEW_SOURCES) > $(SKEW)/build.log 2>&1 || { tail -20 $(SKEW)/build.log; exit 1; }
 
@@ -135,9 +135,9 @@ crossing-skew: $(SKEW)/obj/crossing_skew
 	for net in $(SKEW_NETS); do \
 	  for skew in $(SKEW_PS); do \
 	    log=$(SKEW)/$${net}_$${skew}ps.log; \
-	    $< +test=read_reset +skewed=$$net +skew_ps=$$skew +period_ns=1.111 > $$log 2>&1; \
-	    code=$$?; \
-	    summary=$$(grep -m1 '^read at a core reset' $$log); \
+	    code=0; \
+	    $< +test=read_reset +skewed=$$net +skew_ps=$$skew +period_ns=1.111 > $$log 2>&1 || code=$$?; \
+	    summary=$$(grep -m1 '^read at a core reset' $$log || true); \
 	    if [ $$code -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && \
 	       ! grep -q 'BENCH FAIL\|%Error' $$log && [ -n "$$summary" ]; then \
 	      echo "PASS $$net $$skew ps: $$summary"; \

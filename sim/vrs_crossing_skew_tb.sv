@@ -15,16 +15,21 @@ module vrs_crossing_skew_tb;
   // ===========================================================================
   // The crossing paths are bounded to one core period, so one bit of the APB
   // side's synchronizer can see its source up to that much later than
-  // another. Only u_apb_regs reads these two nets.
-  int    skew_ps;
-  real   skew_ns;
-  string skewed;
-  logic  ready_late;
-  logic  ack_late;
+  // another. The simulator neither forces an input port nor keeps the
+  // top-level net apart from its driving register, so the first stage of
+  // the synchronizer is replaced by flops that sample the delayed copy.
+  int         skew_ps;
+  real        skew_ns;
+  string      skewed;
+  logic       ready_late;
+  logic       ack_late;
+  logic [3:0] first_stage;
 
   initial begin
-    skew_ps = 0;
-    skewed  = "core_ready";
+    skew_ps    = 0;
+    skewed     = "core_ready";
+    ready_late = 1'b0;
+    ack_late   = 1'b0;
     void'($value$plusargs("skew_ps=%d", skew_ps));
     void'($value$plusargs("skewed=%s", skewed));
     skew_ns = real'(skew_ps) / 1000.0;
@@ -44,13 +49,15 @@ module vrs_crossing_skew_tb;
     ack_late <= #(skew_ns) bench.dut.u_core_regs.read_ack_q;
   end
 
+  always @(posedge bench.pclk) begin
+    first_stage <= {bench.dut.core_alive,
+                    (skewed == "core_ready") ? ready_late : bench.dut.core_ready,
+                    bench.dut.control_ack,
+                    (skewed == "read_ack") ? ack_late : bench.dut.read_ack};
+  end
+
   initial begin
-    #0;
-    if (skewed == "core_ready") begin
-      force bench.dut.core_ready = ready_late;
-    end else begin
-      force bench.dut.read_ack = ack_late;
-    end
+    force bench.dut.u_apb_regs.u_core_sync.stage1 = first_stage;
   end
 
 endmodule
