@@ -242,19 +242,24 @@ errors             reserved rate (count saturates at 255), empty    R2, R7, R8, 
                    an entry that owes nothing, then 260 of each
                    so that both fields saturate, then ordered
                    traffic on the stray tile
-core_reset         core reset alone with 100 or more quads          R2, R11, 7.1
-                   outstanding, core-register errors in reset
+core_reset         core reset alone with 100 or more quads          R2, R11, 6,
+                   outstanding, core-register errors in reset       7.1, 7.2
                    and during the sweep, first quad in the first
-                   ready cycle, hold limit copied again
+                   ready cycle, hold limit copied again, then
+                   four-cycle core resets at 20 ``pclk`` phases
+                   with the hold limit probed from the first
+                   ready cycle, with and without an APB reset
+                   after ``quad_ready`` rises
 apb_reset          APB reset alone in mid-traffic, an access in     R9, R25, 7.2
                    the first ``pclk`` cycle after release, reset
                    values, core keeps its hold limit, then an
                    APB reset just before a ``CONTROL`` send, and
                    one in test mode
-apb                reset values, read and write, ignored address    6
+apb                reset values, read and write, ignored address    6, 7.1
                    bits, unmapped addresses, writes to read-only
                    registers, effective hold limit for 21, 0, 17
-                   and 7
+                   and 7, then a ``QUAD_COUNT`` read against a
+                   core reset at 800 points 100 ps apart
 random (seed 1)    3,000 random quads in six phases with random     5.1, 5.3
                    ROP latency, back-pressure, gaps, hold limit
                    and ignored bits, over a 12 to 32 tile window
@@ -370,7 +375,56 @@ reset at a send        apb_reset     The core never takes a hold limit with
                                      directly, so a read in the first
                                      ``pclk`` cycle after an APB reset must
                                      end with no wait state.
+short core reset       core_reset    ``CONTROL`` reaches the core again after
+                                     every core reset, and applies from the
+                                     first ``quad_ready`` cycle (interface
+                                     specification, sections 6 and 7.1). With
+                                     ``CONTROL`` at 8, ``rst_n`` is held low
+                                     for exactly four ``clk`` cycles, starting
+                                     at 20 phases 0.5 ns apart against
+                                     ``pclk``. In the first ready cycle a fine
+                                     quad opens tile T and twenty 2x2 quads
+                                     follow on T, and ``HOLD_COUNT`` must grow
+                                     by 8. A second pass asserts ``presetn``
+                                     for four ``pclk`` cycles 4 to 13 cycles
+                                     after ``quad_ready`` rises, and the probe
+                                     must still find 8 after it.
+read at a core reset   apb           A core-register read ends with
+                                     ``apb_pslverr`` and ``apb_prdata`` zero,
+                                     or with the count sampled before the
+                                     reset (interface specification, section
+                                     7.1). With ``QUAD_COUNT`` at 5, a read of
+                                     it meets a core reset whose assertion is
+                                     swept from the ``pclk`` edge that starts
+                                     the setup phase to 80 ns after it, in
+                                     100 ps steps. Each read must end with an
+                                     error and zero or OKAY with 5, and with
+                                     an error for every reset before the
+                                     third edge after the one that ends the
+                                     setup phase (40 ns after the first). The
+                                     same sweep runs with a skew in section
+                                     4.2.
 =====================  ============  ============================================
+
+4.2 Crossing Skew
+-----------------
+
+The crossing paths between ``clk`` and ``pclk`` are bounded to one core
+period, so one bit of the APB side's synchronizer can see its source up to
+1.111 ns later than another. The sign-off bench cannot delay a net inside
+the design, so ``make crossing-skew`` builds the testbench inside a wrapper
+(``sim/vrs_crossing_skew_tb.sv``) whose flops sample ``core_ready`` or
+``read_ack`` late by a set skew and are forced onto the output of
+``u_apb_regs.u_core_sync``. Verilator shows a forced value one edge after
+the forcing flop changes, so the wrapper keeps the synchronizer's latency
+of two ``pclk`` edges. At no skew its read sweep gave 495 errors and 305
+counts, against 494 and 306 in the sign-off bench, where reset points that
+fall on a ``clk`` edge order differently. The read at a core reset runs at
+0, 300, 600, 900 and 1,100 ps on each of the two nets, ten runs, and the
+check fails unless every run ends with BENCH PASS. ``make crossing-skew-fault``
+runs it at 600 ps on ``core_ready`` against a copy of the RTL with the
+crossing as it stood before its change (``tests/cases/crossing_skew``), and
+fails unless the check fails there.
 
 5. Sustained Workload
 =====================
@@ -433,27 +487,32 @@ the figure with the specification's limit.
 
 The table below gives the result of each run on the RTL in ``rtl/`` as built
 by Verilator 5.046 with ``+period_ns=1.111``, from the sign-off bench check
-of run ``build/review/sr_top``. Times are the simulator's wall-clock seconds
-for the run alone, without the build, on a shared machine under load. The
-twelve runs take 7.5 s together (2.4 s in the earlier run ``build/tb2/top``,
-before the sequences of R22 to R25).
+of run ``build/bench_m2``. Times are wall-clock seconds for the run alone,
+without the build, each run repeated from its command file on a machine
+loaded by a detailed route. The twelve runs take 12.2 s together (7.5 s in
+the earlier run ``build/review/sr_top``, before the short core reset and the
+read at a core reset).
 
 =================  ========  ======  ========================================
 Run                Result    Time    Figure or remark
 =================  ========  ======  ========================================
-smoke              pass      0.14
-forward            pass      0.90    forward_cycles 1, ``HOLD_COUNT`` 60
-latency            pass      0.13    first_write_cycles 7
-workload           pass      0.48    px_per_cycle 16.000
-limits             pass      0.92    511 quads outstanding at most
-backpressure       pass      1.95
-errors             pass      0.26
-core_reset         pass      0.29
-apb_reset          pass      0.35    hold limit 3 after the APB reset at a
+smoke              pass      0.04
+forward            pass      0.30    forward_cycles 1, ``HOLD_COUNT`` 60
+latency            pass      0.06    first_write_cycles 7
+workload           pass      0.22    px_per_cycle 16.000
+limits             pass      0.28    511 quads outstanding at most
+backpressure       pass      1.47
+errors             pass      0.08
+core_reset         pass      1.50    short core reset: limit 8 from the
+                                     first ready cycle at 20 of 20 phases,
+                                     and after the APB reset at 20 of 20
+apb_reset          pass      0.19    hold limit 3 after the APB reset at a
                                      send
-apb                pass      0.38
-random (seed 1)    pass      0.77
-random (seed 2)    pass      0.92
+apb                pass      7.53    read at a core reset: 494 reads with
+                                     ``apb_pslverr``, 306 with the count, 0
+                                     wrong
+random (seed 1)    pass      0.27
+random (seed 2)    pass      0.28
 =================  ========  ======  ========================================
 
 Two faults were found in earlier versions of the RTL and fixed there before
@@ -560,6 +619,27 @@ send           asynchronously asserted        at the drop 0.1 ns before the
                reset, as before R25           ``pclk`` edge
 =============  =============================  ==================================
 
+The two sequences of the crossing were run against a copy of the RTL with
+the crossing as it stood before its change, in which the core's
+out-of-reset flag was a pulse of 6 to 8 ``clk`` cycles and the read's error
+was decided in the cycle in which the acknowledge fell. The short core
+reset failed there, with 16 fragments held instead of 8 at 7 of 20 phases
+(0.0 to 3.0 ns after a ``pclk`` edge) and at 6 of 20 with the APB reset,
+after which the core still held 16. The read at a core reset passed there
+with no skew, 0 of 800 wrong. With the skew of section 4.2 (``make
+crossing-skew`` on that copy, ``build/checks/frozen_copy``) it failed as
+below, every wrong read ending OKAY with ``apb_prdata`` zero.
+
+==========  =======================  =====================
+Skew        ``core_ready`` late      ``read_ack`` late
+==========  =======================  =====================
+0 ps        0 of 800                 0 of 800
+300 ps      8 of 800                 0 of 800
+600 ps      11 of 800                0 of 800
+900 ps      18 of 800                0 of 800
+1,100 ps    23 of 800                0 of 800
+==========  =======================  =====================
+
 8. Not Checked
 ==============
 
@@ -577,6 +657,14 @@ The bench leaves the following unchecked.
   ``pclk`` cycles for the synchronizer.
 - The time at which a ``CONTROL`` write reaches the core. The bench waits at
   least 100 ``clk`` cycles after a write before relying on the new limit.
+- The APB reset of the short core reset at other times than 4 to 13
+  ``clk`` cycles after ``quad_ready`` rises. The 20 phases drift by about
+  1 ps for each ``pclk`` cycle against ``clk``, so they are not exactly
+  evenly spaced, and each start lies at least 0.15 ``clk`` periods from a
+  ``clk`` edge.
+- The crossing skew wrapper names the synchronizer's instance and the order
+  of its bits, so a change to either breaks the build of the check rather
+  than its result.
 - Acceptance rate, except for the consecutive acceptances of the forward run
   and the workload figure.
 - The order index after a core reset is taken to restart at zero, because

@@ -112,13 +112,14 @@ check-faults: $(CHECKS)/vrs_partition_settings.txt
 SKEW          := $(CHECKS)/crossing_skew
 SKEW_PS       ?= 0 300 600 900 1100
 SKEW_NETS     ?= core_ready read_ack
-SKEW_RTL      := rtl/vrs_pkg.sv $(filter-out rtl/vrs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SKEW_RTL_DIR  ?= rtl
+SKEW_RTL      := $(SKEW_RTL_DIR)/vrs_pkg.sv $(filter-out $(SKEW_RTL_DIR)/vrs_pkg.sv,$(sort $(wildcard $(SKEW_RTL_DIR)/*.sv)))
 SKEW_BENCH    := tb/vrs_tb_pkg.sv $(filter-out tb/vrs_tb_pkg.sv,$(sort $(wildcard tb/*.sv)))
 SKEW_MODELS   := sim/ICGx1_ASAP7_75t_L.v sim/ICGx1_ASAP7_75t_SL.v sim/ICGx3_ASAP7_75t_L.v \
                  macros/fakeram7_128x64.v macros/fakeram7_256x32.v
 SKEW_SOURCES  := $(SKEW_MODELS) $(SKEW_RTL) $(SKEW_BENCH) sim/vrs_crossing_skew_tb.sv
 
-.PHONY: crossing-skew
+.PHONY: crossing-skew crossing-skew-fault
 
 $(SKEW)/obj/crossing_skew: $(SKEW_SOURCES)
 	mkdir -p $(SKEW)
@@ -126,7 +127,7 @@ $(SKEW)/obj/crossing_skew: $(SKEW_SOURCES)
 	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
 	  --output-groups $(CHECK_THREADS) --output-split-cfuncs 1000 -j $(CHECK_THREADS) \
 	  --MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
-	  --top-module vrs_crossing_skew_tb -Itb -Irtl --Mdir $(SKEW)/obj -o crossing_skew \
+	  --top-module vrs_crossing_skew_tb -Itb -I$(SKEW_RTL_DIR) --Mdir $(SKEW)/obj -o crossing_skew \
 	  $(SKEW_SOURCES) > $(SKEW)/build.log 2>&1 || { tail -20 $(SKEW)/build.log; exit 1; }
 
 # Every run must end with BENCH PASS and no failure
@@ -147,6 +148,19 @@ crossing-skew: $(SKEW)/obj/crossing_skew
 	  done; \
 	done; \
 	exit $$status
+
+# The crossing before the hold limit request and the fixed read window
+# (tests/cases/crossing_skew) must fail the check with core_ready late
+SKEW_FAULT := $(CHECKS)/crossing_skew_fault
+
+crossing-skew-fault:
+	rm -rf $(SKEW_FAULT)
+	mkdir -p $(SKEW_FAULT)
+	cp -r rtl $(SKEW_FAULT)/rtl
+	patch -s -d $(SKEW_FAULT) -p1 < $(CASES)/crossing_skew/frozen_crossing.patch
+	$(call expect_failure,crossing_frozen,^FAIL core_ready 600 ps,\
+	  $(MAKE) --no-print-directory crossing-skew SKEW=$(SKEW_FAULT)/run SKEW_RTL_DIR=$(SKEW_FAULT)/rtl \
+	    SKEW_NETS=core_ready SKEW_PS=600)
 
 # ============================================================================
 # Early sign-off: constraints and taps before routing

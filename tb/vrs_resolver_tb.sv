@@ -2057,8 +2057,8 @@ module vrs_resolver_tb;
   // The reset is asserted at points 100 ps apart from the pclk edge that
   // starts the setup phase to past the end of the access, and lasts at
   // least four clk cycles. Asserted before the third pclk edge after the
-  // setup phase, counting the edge that ends it, it must end the read with
-  // pslverr and zero data. Asserted later, it may also let the read return
+  // edge that ends the setup phase, 40 ns after the first, it must end the
+  // read with pslverr and zero data. Asserted later, it may also let the read return
   // the count sampled before the reset. The read is never to end OKAY with
   // a cleared or mixed word.
   localparam int  READ_RESET_POINTS   = 800;
@@ -2111,7 +2111,7 @@ module vrs_resolver_tb;
       end
     join
 
-    strict = start_ns < 6.0 * pclk_half_ns;
+    strict = start_ns < 8.0 * pclk_half_ns;
     if (error === 1'b1 && data === 32'd0) begin
       read_reset_errors++;
     end else if (error === 1'b0 && data === 32'(READ_RESET_QUADS) && !strict) begin
