@@ -527,8 +527,9 @@ offsets with nonzero ``apb_paddr[1:0]`` (0x03, 0x05, 0x06) ended with
 -----------
 
 The sign-off mutant check was run at both levels with the design, bench,
-coverage and mutants groups (runs ``build/review/sr_part`` and
-``build/review/sr_top``). The partition's mutants sit in ``u_part0``, which
+coverage and mutants groups, by ``make test`` in the CI run of commit
+29fc30e (``build/checks/test_vrs_partition`` and
+``build/checks/test_vrs_resolver``). The partition's mutants sit in ``u_part0``, which
 the top-level bench drives as one of its four partitions. The table below
 gives the counts and the coverage of the same runs. The change to
 ``vrs_resolver.sv`` moved part of the top's draw, so its mutants 30 and 93
@@ -539,7 +540,7 @@ Level       Draw        Caught    Bar       Survivors   Lines      Branches
 ==========  ==========  ========  ========  ==========  =========  ========
 partition   all         28 of 30  26 of 30  11, 28      100.0%     100.0%
 partition   control     18 of 20  14 of 20  90, 103
-top         all         29 of 30  26 of 30  7           98.0%      97.8%
+top         all         29 of 30  26 of 30  7           98.2%      97.9%
 top         control     20 of 20  14 of 20  none
 ==========  ==========  ========  ========  ==========  =========  ========
 
@@ -585,7 +586,7 @@ further.
   at the write pointer takes the port data in every cycle while ``rt_ready``
   is high, and a retire is pushed only in such a cycle, so the scoreboard
   never takes the stale value and no output depends on it.
-- Top 7 (``vrs_apb_regs.sv`` line 161) can set ``apb_pslverr`` while no
+- Top 7 (``vrs_apb_regs.sv`` line 174) can set ``apb_pslverr`` while no
   access is completing. The value at the completing cycle is unchanged.
   The mutant survives because ``apb_pslverr`` is defined only with
   ``apb_pready`` high (interface specification, section 2).
@@ -662,6 +663,10 @@ The bench leaves the following unchecked.
   1 ps for each ``pclk`` cycle against ``clk``, so they are not exactly
   evenly spaced, and each start lies at least 0.15 ``clk`` periods from a
   ``clk`` edge.
+- An acknowledge left high by an APB reset at the start of the next
+  core-register access (``CORE_OPEN`` in ``vrs_apb_regs.sv``), which no run
+  reaches. Five of the six branches that the top's runs leave uncovered
+  lie on that path, and the sixth is the state machine's default.
 - The crossing skew wrapper names the synchronizer's instance and the order
   of its bits, so a change to either breaks the build of the check rather
   than its result.
