@@ -543,31 +543,32 @@ judged.
 
 Release 1.0 is not made: no clean ``make signoff`` has yet ended in SIGNOFF
 PASS at both levels (``runs/release.rst``). The latest build of both levels
-is the clean run R3 on commit 499990e: its partition gives SIGNOFF PASS
-under ``signoff run --release`` with P10's figures, and its top, T18, is
-not signed off. T18's figures differ from those of sections 3 and 4 as
-below (sign-off command, functional mode, unless the flat session is
-named).
+is T19 on P10, with the top's RTL of cb5e4c2: its partition gives SIGNOFF
+PASS with P10's figures, and its top is not signed off. T19's figures
+differ from those of sections 3 and 4 as below (sign-off command,
+functional mode, unless the flat session is named).
 
 =====================================  ===========================================
-Figure                                 T18 on P10 (R3)
+Figure                                 T19 on P10
 =====================================  ===========================================
-setup slack at SS                      +31.6 ps
-hold slack at FF                       +1.2 ps
-``clk`` mean arrival at the top's      484.0 / 306.5 ps (flat session)
+setup slack at SS                      +9.3 ps
+hold slack at FF                       +0.038 ps
+``clk`` mean arrival at the top's      464.7 / 288.4 ps (flat session)
 registers, SS / FF
-partitions' flops, mean late arrival   477.0, 478.3, 487.0 and 488.6 ps for
+partitions' flops, mean late arrival   468.1, 462.0, 486.7 and 480.3 ps for
 at SS (flat session)                   ``u_part0`` to ``u_part3``
-clock skew across partition pins       up to +33.18 and -34.31 ps (open, against
-(flat session)                         30 ps)
-clock slew at TT                       63.2 ps on 8 relay station clock pins,
+clock skew across partition pins       up to +57.10 and -42.33 ps at partitions 2
+(flat session)                         and 3 (open, against 30 ps)
+clock slew at TT                       80.7 ps on 18 relay station clock pins,
                                        against 60 ps (open)
+port registers from the mean arrival   69.7 ps at SS on 2 relay station
+                                       registers, against 55.6 ps (open)
 pins over the 320 ps slew limit        none
-static IR drop at SS                   0.94% of VDD
+static IR drop at SS                   1.03% of VDD, 1.09% on VSS
+power at SS, workload                  94.3 mW, each partition at 20.75 mW
 =====================================  ===========================================
 
 The open items are listed in ``signoff/pending`` with their causes. The
-root's net reaches the pin buffers of partitions 2 and 3 through a
-repeater at the north end of the middle channel, and those partitions now
-take their clock about 10 ps after partitions 0 and 1 at SS (42 ps in
-T17).
+clock slew and port skew misses lie on one leaf of the top's tree of
+ungated registers, in the middle channel, and the cross-level skew misses
+at partitions 2 and 3 end on relay station registers.

@@ -15,7 +15,9 @@ record explained, and no check measured the clock skew across the levels.
 This record takes each class in turn: the tool's lines, the cause, the fix
 and the figures before and after. Runs P10 and T16 carry the fixes of
 sections 1 to 5; sections 8 and 9 give T17's, section 10 the steps
-that followed it, and section 11 run T18, which took them.
+that followed it, section 11 run T18, which took them, section 12 run
+T19, the top laid out again with the APB crossing change
+(``crossing.rst``), and section 13 the next steps.
 
 1. Partition Utilization
 ========================
@@ -676,16 +678,87 @@ router took 165 minutes against T17's 90; its first two rounds (13,755
 and 2,720 violations) shared the cores with a CI run and the partition's
 release run, and the last rounds went from 101 violations to none.
 
-12. Next Steps
+12. Top Run T19
+===============
+
+T19 is the top laid out once from the RTL of cb5e4c2, which changes the
+crossing between the core registers and the APB registers
+(``crossing.rst``), with the flow of 499990e unchanged, on the partition
+rebuilt from P10's flow (its netlist is the same file, and its own
+sign-off run gives SIGNOFF PASS with 29 checks passed and P10's recorded
+figures). It ran at 8 threads beside CI runs and the function checks.
+Its first global route attempt stopped at an unknown flag in
+``global_route.tcl``, a file edited while the stage was reading it, and the
+stage was run again from the tree's database with the committed file.
+
+=============================  ==============  ==============
+Figure                         T18             T19
+=============================  ==============  ==============
+tree stage: balance target     498.1 ps        467.4 ps
+tree stage: hold cells         688             542
+global route: hold cells       643             656
+global route: setup, hold      +32.8, +15.0    +32.8, +15.0
+detailed route                 0 violations,   0 violations,
+                               165 minutes     64 minutes
+before swaps: setup, hold      +39.1, -4.8     +9.3, -4.5
+ECO: swaps                     5               5
+sign-off setup at SS           +31.6           +9.3
+sign-off hold at FF            +1.2            +0.0 (38 fs)
+port registers from the mean   pass            69.7 ps at SS
+(at most 55.6)                                 on 2 of 644
+clock slew at TT (at most 60)  63.2 ps,        80.7 ps,
+                               8 pins          18 pins
+pins over 320 ps               none            none
+static IR drop at SS           0.94%           1.03% VDD,
+                                               1.09% VSS
+power at SS                    --              94.3 mW
+placed cells                   24,695          24,492
+wire length (um)               515,030         494,685
+flat setup at SS, hold at FF   +23.10, +1.15   +9.32, +0.04
+cross-level skew (at most      +33.18,         +57.10,
+30 ps)                         -34.31          -42.33
+=============================  ==============  ==============
+
+The sign-off command's run on T19 (``build/signoff/vrs_resolver``) passes
+27 checks, DRC among them, and fails clocks and levels. Levels failed
+because the partition's own run lay outside ``build/signoff`` when the run
+began, and that run also counted the partitions with no power (11.25 mW in
+all, 0.94% of drop). Run again with the partition's run in place
+(``build/so_top_power``, power, ir and levels), levels passes, each
+partition counts with its own run's 20.75 mW, and the drop is 1.03% on VDD
+and 1.09% on VSS at the table SRAM ``u_table.u_bank0``, against 1.6%.
+``runs/signoff.csv`` holds the figures of both runs.
+
+The clocks check fails on the relay station's ungated registers::
+
+    fail port_skew/func/SS/clk: 0.069669 ns (at most 0.05555), u_relay.held[0]$_SDFF_PN0_/CLK at 0.5027, mean 0.433; 2 of 644 port registers over
+    fail slew/func/TT: 80.711 ps (at most 60), u_relay.cpl_order[16]$_SDFF_PN0_/CLK; 18 of 4485 pins over
+
+Both registers hang on ``clkbuf_leaf_27_clk_regs``, a ``BUFx8`` of the tree
+of ungated registers behind the repeater ``wire7496``, which drives 16
+loads (28.5 fF) with 105 ps of delay at TT and 19.5 ps of wire delay to
+the worst pin. At the tree stage one of that tree's buffers
+(``clkbuf_2_0_0_clk_regs``) reached loads 186 um away, from the top region
+to the middle channel. The same
+late leaf makes the cross-level skew worse at partitions 2 and 3, whose
+``cpl_order`` and ``credit_out`` paths end on the relay station's
+registers (+57.10 ps into ``u_relay.cpl_order[16]``). Setup lost 22 ps
+against T18 on ``u_input.head_word[9]`` to ``u_order.bc_data[359]``, and
+the balance target fell by 31 ps. The top's RTL change is small (three
+held registers lose their reset, a 3-bit wait counter is added and two edge
+detectors go), so these changes are taken to come from the placement and
+the tree builder's clustering; this record did not trace them further.
+
+13. Next Steps
 ==============
 
-1. The relay station's leaf clock buffers next to their registers: the
-   middle channel has no free row near the registers, so the tree stage
-   needs room reserved for them there (for example a placement blockage
-   over the channel's bottom rows until the tree is built), then a routed
-   run, which must keep T18's slew, hold and cross-level figures.
-2. The cross-level skew's last 3 to 4 ps: the top's ``bc_data`` registers
-   of ``u_order`` and the relay station's credit counters against the
-   partitions, whose mean arrivals now lie within 12 ps of the top's.
+1. The relay station's clock leaves next to their registers, for the gated
+   entries (T18) and for the ungated registers on the tree of
+   ``clk_regs`` (T19): the middle channel has no free row near them, so the
+   tree stage needs room reserved there, or the ungated relay registers a
+   tree of their own, then a routed run that keeps the slew, port skew,
+   hold and cross-level figures.
+2. The cross-level skew at partitions 2 and 3, which follows the relay
+   station's leaves.
 3. A clean ``make signoff`` on the commit that carries them, then
    ``signoff run --release`` at both levels (``release.rst``).

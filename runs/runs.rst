@@ -59,7 +59,13 @@ is the top of 499990e, built in the clean release run R3
 stage and of the sign-off command's run on the top of R3; it fails
 only the clocks check (clock slew at TT, 63.2 ps on 8 relay station pins
 against 60 ps) of those that had ended; its router left no violation, and
-its DRC deck had not ended when this table was written.
+its DRC deck had not ended when this table was written. T19 is the top of
+the RTL of cb5e4c2 (the APB crossing change, ``crossing.rst``) with the
+flow of 499990e, on P10 rebuilt; its sign-off hold is +0.038 ps, and it
+fails the clocks check on the relay station's ungated registers (clock
+slew at TT 80.7 ps on 18 pins, port skew 69.7 ps at SS on 2 port
+registers) (``closure.rst``, section 12). Its router and the DRC deck
+left no judged violation.
 
 =====  =========  ============  ========  ========  =======  ========  =====  ========
 Run    Level      Stage         WNS ps    TNS ps    Hold ps  Overflow  DRC    Area um2
@@ -101,6 +107,8 @@ T16    top        sign-off      +12.0     0         +3.0     0         0      3,
 T17    top        sign-off      +16.8     0         -4.35    0         0      3,851.9
 T18    top        global route  +32.8     0         +15.0    0         --     --
 T18    top        sign-off      +31.6     0         +1.2     0         --     3,855.1
+T19    top        global route  +32.8     0         +15.0    0         --     --
+T19    top        sign-off      +9.3      0         +0.0     0         0      3,835.6
 =====  =========  ============  ========  ========  =======  ========  =====  ========
 
 S1 to S3 and S5 have hold-queue depths of 12, 8, 16 and 16. Synthesis areas

@@ -17,7 +17,7 @@ partition, because the memory release withdraws the 256x64 SRAM.
 
 ![Top after routing](runs/vrs_resolver_final.png)
 
-The picture shows the routed top of run T18, its cells without wires or
+The picture shows the routed top of run T19, its cells without wires or
 fill: the top region with the completion table's two SRAMs at its east
 side, the four partitions, and the relay station filling the middle
 channel. The partition's own picture is `runs/vrs_partition_final.png`.
@@ -28,64 +28,70 @@ The table below holds each target against its measured figure, with the
 run and the commit of the flow that made it. Timing figures are the
 sign-off command's, with extracted parasitics, 5% OCV and 10% on the
 typical-only SRAM views. The partition's figures come from run P10 (flow
-of cea8096), which the clean run R3 rebuilt with the same figures, and
-the top's from run T18, the top of R3 (flow of 499990e), where it
-measured them; rows that name T17 (flow of 286f1b9) were not measured
-again on T18. T18 is not signed off: it misses the clock slew limit at
-TT on 8 relay station pins (63.2 ps against 60 ps).
+of cea8096), which the clean run R3 and the build of T19 rebuilt with the
+same figures, and the top's from run T19 (RTL of cb5e4c2, flow of
+499990e), where it measured them; rows that name T17 (flow of 286f1b9)
+were not measured again since. T19 is not signed off: it misses the clock
+slew limit at TT on 18 relay station pins (80.7 ps against 60 ps) and the
+port register skew on 2 of them (69.7 ps against 55.6 ps).
 
 | Target | Required | Measured | Run, flow commit |
 | --- | --- | --- | --- |
-| Core clock at SS, 33 ps uncertainty | 900 MHz, WNS >= 0 | partition +12.2 ps; top +31.6 ps (T17 +16.8 ps) | P10 cea8096; T18 499990e |
-| Hold at FF, 8 ps uncertainty | >= 0 | partition +4.4 ps; top +1.2 ps (T17 -4.35 ps) | P10; T18 |
-| Port registers from the mean clock arrival | at most 55.6 ps (5%) | top passes in T18's clocks check; 51.0 ps at FF in T17 | T18; T17 |
-| Clock slew at TT | at most 60 ps | partition 57.3 ps; top 63.2 ps on 8 relay station clock pins (miss; T17 57.3 ps) | P10; T18 |
-| Slew at SS | at most 320 ps | top: no pin over (T17 366.2 ps on 3 pins) | T18 |
-| Cross-level clock skew (own check) | at most 30 ps | up to 34.3 ps, all four partitions (miss; T17 102.9 ps) | T18 on P10 |
-| Flat timing (own check) | setup and hold >= 0 | setup +23.10 ps at SS; hold +1.15 ps at FF, both modes | T18 on P10 |
+| Core clock at SS, 33 ps uncertainty | 900 MHz, WNS >= 0 | partition +12.2 ps; top +9.3 ps (T18 +31.6 ps) | P10 cea8096; T19 499990e |
+| Hold at FF, 8 ps uncertainty | >= 0 | partition +4.4 ps; top +0.038 ps (T18 +1.2 ps) | P10; T19 |
+| Port registers from the mean clock arrival | at most 55.6 ps (5%) | top 69.7 ps at SS on 2 of 644 port registers of the relay station (miss; T18 passed) | T19 |
+| Clock slew at TT | at most 60 ps | partition 57.3 ps; top 80.7 ps on 18 relay station clock pins (miss; T18 63.2 ps on 8) | P10; T19 |
+| Slew at SS | at most 320 ps | top: no pin over | T19 |
+| Cross-level clock skew (own check) | at most 30 ps | up to 57.1 ps, partitions 2 and 3 against the relay station (miss; T18 34.3 ps) | T19 on P10 |
+| Flat timing (own check) | setup and hold >= 0 | setup +9.32 ps at SS; hold +0.04 ps at FF, both modes | T19 on P10 |
 | APB clock | 100 MHz, asynchronous | crossings bounded to 1,111 ps | constraints |
-| Modes | functional and scan shift | both timed at SS, TT and FF | P10; T17 |
+| Modes | functional and scan shift | both timed at SS, TT and FF | P10; T19 |
 | Scan chains | at most 600 flops, one domain | partition 8, longest 372; top 10 of clk (longest 441) and 1 of pclk (59) | P10; T17 |
 | Partition utilization | 54% +- 3 | 56.0% routed | P10 |
-| Keep-outs | specification, section 9.6 | both levels, placed and routed | P10; T17 |
-| Channels | at most 10 um | 9.98, 9.94, 9.94 um | T17 |
+| Keep-outs | specification, section 9.6 | both levels, placed and routed | P10; T19 |
+| Channels | at most 10 um | 9.98, 9.94, 9.94 um | T19 |
 | Layers | partition M1-M5, top M1-M7, power M8-M9 | partition routed on M2-M5; top on M2-M7 with its grid on M8-M9 | P10; T17 |
-| Static IR drop at SS | 0.4% partition, 1.6% top | partition 0.19%; top 0.94% | P10; T18 |
+| Static IR drop at SS | 0.4% partition, 1.6% top | partition 0.19%; top 1.03% on VDD and 1.09% on VSS, with each partition at its own 20.75 mW | P10; T19 |
 | 256x64 SRAM | none in any view | none in the built views and the hand-off views | `make check-no-256x64`, `make handoff` |
 | One-cycle forward | 1 cycle | 1 | bench, forward |
 | First write of a coarse quad | at most 11 cycles | 7 | bench, latency |
 | Sustained rate at a hold limit of 8 | 16 pixels per cycle | 16.000 | bench, workload |
-| Synthesized size | at most 1.5 times the cells setting: 25,500 and 36,000 | partition 8,566; top 20,423 | P10; T17 |
+| Synthesized size | at most 1.5 times the cells setting: 25,500 and 36,000 | partition 8,566; top 20,298 | P10; T19 |
 | Die area | partition at most 8,845 um2, top at most 50,000 um2 | 8,844.6 um2 and 50,000 um2 | fixed at RTL freeze |
 
-The placed sizes, 9,366 cells in the partition (P10) and 24,695 in the top
-(T18), are given against the plan in the specification, section 2.
+The placed sizes, 9,366 cells in the partition (P10) and 24,492 in the top
+(T19), are given against the plan in the specification, section 2.
 
 ## Status
 
-The RTL is frozen at commit 2972d8c. The partition is signed off: run P10
-gives SIGNOFF PASS on every check of the sign-off command, and the
-partition of release run R3 gives SIGNOFF PASS under `signoff run
---release` with the same figures. The top is not signed off. T18, the
-top of R3, passes every check of the sign-off command that had its result
-when this was written but one: clocks, with 8 relay station clock pins at
-63.2 ps of slew at TT against 60 ps. It closed T17's two misses (slew at
-SS and hold at FF). The miss stands in `signoff/pending` with its figure
-and cause, next to the cross-level skew own check (34.3 ps against
-30 ps); `runs/closure.rst`, sections 11 and 12, gives T18 and the next
-steps.
+The RTL is frozen at commit 2972d8c, and the top's RTL changed once since,
+at cb5e4c2 (section RTL Freeze). The partition is signed off: run P10
+gives SIGNOFF PASS on every check of the sign-off command, and so does its
+rebuild under T19 (29 checks passed, with P10's recorded figures). The top
+is not signed off. T19, the top laid out from cb5e4c2's RTL, passes 27
+checks of the sign-off command and fails clocks: clock slew at TT on 18
+relay station clock pins (80.7 ps against 60 ps) and port register skew on
+2 of them (69.7 ps at SS against 55.6 ps), all on one leaf of the tree of
+ungated registers. Its levels check, failed in the full run because the
+partition's own run lay elsewhere, passes when run again with it in place.
+T18 missed the clock slew alone (63.2 ps on 8 pins), so T19 is worse on
+clocks, by a tree that the same flow built differently. The misses stand
+in `signoff/pending` with their figures and causes, next to the
+cross-level skew own check (57.1 ps against 30 ps); `runs/closure.rst`,
+sections 12 and 13, gives T19 and the next steps.
 
 | Item | State |
 | --- | --- |
 | Specification, interface, design review, integration notes | written (`doc/`) |
 | Protocol models | both run clean under `make model` (5.6 million and 3.5 million states) |
-| RTL of both levels | frozen at 2972d8c, lint clean |
-| Testbench | 12 of 12 runs pass at both levels |
-| Coverage | partition 100% of lines and branches; top 98.0% of lines and 97.8% of branches |
+| RTL of both levels | frozen at 2972d8c; top changed at cb5e4c2 for the APB crossing; lint clean |
+| Testbench | 12 of 12 runs pass at both levels; `make crossing-skew` 10 of 10 runs, and its bad input caught |
+| Coverage | partition 100% of lines and branches; top 98.2% of lines and 97.9% of branches |
 | Mutants | partition 28 of 30 and 18 of 20 caught; top 29 of 30 and 20 of 20; both pass |
-| Partition | routed, GDS, SIGNOFF PASS (P10) |
-| Top | routed, GDS, sign-off fails clocks: clock slew at TT on 8 pins (T18) |
-| CI (`.ci/run`) | 7 passed, 0 failed on a clean clone of f5051d1 at NUM_CORES=4, in 24.7 minutes while R3's sign-off ran beside it (about 10 minutes on an idle machine, 614ce61) |
+| Partition | routed, GDS, SIGNOFF PASS (P10, rebuilt under T19) |
+| Top | routed, GDS, sign-off fails clocks: clock slew at TT on 18 pins and port skew on 2 registers (T19) |
+| Own checks on T19 | targets at placement and routing, 256x64 search, scan shift, four-state and their bad inputs pass; flat timing fails on cross-level skew alone (setup and hold pass) |
+| CI (`.ci/run`) | 8 passed, 0 failed on a clean clone of 29fc30e at NUM_CORES=4, in 13.5 minutes beside T19's detailed routing |
 
 ## Release 1.0
 
@@ -101,20 +107,29 @@ were started (`runs/release.rst`):
 | R2 | 0e05767 | stopped in the partition's detailed routing, to leave the cores to R3 |
 | R3 | 499990e | flow of both levels complete in 5 hours (partition as P10, top T18); partition under `signoff run --release`: SIGNOFF PASS (29 passed); top: fails the clocks check (clock slew at TT, 63.2 ps on 8 pins); its `make signoff` steps after the flow were still running when this was written |
 
+T19 is no release run: both levels were built by `make partition` and
+`make top` from an empty build folder, and the sign-off command and the
+own checks were run on them by hand, from the sources of f1ea02b.
+
 Open, each with its figure and cause in `signoff/pending`:
 
-- Top, clocks: clock slew at TT 63.2 ps against 60 ps on 8 relay station
-  clock pins, whose leaf buffer stands 20 to 41 um from its registers in
-  the middle channel (T18).
-- Own check, cross-level skew: up to 34.3 ps against 30 ps on six paths,
-  all four partitions (T18 on P10).
+- Top, clocks: clock slew at TT 80.7 ps against 60 ps on 18 relay station
+  clock pins, and port register skew 69.7 ps against 55.6 ps on 2 of them,
+  all on the leaf `clkbuf_leaf_27_clk_regs` of the tree of ungated
+  registers (T19).
+- Own check, cross-level skew: up to 57.1 ps against 30 ps, partitions 2
+  and 3 against the relay station's registers (T19 on P10).
 
 The hand-off views (`make handoff`) and the pin-order files are built by
 make from the final databases; no release run has recorded them yet.
 
 ## RTL Freeze
 
-The RTL of both levels is frozen at commit 2972d8c. The last changes before
+The RTL of both levels is frozen at commit 2972d8c, and the top's RTL has
+changed once since, at cb5e4c2: the crossing between the core registers
+and the APB registers, for two faults that the testbench's short core
+reset and its skewed read at a core reset show (`runs/crossing.rst`). The
+partition's RTL and netlist are unchanged. The last changes before
 the freeze came from a second review of the plan (review rows R22 to R25:
 the APB registers now take their reset through a two-flop synchronizer)
 and from placement run T6 (`apb_pready` comes from its register alone).
@@ -137,6 +152,7 @@ protocol models.
 | `make ci-place` | Setup, partition synthesis, floorplan and global placement, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. |
 | `make early` | `signoff run --early` on both levels. |
 | `make check-targets`, `make check-no-256x64`, `make check-faults` | The project's floorplan and scan target check, the 256x64 search, and each of them failing once on its bad input in `tests/cases/`. |
+| `make crossing-skew`, `make crossing-skew-fault` | The testbench's read at a core reset with `core_ready` or `read_ack` late at the APB side's synchronizer by up to 1.1 ns (`doc/verification.rst`, section 4.2), and the same check failing on the crossing as it stood before cb5e4c2. |
 | `make flow` | Both levels from the RTL to GDS: synthesis, scan, floorplan, power grid, placement, clock tree, routing, the top's ECO, fill, GDS and the partition's views. |
 | `make signoff` | `make flow`, then the sign-off command on both levels, `make handoff` and the project's own checks (`own-checks`): target script on the placed and routed databases, 256x64 search, scan shift, four-state, flat timing, pin orders, and the bad inputs of each. It takes hours and runs outside CI. |
 | `make scan-shift`, `make four-state`, `make flat-timing`, `make own-faults` | The project's own checks on the sign-off command's final netlists and parasitics. |
@@ -159,4 +175,4 @@ stage is redone when the content of its inputs changes.
 | `doc/verification.rst` | The testbench, its runs and figures. |
 | `doc/integration.rst` | Integration notes, as a datasheet: outline, pin orders, port budgets, clocks, resets, scan, power, hand-off views and known weaknesses. |
 | `doc/pins/` | Pin-order files for the north, south and west neighbours, generated by `make pin-orders`. |
-| `runs/` | The runs table, the records of runs that decided something (`closure.rst` for P10, T16 and T17), the sign-off figures (`signoff.csv`) and the layout pictures. |
+| `runs/` | The runs table, the records of runs that decided something (`closure.rst` for P10 and T16 to T19, `crossing.rst` for the APB crossing change), the sign-off figures (`signoff.csv`) and the layout pictures. |
