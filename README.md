@@ -52,7 +52,7 @@ port register skew on 2 of them (69.7 ps against 55.6 ps).
 | Channels | at most 10 um | 9.98, 9.94, 9.94 um | T19 |
 | Layers | partition M1-M5, top M1-M7, power M8-M9 | partition routed on M2-M5; top on M2-M7 with its grid on M8-M9 | P10; T17 |
 | Static IR drop at SS | 0.4% partition, 1.6% top | partition 0.19%; top 1.03% on VDD and 1.09% on VSS, with each partition at its own 20.75 mW | P10; T19 |
-| 256x64 SRAM | none in any view | none in the built views and the hand-off views | `make check-no-256x64`, `make handoff` |
+| 256x64 SRAM | none in any view | none in the built views and the hand-off views | `make check-no-256x64`, `make handoff` on T19 |
 | One-cycle forward | 1 cycle | 1 | bench, forward |
 | First write of a coarse quad | at most 11 cycles | 7 | bench, latency |
 | Sustained rate at a hold limit of 8 | 16 pixels per cycle | 16.000 | bench, workload |
@@ -90,7 +90,8 @@ sections 12 and 13, gives T19 and the next steps.
 | Mutants | partition 28 of 30 and 18 of 20 caught; top 29 of 30 and 20 of 20; both pass |
 | Partition | routed, GDS, SIGNOFF PASS (P10, rebuilt under T19) |
 | Top | routed, GDS, sign-off fails clocks: clock slew at TT on 18 pins and port skew on 2 registers (T19) |
-| Own checks on T19 | targets at placement and routing, 256x64 search, scan shift, four-state and their bad inputs pass; flat timing fails on cross-level skew alone (setup and hold pass) |
+| Own checks on T19 | targets at placement and routing, 256x64 search, scan shift, four-state, pin orders and their bad inputs pass; flat timing fails on cross-level skew alone (setup and hold pass) |
+| Hand-off views of T19 | `make handoff`: HANDOFF PASS, 61 checks passed |
 | CI (`.ci/run`) | 8 passed, 0 failed on a clean clone of 29fc30e at NUM_CORES=4, in 13.5 minutes beside T19's detailed routing |
 
 ## Release 1.0
@@ -121,7 +122,9 @@ Open, each with its figure and cause in `signoff/pending`:
   and 3 against the relay station's registers (T19 on P10).
 
 The hand-off views (`make handoff`) and the pin-order files are built by
-make from the final databases; no release run has recorded them yet.
+make from the final databases. On T19 `make handoff` gives HANDOFF PASS
+(61 checks) and the pin-order files match `doc/pins`; no release run has
+recorded them yet.
 
 ## RTL Freeze
 
