@@ -92,7 +92,7 @@ sections 12 and 13, gives T19 and the next steps.
 | Top | routed, GDS, sign-off fails clocks: clock slew at TT on 18 pins and port skew on 2 registers (T19) |
 | Own checks on T19 | targets at placement and routing, 256x64 search, scan shift, four-state, pin orders and their bad inputs pass; flat timing fails on cross-level skew alone (setup and hold pass) |
 | Hand-off views of T19 | `make handoff`: HANDOFF PASS, 61 checks passed |
-| CI (`.ci/run`) | 8 passed, 0 failed on a clean clone of 29fc30e at NUM_CORES=4, in 13.5 minutes beside T19's detailed routing |
+| CI (`.ci/run`) | 8 passed, 0 failed on a clean clone of 993628c at NUM_CORES=8, in 13.8 minutes (29fc30e: the same at NUM_CORES=4, 13.5 minutes beside T19's detailed routing) |
 
 ## Release 1.0
 
