@@ -316,8 +316,8 @@ Event               Ports                         Behaviour
 ``rst_n`` released  ``quad_ready``, ``STATUS``    rise once every partition has swept and
                     bit 0                         every link credit is back, and a quad
                                                   offered then is accepted in that cycle,
-                                                  under the hold limit in ``CONTROL`` when
-                                                  ``pclk`` runs
+                                                  under the hold limit that the interface
+                                                  specification, section 7.2, gives
 ``presetn`` low     ``apb_pready``                low from the second or third ``pclk``
                                                   edge, when all APB registers take their
                                                   reset together, until the release has

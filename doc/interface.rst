@@ -311,8 +311,10 @@ traffic running with the last hold limit that reached the core. A
 may still be sent. The core then ends with the last hold limit that reached
 it or with the written one, and never with a mix of the two values' bits.
 
-The core needs no ``pclk``. Until ``presetn`` has been applied with ``pclk``
-running, its hold limit can be any value from 1 to ``HOLD_DEPTH``.
+The core needs no ``pclk``. Its hold limit can be any value from 1 to
+``HOLD_DEPTH`` until ``CONTROL`` is written, or until ``rst_n`` is released at
+least four ``pclk`` cycles after ``presetn`` has been asserted with ``pclk``
+running.
 
 8. Partition Ports
 ==================

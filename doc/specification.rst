@@ -585,10 +585,10 @@ after every write and while the core asks for it. The core raises that
 request at every core reset and holds it until it takes a copy, so the APB
 side sees it however short the reset. With ``pclk`` running and ``presetn``
 high, the copy reaches the core within about ten ``pclk`` cycles of the
-reset's assertion, well before the 128-cycle sweep ends and ``quad_ready``
-rises. The core's copy resets to ``HOLD_DEPTH`` (16). It drives partitions 0
-and 1 directly and partitions 2 and 3 one cycle later, through the relay
-register.
+reset's assertion, or within three ``clk`` cycles of its release if the reset
+lasts longer, well before the 128-cycle sweep ends and ``quad_ready`` rises.
+The core's copy resets to ``HOLD_DEPTH`` (16). It drives partitions 0 and 1
+directly and partitions 2 and 3 one cycle later, through the relay register.
 
 ``QUAD_COUNT`` and the reserved-rate field of ``ERROR_COUNT`` count a quad
 when it leaves the input stage, ``REL_COUNT`` counts ``rel_valid``, and

@@ -103,7 +103,7 @@ high by an APB reset (``CORE_OPEN``) is not reached by the bench.
 ==============
 
 - A ``pclk`` much slower than rated. The hold limit copy reaches the core
-  within about ten ``pclk`` cycles (100 ns) of the reset's assertion, and
+  within about ten ``pclk`` cycles (100 ns) of a short reset's assertion, and
   ``quad_ready`` rises 136 ``clk`` cycles (151 ns) after the release.
 - Metastable resolution of one synchronizer bit at a later edge, other than
   through the skews above.
