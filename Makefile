@@ -259,7 +259,7 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/global_place.odb $(call stamp_of,$(TOP)_place)
 # Clock tree to GDS
 # ----------------------------------------------------------------------------
 
-$(eval $(call stamp,$(TOP)_cts,flow/$(TOP)/clock.tcl flow/$(TOP)/clock_balance.tcl flow/lib/scan_reorder.tcl flow/lib/region_members.tcl flow/$(TOP)/pre_clock.tcl flow/$(TOP)/clock_gate_split.tcl flow/lib/clock_gates.tcl flow/lib/legalize_reach.tcl $(TOP_SDC)))
+$(eval $(call stamp,$(TOP)_cts,flow/$(TOP)/clock.tcl flow/$(TOP)/clock_balance.tcl flow/lib/scan_reorder.tcl flow/lib/region_members.tcl flow/$(TOP)/pre_clock.tcl flow/$(TOP)/clock_gate_split.tcl flow/$(TOP)/region_clock.tcl flow/$(TOP)/clock_leaves.tcl flow/$(TOP)/clock_delays.tcl flow/lib/clock_gates.tcl flow/lib/legalize_reach.tcl $(TOP_SDC)))
 $(eval $(call stamp,$(TOP)_route,$(ROUTE_TCL) flow/$(TOP)/pre_route.tcl flow/$(TOP)/global_route.tcl flow/$(TOP)/scan_enable_split.tcl flow/lib/legalize_reach.tcl flow/lib/region_members.tcl))
 
 top-cts: $(TOP_DIR)/cts.odb

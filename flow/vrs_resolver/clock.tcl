@@ -11,6 +11,14 @@ set ::clock_tree_built 1
 read_sdc constraints/$::env(DESIGN_NAME).sdc
 estimate_parasitics -placement
 
+# The tree builder's delay buffers out (flow/vrs_resolver/clock_delays.tcl)
+source flow/vrs_resolver/clock_delays.tcl
+
+# Leaves next to their registers (flow/vrs_resolver/clock_leaves.tcl)
+source flow/vrs_resolver/clock_leaves.tcl
+clock_leaves::run
+estimate_parasitics -placement
+
 # ----------------------------------------------------------------------------
 # Partition clock pins
 # ----------------------------------------------------------------------------
@@ -22,7 +30,12 @@ estimate_parasitics -placement
 # after the top's at FF (T15). No row lies over a partition, so the buffer
 # stands at the top of a channel: partitions 0 and 1 share the first, 2 and
 # 3 the last. The middle channel is left to the relay station, where
-# legalization moved such buffers 10 to 35 um down.
+# legalization moved such buffers 10 to 35 um down. Each of these buffers,
+# and the root repeater below, takes the free spot nearest its place before
+# the cells around it are legalized (clock_leaves::place_first): left to
+# legalization, the repeater went 38 um down the middle channel, behind
+# 204.5 ps of slew at SS (tree stage, at placement parasitics).
+clock_leaves::prepare
 set block [ord::get_db_block]
 set pin_buffers {}
 set partitions {}
@@ -68,6 +81,9 @@ foreach entry [lsort -integer -index 0 $partitions] index {0 1 2 3} {
   $input disconnect
   $input connect $root
   lappend pin_buffers $buffer
+  if { [clock_leaves::place_first $buffer [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]] eq "" } {
+    utl::error FLW 989 "No free spot for [$buffer getName] near ($x, $y)."
+  }
 }
 
 # The root buffer stands in the first channel, and its net ran 205 um
@@ -93,9 +109,82 @@ if { [llength $far] > 0 } {
   set y [expr { [ord::dbu_to_microns [$p1 yMax]] - 2.0 }]
   insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins $far -location [list $x $y] \
     -buffer_name clkbuf_root_east -net_name clknet_root_east
+  # The repeater's net, whatever number insert_buffer added to its name
+  # (partition 3's pin buffer, the easternmost, is always among the far)
+  set root_east [[[lindex $pin_buffers end] findITerm A] getNet]
+  if { $root_east == $root } {
+    utl::error FLW 988 "Partition 3's pin buffer is not behind the root repeater."
+  }
+  foreach iterm [$root_east getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set repeater [$iterm getInst]
+    }
+  }
+  if { [clock_leaves::place_first $repeater [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]] eq "" } {
+    utl::error FLW 989 "No free spot for [$repeater getName] near ($x, $y)."
+  }
   utl::info FLW 978 "Root repeater for [llength $far] partition pin buffers at ($x, $y)."
 }
 estimate_parasitics -placement
+
+# The relay station's ungated registers have a root of their own in the
+# middle channel (flow/vrs_resolver/region_clock.tcl). The tree builder fed
+# it from a leaf of the ungated registers' tree, with delay cells in front
+# for its latency balance. It takes its clock from the root repeater at the
+# north end of the same channel instead, or from the root where there is
+# none; the branch balance then sets its delay, and the cells left with no
+# load go.
+proc feed_from { buffer net } {
+  set input [$buffer findITerm A]
+  set old [$input getNet]
+  set driver ""
+  foreach iterm [$old getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    }
+  }
+  $input disconnect
+  $input connect $net
+  estimate_parasitics -placement
+  set removed 0
+  while { $driver ne "" } {
+    set inst [$driver getInst]
+    set out_net [$driver getNet]
+    if { [llength [$out_net getITerms]] > 1 || [llength [$out_net getBTerms]] > 0 } {
+      break
+    }
+    set next ""
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+        foreach other [[$iterm getNet] getITerms] {
+          if { [$other isOutputSignal] } {
+            set next $other
+          }
+        }
+      }
+    }
+    set name [$inst getName]
+    set net_name [$out_net getName]
+    delete_instance [get_cells $name]
+    delete_net [get_nets $net_name]
+    estimate_parasitics -placement
+    incr removed
+    set driver $next
+  }
+  return $removed
+}
+foreach region [$block getRegions] {
+  set buffer [$block findInst clkbuf_[$region getName]]
+  if { $buffer == "NULL" } {
+    continue
+  }
+  set feed $root
+  if { [info exists root_east] } {
+    set feed $root_east
+  }
+  set removed [feed_from $buffer $feed]
+  utl::info FLW 987 "[$buffer getName] fed from [$feed getName]; $removed cells left without a load removed."
+}
 
 # ----------------------------------------------------------------------------
 # Branch balance

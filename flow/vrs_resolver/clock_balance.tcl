@@ -22,13 +22,25 @@
 # Branches below a changed one wait for the next round's measurement, and
 # the rounds end when nothing changes or after the last one.
 #
-# The target is the mean arrival of the partitions' flops, since most of the
-# top's data paths start or end in a partition.
+# The target is the latest arrival of a partition's flops, since most of the
+# top's data paths start or end in a partition, and a branch can be delayed
+# to any arrival but advanced only by the levels above it. Partitions 2 and 3
+# take their clock through the root repeater, about 65 ps after 0 and 1.
+# With the mean of the four as the target (T19 and before), 0 and 1 were
+# delayed past it while 2 and 3 stayed later still, and at the tree stage of
+# cb5e4c2's RTL the relay station's registers arrived 30 to 52 ps before
+# partitions 2 and 3, whose paths they start and end, against 30 ps of
+# cross-level skew allowed.
+#
+# A branch 20 ps or more before the target gets delay cells (25 ps until
+# T19), so that no branch is left further early than the smallest delay
+# cell.
 
 namespace eval clock_balance {
-  variable early   25.0 ;# ps: a branch this much before the target moves
+  variable early   20.0 ;# ps: a branch this much before the target moves
   variable late    20.0 ;# ps: no sink is pushed further past the target
   variable rounds  16
+  variable reach   50.0 ;# um from a branch's input to a driver it may move to
   variable cells   {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L}
   variable delays  {60.0 45.0 32.0 20.0} ;# ps at SS, light load
   variable counter 0
@@ -117,11 +129,37 @@ proc clock_balance::clock_input { inst } {
 # branch 106 um away left an ICGx1 and an HB2xp67 with 448 ps and 285 ps of
 # slew at SS at global route, and the branch's registers 200 ps late
 # (run T13).
+#
+# A branch also moves only onto a net whose driver is at least as strong as
+# its present one. On the tree stage of the RTL of cb5e4c2, moved onto the
+# net of the BUFx5 that repair put on the clock port's wire, the root
+# repeater of partitions 2 and 3 and six other branches shared that buffer,
+# and the repeater's input read 204.5 ps of slew at SS, 75 ps of arrival
+# after partitions 0 and 1.
+proc clock_balance::strength { inst } {
+  if { [regexp {^BUFx(\d+)} [[$inst getMaster] getName] -> size] } {
+    return $size
+  }
+  return 0
+}
+
+#
+# And it moves only onto a net whose driver stands within `reach` of the
+# branch's input: bypassing the root repeater of partitions 2 and 3, their
+# pin buffers took the root's net 230 um away, with 406 ps of slew at SS.
+proc clock_balance::distance { a b } {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [ord::dbu_to_microns [expr { abs($ax - $bx) + abs($ay - $by) }]]
+}
+
 proc clock_balance::bypass_choice { input allowance } {
+  variable reach
   set driver [driver $input]
   if { $driver eq "" } {
     return [list "" 0]
   }
+  set floor [strength [$driver getInst]]
   set here [pin_arrival [iterm_name $driver]]
   set best [list "" 0]
   while { 1 } {
@@ -138,7 +176,9 @@ proc clock_balance::bypass_choice { input allowance } {
       break
     }
     set up_driver [driver $above]
-    if { $up_driver eq "" || ![regexp {^BUF} [[[$up_driver getInst] getMaster] getName]] } {
+    if { $up_driver eq "" || ![regexp {^BUF} [[[$up_driver getInst] getMaster] getName]]
+         || [strength [$up_driver getInst]] < $floor
+         || [distance [$up_driver getInst] [$input getInst]] > $reach } {
       break
     }
     set best [list [$above getNet] $saved]
@@ -174,7 +214,7 @@ proc clock_balance::round { target partition_latency } {
     if { [[[$iterm getInst] getMaster] isBlock] } {
       continue
     }
-    lappend sinks [list $iterm [arrival_of $pin]]
+    lappend sinks [list $iterm [arrival_of $pin] 0]
   }
   foreach inst [$block getInsts] {
     if { ![[$inst getMaster] isBlock] } {
@@ -185,10 +225,12 @@ proc clock_balance::round { target partition_latency } {
       utl::error FLW 947 "Macro [$inst getName] has no connected clk pin."
     }
     set value [pin_arrival [iterm_name $iterm]]
+    set partition 0
     if { [[$inst getMaster] getName] eq "vrs_partition" } {
       set value [expr { $value + $partition_latency }]
+      set partition 1
     }
-    lappend sinks [list $iterm $value]
+    lappend sinks [list $iterm $value $partition]
   }
 
   # Walk each sink up the tree; every tree cell collects its sinks' range
@@ -198,8 +240,9 @@ proc clock_balance::round { target partition_latency } {
   array set children {}
   array set node {}
   array set is_root {}
+  array set covers {}
   foreach sink $sinks {
-    lassign $sink iterm value
+    lassign $sink iterm value partition
     set here ""
     set driver [driver $iterm]
     while { $driver ne "" } {
@@ -209,6 +252,9 @@ proc clock_balance::round { target partition_latency } {
         break
       }
       set key [$inst getName]
+      if { $partition } {
+        set covers($key) 1
+      }
       if { ![info exists low($key)] } {
         set low($key) $value
         set high($key) $value
@@ -246,7 +292,11 @@ proc clock_balance::round { target partition_latency } {
     set need [expr { $target - ($low($key) + $shift) }]
     set excess [expr { $low($key) + $shift - ($target + $late) }]
     if { $need >= $early } {
-      set room [expr { $target + $late - ($high($key) + $shift) }]
+      # No partition is pushed past the target: delaying the branch that
+      # holds the latest one, the tree's root, moved the whole tree 20 ps
+      # later, partitions included, at the tree stage of cb5e4c2's RTL.
+      set allowed [expr { [info exists covers($key)] ? 0.0 : $late }]
+      set room [expr { $target + $allowed - ($high($key) + $shift) }]
       set move [expr { min($need, $room) }]
       if { $move >= [lindex $delays end] } {
         lappend moves [list $key $move]
@@ -334,7 +384,7 @@ proc clock_balance::run { lib_file } {
   if { [llength $values] != 4 } {
     utl::error FLW 943 "Expected 4 partitions, found [llength $values]."
   }
-  set target [expr { [tcl::mathop::+ {*}$values] / 4.0 }]
+  set target [tcl::mathfunc::max {*}$values]
   utl::info FLW 944 [format "Clock balance: partition view latency %.1f ps, target %.1f ps." \
                        $latency $target]
   set total 0

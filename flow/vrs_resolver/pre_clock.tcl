@@ -17,3 +17,8 @@ source flow/lib/clock_gates.tcl
 # (flow/vrs_resolver/clock_gate_split.tcl); the copies are new cells, so the
 # tree stage's legalization places them.
 source flow/vrs_resolver/clock_gate_split.tcl
+
+# A root of its own for the relay station's ungated registers
+# (flow/vrs_resolver/region_clock.tcl), also a new cell
+source flow/vrs_resolver/region_clock.tcl
+
