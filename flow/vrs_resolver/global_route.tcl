@@ -55,6 +55,38 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
 # slew at SS on the extraction.
 unset_dont_use [get_lib_cells {SDFHx2_* SDFHx3_* SDFHx4_*}]
 
+# Registers of a region keep their size in this stage. The middle channel
+# is 84% full after the tree, and the first attempt of T20 stopped in its
+# second round's legalization on a relay station register that found no
+# site in the region (DPL-0017) after the repairs had resized 48 cells.
+# Before each legalization, a region register that a repair resized gets
+# its master back (a dont_touch flag would also bar the buffers that the
+# repairs put on its pins, ODB-0370).
+set ::region_registers {}
+foreach region [[ord::get_db_block] getRegions] {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      if { [$inst findITerm CLK] != "NULL" && ![string match ICG* [[$inst getMaster] getName]] } {
+        lappend ::region_registers [list $inst [$inst getMaster]]
+      }
+    }
+  }
+}
+utl::info FLW 992 "Region registers kept at their size: [llength $::region_registers]."
+rename detailed_placement detailed_placement_sized
+proc detailed_placement { args } {
+  set restored 0
+  foreach entry $::region_registers {
+    lassign $entry inst master
+    if { [$inst getMaster] ne $master } {
+      $inst swapMaster $master
+      incr restored
+    }
+  }
+  utl::info FLW 993 "Region registers given their size back: $restored."
+  detailed_placement_sized {*}$args
+}
+
 # Signals on M2 to M7 and clock nets on M4 to M7, whose resistance the tree
 # was built with (flow/vrs_resolver/setup.tcl). The platform's 25% reserve
 # on every layer, but 10% on M6, the only layer over the partitions for
