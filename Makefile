@@ -65,6 +65,7 @@ FLOORPLAN_TCL := flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/scan_replace.
 GLOBAL_TCL    := flow/lib/scan.tcl flow/lib/scan_stitch.tcl
 PLACE_TCL     := flow/lib/place_repair.tcl flow/lib/place_legal_repair.tcl
 ROUTE_TCL     := flow/lib/route_constraints.tcl
+LEGAL_TCL     := flow/lib/legalize_reach.tcl flow/lib/region_members.tcl
 
 # Layout picture of a level at a stage, drawn headless
 picture = QT_QPA_PLATFORM=offscreen LEVEL=$(1) STAGE=$(2) openroad -no_init -exit flow/lib/picture.tcl \
@@ -288,7 +289,7 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/grt.odb
 # keeps the routed one.
 $(eval $(call stamp,$(TOP)_swap,flow/$(TOP)/eco.tcl flow/$(TOP)/swap.tcl flow/$(TOP)/apply_swaps.tcl))
 
-top-eco: $(TOP_DIR)/swap.odb
+top-eco: $(TOP_DIR)/eco.odb
 
 $(TOP_DIR)/swap.odb: $(TOP_DIR)/route.odb $(call stamp_of,$(TOP)_swap)
 	cp $(TOP_DIR)/route.odb $(TOP_RES)/5_route.odb
@@ -297,10 +298,20 @@ $(TOP_DIR)/swap.odb: $(TOP_DIR)/route.odb $(call stamp_of,$(TOP)_swap)
 	$(call orfs_late,$(TOP)) run RUN_SCRIPT=flow/$(TOP)/apply_swaps.tcl RUN_LOG_NAME_STEM=5_5_apply_swaps
 	cp $(TOP_RES)/5_5_swap.odb $@
 
+# Then the slews and hold misses that the swaps leave: SLVT drivers, the
+# resizer's repairs on the same extraction, legalization of the changed
+# cells alone and routing of the changed nets alone (eco_route.tcl).
+$(eval $(call stamp,$(TOP)_eco_route,flow/$(TOP)/eco_route.tcl $(LEGAL_TCL)))
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/swap.odb $(call stamp_of,$(TOP)_eco_route)
+	cp $(TOP_DIR)/swap.odb $(TOP_RES)/5_5_swap.odb
+	$(call orfs_late,$(TOP)) CORNERS='slow fast typical' run RUN_SCRIPT=flow/$(TOP)/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route
+	cp $(TOP_RES)/5_6_eco_route.odb $@
+
 top-final: $(TOP_DIR)/final.odb
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/swap.odb $(PART_DIR)/final.odb
-	cp $(TOP_DIR)/swap.odb $(TOP_RES)/5_route.odb
+$(TOP_DIR)/final.odb: $(TOP_DIR)/eco.odb $(PART_DIR)/final.odb
+	cp $(TOP_DIR)/eco.odb $(TOP_RES)/5_route.odb
 	$(call orfs_late,$(TOP)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(TOP_RES)/6_final.odb $@
 
