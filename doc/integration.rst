@@ -20,7 +20,7 @@ ports and transfer rules are given in the interface specification, and the
 architecture, floorplan and budgets in the specification. Figures name the
 run that made them, T15 for the top and P9 for the partition in sections 1
 to 9, the last pair that both gave SIGNOFF PASS. Section 10 gives the
-state of Release 1.0 and the figures of the latest top, T18 on P10,
+state of Release 1.0 and the figures of the latest top, T20 on P10,
 which is not signed off.
 
 The block is a strip 500 um long from west to east and 100 um high
@@ -204,8 +204,11 @@ Since T16 each partition's clock pin has a buffer of its own, and the
 partition's tree one root at its pin; since T17 those buffers take the
 top's root net, and the top's clock gates have a copy in each region that
 they serve; since T18 the pin buffers of partitions 2 and 3 take it
-through a repeater. The figures below are those of T15, signed off on P9;
-section 10 gives T18's, and the specification, section 11, T17's arrivals
+through a repeater; since T20 the relay station's ungated registers have a
+root of their own in the middle channel, every leaf stands next to its
+registers, and the branch balance aims at the latest partition's flops.
+The figures below are those of T15, signed off on P9;
+section 10 gives T20's, and the specification, section 11, T17's arrivals
 and cross-level skew.
 
 The sign-off command's reports give the mean arrival at each level's own
@@ -543,32 +546,34 @@ judged.
 
 Release 1.0 is not made: no clean ``make signoff`` has yet ended in SIGNOFF
 PASS at both levels (``runs/release.rst``). The latest build of both levels
-is T19 on P10, with the top's RTL of cb5e4c2: its partition gives SIGNOFF
-PASS with P10's figures, and its top is not signed off. T19's figures
-differ from those of sections 3 and 4 as below (sign-off command,
-functional mode, unless the flat session is named).
+is T20 on P10, with the top's RTL of cb5e4c2. Its partition gives SIGNOFF
+PASS with P10's figures, and its top is not signed off. T20's figures
+differ from those of sections 3 and 4 as below. They are the sign-off
+command's in functional mode, on the routed top after the threshold-voltage
+swaps, unless the flat session is named.
 
 =====================================  ===========================================
-Figure                                 T19 on P10
+Figure                                 T20 on P10
 =====================================  ===========================================
-setup slack at SS                      +9.3 ps
-hold slack at FF                       +0.038 ps
-``clk`` mean arrival at the top's      464.7 / 288.4 ps (flat session)
+setup slack at SS                      +12.4 ps
+hold slack at FF                       -5.70 ps on 5 scan inputs of ``u_table``
+                                       (open)
+``clk`` mean arrival at the top's      509.0 / 312.4 ps (flat session)
 registers, SS / FF
-partitions' flops, mean late arrival   468.1, 462.0, 486.7 and 480.3 ps for
+partitions' flops, mean late arrival   492.4, 498.4, 494.8 and 496.3 ps for
 at SS (flat session)                   ``u_part0`` to ``u_part3``
-clock skew across partition pins       up to +57.10 and -42.33 ps at partitions 2
-(flat session)                         and 3 (open, against 30 ps)
-clock slew at TT                       80.7 ps on 18 relay station clock pins,
-                                       against 60 ps (open)
-port registers from the mean arrival   69.7 ps at SS on 2 relay station
-                                       registers, against 55.6 ps (open)
-pins over the 320 ps slew limit        none
+partitions' flops, mean late arrival   302.9, 308.0, 325.9 and 326.7 ps
+at FF (flat session)
+clock skew across partition pins       up to +56.39 and -42.58 ps at FF (open,
+(flat session)                         against 30 ps)
+clock slew at TT                       39.2 ps
+port registers from the mean arrival   45.0 ps at FF, 43.1 ps at SS
+pins over the 320 ps slew limit        54 at SS, up to 390.8 ps (open)
 static IR drop at SS                   1.03% of VDD, 1.09% on VSS
-power at SS, workload                  94.3 mW, each partition at 20.75 mW
+power at SS, workload                  93.96 mW, each partition at 20.75 mW
 =====================================  ===========================================
 
-The open items are listed in ``signoff/pending`` with their causes. The
-clock slew and port skew misses lie on one leaf of the top's tree of
-ungated registers, in the middle channel, and the cross-level skew misses
-at partitions 2 and 3 end on relay station registers.
+The open items are listed in ``signoff/pending`` with their causes. Most
+of the slew misses lie on nets that relay station registers drive across
+partition 1. The cross-level skew misses are widest at FF, where
+partitions 2 and 3 arrive 18 to 23 ps after partitions 0 and 1.

@@ -65,7 +65,13 @@ flow of 499990e, on P10 rebuilt; its sign-off hold is +0.038 ps, and it
 fails the clocks check on the relay station's ungated registers (clock
 slew at TT 80.7 ps on 18 pins, port skew 69.7 ps at SS on 2 port
 registers) (``closure.rst``, section 12). Its router and the DRC deck
-left no judged violation.
+left no judged violation. T20 is the top of the same RTL with the tree
+stage of 08bd665 and the global route stage of fb157bf (``closure.rst``,
+section 14). Its clocks pass (clock slew at TT 39.2 ps, port registers
+within 45.0 ps). Its sign-off row is the routed database after the
+swaps. That database fails hold (-5.70 ps at FF on 5 scan inputs) and
+electrical (54 pins over the slew limit, up to 390.8 ps) and passes the
+rest.
 
 =====  =========  ============  ========  ========  =======  ========  =====  ========
 Run    Level      Stage         WNS ps    TNS ps    Hold ps  Overflow  DRC    Area um2
@@ -109,6 +115,8 @@ T18    top        global route  +32.8     0         +15.0    0         --     --
 T18    top        sign-off      +31.6     0         +1.2     0         --     3,855.1
 T19    top        global route  +32.8     0         +15.0    0         --     --
 T19    top        sign-off      +9.3      0         +0.0     0         0      3,835.6
+T20    top        global route  +22.4     0         +15.0    0         --     --
+T20    top        sign-off      +12.4     0         -5.7     0         0      3,814.2
 =====  =========  ============  ========  ========  =======  ========  =====  ========
 
 S1 to S3 and S5 have hold-queue depths of 12, 8, 16 and 16. Synthesis areas

@@ -17,7 +17,7 @@ partition, because the memory release withdraws the 256x64 SRAM.
 
 ![Top after routing](runs/vrs_resolver_final.png)
 
-The picture shows the routed top of run T19, its cells without wires or
+The picture shows the routed top of run T20, its cells without wires or
 fill: the top region with the completion table's two SRAMs at its east
 side, the four partitions, and the relay station filling the middle
 channel. The partition's own picture is `runs/vrs_partition_final.png`.
@@ -28,57 +28,62 @@ The table below holds each target against its measured figure, with the
 run and the commit of the flow that made it. Timing figures are the
 sign-off command's, with extracted parasitics, 5% OCV and 10% on the
 typical-only SRAM views. The partition's figures come from run P10 (flow
-of cea8096), which the clean run R3 and the build of T19 rebuilt with the
-same figures, and the top's from run T19 (RTL of cb5e4c2, flow of
-499990e), where it measured them; rows that name T17 (flow of 286f1b9)
-were not measured again since. T19 is not signed off: it misses the clock
-slew limit at TT on 18 relay station pins (80.7 ps against 60 ps) and the
-port register skew on 2 of them (69.7 ps against 55.6 ps).
+of cea8096), which the clean run R3 and the builds of T19 and T20 rebuilt
+with the same figures. The top's come from run T20 (RTL of cb5e4c2, flow
+of fb157bf), on its routed database after the threshold-voltage swaps,
+where it measured them. Rows that name T19 or T17 were not measured
+again since. T20 is not signed off. It passes both clock limits and
+misses hold at FF by 5.70 ps on 5 scan inputs, and the slew limit on 54
+pins (up to 390.8 ps against 320 ps).
 
 | Target | Required | Measured | Run, flow commit |
 | --- | --- | --- | --- |
-| Core clock at SS, 33 ps uncertainty | 900 MHz, WNS >= 0 | partition +12.2 ps; top +9.3 ps (T18 +31.6 ps) | P10 cea8096; T19 499990e |
-| Hold at FF, 8 ps uncertainty | >= 0 | partition +4.4 ps; top +0.038 ps (T18 +1.2 ps) | P10; T19 |
-| Port registers from the mean clock arrival | at most 55.6 ps (5%) | top 69.7 ps at SS on 2 of 644 port registers of the relay station (miss; T18 passed) | T19 |
-| Clock slew at TT | at most 60 ps | partition 57.3 ps; top 80.7 ps on 18 relay station clock pins (miss; T18 63.2 ps on 8) | P10; T19 |
-| Slew at SS | at most 320 ps | top: no pin over | T19 |
-| Cross-level clock skew (own check) | at most 30 ps | up to 57.1 ps, partitions 2 and 3 against the relay station (miss; T18 34.3 ps) | T19 on P10 |
-| Flat timing (own check) | setup and hold >= 0 | setup +9.32 ps at SS; hold +0.04 ps at FF, both modes | T19 on P10 |
+| Core clock at SS, 33 ps uncertainty | 900 MHz, WNS >= 0 | partition +12.2 ps; top +12.4 ps | P10 cea8096; T20 fb157bf |
+| Hold at FF, 8 ps uncertainty | >= 0 | partition +4.4 ps; top -5.70 ps on 5 scan inputs of `u_table` (miss; T19 +0.038 ps) | P10; T20 |
+| Port registers from the mean clock arrival | at most 55.6 ps (5%) | top 45.0 ps at FF, 43.1 ps at SS (T19 69.7 ps) | T20 |
+| Clock slew at TT | at most 60 ps | partition 57.3 ps; top 39.2 ps (T19 80.7 ps, T18 63.2 ps) | P10; T20 |
+| Slew at SS | at most 320 ps | top: 54 pins over, up to 390.8 ps, on relay station nets across partition 1 (miss; T19 none) | T20 |
+| Cross-level clock skew (own check) | at most 30 ps | up to +56.4 and -42.6 ps at FF (miss; T19 57.1 ps, T18 34.3 ps) | T20 on P10 |
+| Flat timing (own check) | setup and hold >= 0 | setup +12.44 ps at SS; hold -5.70 ps at FF (miss, as the sign-off command) | T20 on P10 |
 | APB clock | 100 MHz, asynchronous | crossings bounded to 1,111 ps | constraints |
 | Modes | functional and scan shift | both timed at SS, TT and FF | P10; T19 |
 | Scan chains | at most 600 flops, one domain | partition 8, longest 372; top 10 of clk (longest 441) and 1 of pclk (59) | P10; T17 |
 | Partition utilization | 54% +- 3 | 56.0% routed | P10 |
 | Keep-outs | specification, section 9.6 | both levels, placed and routed | P10; T19 |
-| Channels | at most 10 um | 9.98, 9.94, 9.94 um | T19 |
+| Channels | at most 10 um | 9.98, 9.94, 9.94 um | T19 (the floorplan is unchanged in T20) |
 | Layers | partition M1-M5, top M1-M7, power M8-M9 | partition routed on M2-M5; top on M2-M7 with its grid on M8-M9 | P10; T17 |
-| Static IR drop at SS | 0.4% partition, 1.6% top | partition 0.19%; top 1.03% on VDD and 1.09% on VSS, with each partition at its own 20.75 mW | P10; T19 |
+| Static IR drop at SS | 0.4% partition, 1.6% top | partition 0.19%; top 1.03% on VDD and 1.09% on VSS, with each partition at its own 20.75 mW | P10; T20 |
 | 256x64 SRAM | none in any view | none in the built views and the hand-off views | `make check-no-256x64`, `make handoff` on T19 |
 | One-cycle forward | 1 cycle | 1 | bench, forward |
 | First write of a coarse quad | at most 11 cycles | 7 | bench, latency |
 | Sustained rate at a hold limit of 8 | 16 pixels per cycle | 16.000 | bench, workload |
-| Synthesized size | at most 1.5 times the cells setting: 25,500 and 36,000 | partition 8,566; top 20,298 | P10; T19 |
+| Synthesized size | at most 1.5 times the cells setting: 25,500 and 36,000 | partition 8,566; top 20,298 | P10; T19 and T20 |
 | Die area | partition at most 8,845 um2, top at most 50,000 um2 | 8,844.6 um2 and 50,000 um2 | fixed at RTL freeze |
 
-The placed sizes, 9,366 cells in the partition (P10) and 24,492 in the top
-(T19), are given against the plan in the specification, section 2.
+The placed sizes, 9,366 cells in the partition (P10) and 24,395 in the top
+(T20), are given against the plan in the specification, section 2.
 
 ## Status
 
 The RTL is frozen at commit 2972d8c, and the top's RTL changed once since,
 at cb5e4c2 (section RTL Freeze). The partition is signed off: run P10
 gives SIGNOFF PASS on every check of the sign-off command, and so does its
-rebuild under T19 (29 checks passed, with P10's recorded figures). The top
-is not signed off. T19, the top laid out from cb5e4c2's RTL, passes 27
-checks of the sign-off command and fails clocks: clock slew at TT on 18
-relay station clock pins (80.7 ps against 60 ps) and port register skew on
-2 of them (69.7 ps at SS against 55.6 ps), all on one leaf of the tree of
-ungated registers. Its levels check, failed in the full run because the
-partition's own run lay elsewhere, passes when run again with it in place.
-T18 missed the clock slew alone (63.2 ps on 8 pins), so T19 is worse on
-clocks, by a tree that the same flow built differently. The misses stand
-in `signoff/pending` with their figures and causes, next to the
-cross-level skew own check (57.1 ps against 30 ps); `runs/closure.rst`,
-sections 12 and 13, gives T19 and the next steps.
+rebuild under T20 (29 checks passed, with P10's recorded figures). The top
+is not signed off. T20 is the top laid out from cb5e4c2's RTL with a new
+clock tree stage. The relay station's ungated registers have a root of
+their own, every leaf stands next to its registers, and the branch balance
+aims at the latest partition. T20 passes both clock limits (clock slew at
+TT 39.2 ps, port registers within 45.0 ps), which T19 and T18 missed. On
+its routed database after the threshold-voltage swaps, the sign-off
+command passes 27 checks and fails hold at FF (-5.70 ps on 5 scan inputs)
+and the slew limit (54 pins, up to 390.8 ps, on relay station nets across
+partition 1). The clocks check failed there only on T19's rows, which
+`signoff/pending` no longer holds. A new repair stage on the routed
+database, `flow/vrs_resolver/eco_route.tcl` (part of `make top-eco`), is
+meant for those two misses. Its first run on T20 had not ended when this
+was written. The cross-level skew own check misses (+56.4 / -42.6 ps at
+FF against 30 ps, the same as T19). `runs/closure.rst`, section 14,
+gives T20 and its causes, and section 15 the next steps.
 
 | Item | State |
 | --- | --- |
@@ -88,10 +93,11 @@ sections 12 and 13, gives T19 and the next steps.
 | Testbench | 12 of 12 runs pass at both levels; `make crossing-skew` 10 of 10 runs, and its bad input caught |
 | Coverage | partition 100% of lines and branches; top 98.2% of lines and 97.9% of branches |
 | Mutants | partition 28 of 30 and 18 of 20 caught; top 29 of 30 and 20 of 20; both pass |
-| Partition | routed, GDS, SIGNOFF PASS (P10, rebuilt under T19) |
-| Top | routed, GDS, sign-off fails clocks: clock slew at TT on 18 pins and port skew on 2 registers (T19) |
-| Own checks on T19 | targets at placement and routing, 256x64 search, scan shift, four-state, pin orders and their bad inputs pass; flat timing fails on cross-level skew alone (setup and hold pass) |
-| Hand-off views of T19 | `make handoff`: HANDOFF PASS, 61 checks passed |
+| Partition | routed, GDS, SIGNOFF PASS (P10, rebuilt under T20) |
+| Top | T20 routed, GDS; sign-off passes clocks, DRC, LVS and IR and fails hold (-5.70 ps) and slew (54 pins) |
+| Own checks on T20 | flat timing: setup passes, hold and cross-level skew fail; the other own checks were not run on T20 |
+| Own checks on T19 | targets at placement and routing, 256x64 search, scan shift, four-state, pin orders and their bad inputs pass |
+| Hand-off views of T19 | `make handoff`: HANDOFF PASS, 61 checks passed (not run on T20) |
 | CI (`.ci/run`) | 8 passed, 0 failed on a clean clone of 993628c at NUM_CORES=8, in 13.8 minutes (29fc30e: the same at NUM_CORES=4, 13.5 minutes beside T19's detailed routing) |
 
 ## Release 1.0
@@ -108,18 +114,18 @@ were started (`runs/release.rst`):
 | R2 | 0e05767 | stopped in the partition's detailed routing, to leave the cores to R3 |
 | R3 | 499990e | flow of both levels complete in 5 hours (partition as P10, top T18); partition under `signoff run --release`: SIGNOFF PASS (29 passed); top: fails the clocks check (clock slew at TT, 63.2 ps on 8 pins); its `make signoff` steps after the flow were still running when this was written |
 
-T19 is no release run: both levels were built by `make partition` and
-`make top` from an empty build folder, and the sign-off command and the
-own checks were run on them by hand, from the sources of f1ea02b.
+T19 and T20 are no release runs. Both levels were built by `make
+partition` and `make top` from an empty build folder, and the sign-off
+command and the own checks were run on them by hand: T19 from the
+sources of f1ea02b, T20 from those of fb157bf.
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- Top, clocks: clock slew at TT 80.7 ps against 60 ps on 18 relay station
-  clock pins, and port register skew 69.7 ps against 55.6 ps on 2 of them,
-  all on the leaf `clkbuf_leaf_27_clk_regs` of the tree of ungated
-  registers (T19).
-- Own check, cross-level skew: up to 57.1 ps against 30 ps, partitions 2
-  and 3 against the relay station's registers (T19 on P10).
+- Top, hold at FF: -5.70 ps on 5 scan inputs of `u_table` (T20).
+- Top, slew at SS: 54 pins over 320 ps, up to 390.8 ps, mostly on relay
+  station nets across partition 1 (T20).
+- Own check, cross-level skew: up to +56.4 and -42.6 ps against 30 ps at
+  FF (T20 on P10).
 
 The hand-off views (`make handoff`) and the pin-order files are built by
 make from the final databases. On T19 `make handoff` gives HANDOFF PASS
@@ -161,7 +167,7 @@ protocol models.
 | `make scan-shift`, `make four-state`, `make flat-timing`, `make own-faults` | The project's own checks on the sign-off command's final netlists and parasitics. |
 | `make handoff` | The hand-off views of both levels in `build/handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode), each read back, with the 256x64 search and bad inputs; part of `make signoff`. |
 | `make pin-orders`, `make pin-orders-check` | The pin-order files in `doc/pins` from the routed top, and their comparison with the committed files (part of `make signoff`). |
-| `make top-eco` | The ECO of the routed top, part of `make flow`: its own extraction (OpenRCX), threshold-voltage swaps decided on it at SS, TT and FF, and the swapped database, which changes no wire and which the final stage then fills and streams. |
+| `make top-eco` | The ECO of the routed top, part of `make flow`. It runs the flow's own extraction (OpenRCX) and decides threshold-voltage swaps on it at SS, TT and FF, which change no wire. Then `eco_route.tcl` gives SLVT drivers to nets over the slew limit, repairs what is left and the hold misses, legalizes only the changed cells and routes only the changed nets. The final stage fills and streams the result. |
 | `make model` | The two Murphi models (outside CI, about five minutes). |
 
 Build results go to `build/`, which may be a link to a cache folder. Each
@@ -178,4 +184,4 @@ stage is redone when the content of its inputs changes.
 | `doc/verification.rst` | The testbench, its runs and figures. |
 | `doc/integration.rst` | Integration notes, as a datasheet: outline, pin orders, port budgets, clocks, resets, scan, power, hand-off views and known weaknesses. |
 | `doc/pins/` | Pin-order files for the north, south and west neighbours, generated by `make pin-orders`. |
-| `runs/` | The runs table, the records of runs that decided something (`closure.rst` for P10 and T16 to T19, `crossing.rst` for the APB crossing change), the sign-off figures (`signoff.csv`) and the layout pictures. |
+| `runs/` | The runs table, the records of runs that decided something (`closure.rst` for P10 and T16 to T20, `crossing.rst` for the APB crossing change), the sign-off figures (`signoff.csv`) and the layout pictures. |
