@@ -300,13 +300,18 @@ $(TOP_DIR)/swap.odb: $(TOP_DIR)/route.odb $(call stamp_of,$(TOP)_swap)
 
 # Then the slews and hold misses that the swaps leave: SLVT drivers, the
 # resizer's repairs on the same extraction, legalization of the changed
-# cells alone and routing of the changed nets alone (eco_route.tcl).
+# cells alone and routing of the changed nets alone (eco_route.tcl). A
+# result worse than the swapped database is marked rejected, and the
+# swapped database goes on to the final stage.
 $(eval $(call stamp,$(TOP)_eco_route,flow/$(TOP)/eco_route.tcl $(LEGAL_TCL)))
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/swap.odb $(call stamp_of,$(TOP)_eco_route)
 	cp $(TOP_DIR)/swap.odb $(TOP_RES)/5_5_swap.odb
+	rm -f $(TOP_RES)/5_6_eco_route.rejected
 	$(call orfs_late,$(TOP)) CORNERS='slow fast typical' run RUN_SCRIPT=flow/$(TOP)/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route
-	cp $(TOP_RES)/5_6_eco_route.odb $@
+	if [ -e $(TOP_RES)/5_6_eco_route.rejected ]; then \
+	  echo "route ECO rejected: $$(cat $(TOP_RES)/5_6_eco_route.rejected)"; cp $(TOP_DIR)/swap.odb $@; \
+	else cp $(TOP_RES)/5_6_eco_route.odb $@; fi
 
 top-final: $(TOP_DIR)/final.odb
 

@@ -123,7 +123,8 @@ route_as_core -start_incremental
 # ----------------------------------------------------------------------------
 
 set violators [slew_violators]
-utl::info FLW 941 "Pins over the slew limit on the extraction: [llength $violators]."
+set slew_before [llength $violators]
+utl::info FLW 941 "Pins over the slew limit on the extraction: $slew_before."
 set swapped {}
 foreach name $violators {
   set net [get_nets -quiet -of_objects [get_pins $name]]
@@ -154,10 +155,22 @@ report_worst_slack -min
 
 # A 5% margin on slew and capacitance against the detailed router's new
 # wires; hold to +3 ps, the swap stage's target (swap.tcl).
+# The resizer sees the new nets without parasitics (EST-0027: the SPEF
+# covers only the routed nets), so it judges any buffer strong enough. On
+# T20's first run of this stage it put HB1xp67 delay cells on the relay
+# station's nets across partition 1: one drove 28.5 fF at 545 ps of slew,
+# and setup fell from +12.44 to -76.36 ps on the extraction after routing.
+# Its slew repair therefore takes buffers of x4 and stronger only.
+set weak_buffers [get_lib_cells {HB* BUFx2_* BUFx3_*}]
 if { [llength $violators] > 0 } {
+  set_dont_use $weak_buffers
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin 5 -cap_margin 5 -verbose
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+  unset_dont_use $weak_buffers
+  if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
 }
 if { [sta::worst_slack_cmd min] < 3e-12 } {
   repair_timing -hold -hold_margin 3 -skip_pin_swap -skip_gate_cloning -verbose
@@ -246,5 +259,21 @@ puts "After the repairs and routing:"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-set violators [slew_violators]
-utl::info FLW 946 "Pins over the slew limit after routing: [llength $violators]; setup [format %.2f [expr { [sta::worst_slack_cmd max] * 1e12 }]] ps, hold [format %.2f [expr { [sta::worst_slack_cmd min] * 1e12 }]] ps (before the stage: [format %.2f [expr { $setup_before * 1e12 }]] and [format %.2f [expr { $hold_before * 1e12 }]] ps)."
+set violators_after [slew_violators]
+set violators $violators_after
+utl::info FLW 946 "Pins over the slew limit after routing: [llength $violators_after] (before the stage: $slew_before); setup [format %.2f [expr { [sta::worst_slack_cmd max] * 1e12 }]] ps, hold [format %.2f [expr { [sta::worst_slack_cmd min] * 1e12 }]] ps (before the stage: [format %.2f [expr { $setup_before * 1e12 }]] and [format %.2f [expr { $hold_before * 1e12 }]] ps)."
+
+# The result stands only if it is no worse than the swapped database on
+# setup, hold and the count of pins over the slew limit. Otherwise the
+# stage marks it rejected, and make takes the swapped database.
+set setup_after [sta::worst_slack_cmd max]
+set hold_after [sta::worst_slack_cmd min]
+set rejected $::env(RESULTS_DIR)/5_6_eco_route.rejected
+file delete $rejected
+if { $setup_after < min($setup_before, 0.0) || $hold_after < min($hold_before, 0.0)
+     || [llength $violators_after] > $slew_before } {
+  set file [open $rejected w]
+  puts $file "setup [expr { $setup_after * 1e12 }] ps, hold [expr { $hold_after * 1e12 }] ps, [llength $violators_after] pins over the slew limit"
+  close $file
+  utl::warn FLW 947 "The repaired top is worse than the swapped one; the swapped database stands."
+}
