@@ -80,8 +80,10 @@ and the slew limit (54 pins, up to 390.8 ps, on relay station nets across
 partition 1). The clocks check failed there only on T19's rows, which
 `signoff/pending` no longer holds. A new repair stage on the routed
 database, `flow/vrs_resolver/eco_route.tcl` (part of `make top-eco`), is
-meant for those two misses. Its first run on T20 had not ended when this
-was written. The cross-level skew own check misses (+56.4 / -42.6 ps at
+meant for those two misses. Its first run on T20 routed clean and mended
+hold (+3.39 ps) but lost setup (-76.36 ps), because its slew repair took
+delay cells for buffers. The stage is fixed and now rejects a result that
+is worse than its input. The fixed stage has not been routed yet. The cross-level skew own check misses (+56.4 / -42.6 ps at
 FF against 30 ps, the same as T19). `runs/closure.rst`, section 14,
 gives T20 and its causes, and section 15 the next steps.
 
@@ -98,7 +100,7 @@ gives T20 and its causes, and section 15 the next steps.
 | Own checks on T20 | flat timing: setup passes, hold and cross-level skew fail; the other own checks were not run on T20 |
 | Own checks on T19 | targets at placement and routing, 256x64 search, scan shift, four-state, pin orders and their bad inputs pass |
 | Hand-off views of T19 | `make handoff`: HANDOFF PASS, 61 checks passed (not run on T20) |
-| CI (`.ci/run`) | 8 passed, 0 failed on a clean clone of 993628c at NUM_CORES=8, in 13.8 minutes (29fc30e: the same at NUM_CORES=4, 13.5 minutes beside T19's detailed routing) |
+| CI (`.ci/run`) | 8 passed, 0 failed on a clean clone of f70b4c6 at NUM_CORES=4, in about 18 minutes beside the route ECO's detailed routing; later commits change the route ECO stage, its Makefile rule and documents |
 
 ## Release 1.0
 
