@@ -53,7 +53,7 @@ pins (up to 390.8 ps against 320 ps).
 | Channels | at most 10 um | 9.98, 9.94, 9.94 um | T19 (the floorplan is unchanged in T20) |
 | Layers | partition M1-M5, top M1-M7, power M8-M9 | partition routed on M2-M5; top on M2-M7 with its grid on M8-M9 | P10; T17 |
 | Static IR drop at SS | 0.4% partition, 1.6% top | partition 0.19%; top 1.03% on VDD and 1.09% on VSS, with each partition at its own 20.75 mW | P10; T20 |
-| 256x64 SRAM | none in any view | none in the built views and the hand-off views | `make check-no-256x64`, `make handoff` on T19 |
+| 256x64 SRAM | none in any view | none in the built views (T20) and the hand-off views (T19) | `make check-no-256x64` on T20, `make handoff` on T19 |
 | One-cycle forward | 1 cycle | 1 | bench, forward |
 | First write of a coarse quad | at most 11 cycles | 7 | bench, latency |
 | Sustained rate at a hold limit of 8 | 16 pixels per cycle | 16.000 | bench, workload |
@@ -97,7 +97,7 @@ gives T20 and its causes, and section 15 the next steps.
 | Mutants | partition 28 of 30 and 18 of 20 caught; top 29 of 30 and 20 of 20; both pass |
 | Partition | routed, GDS, SIGNOFF PASS (P10, rebuilt under T20) |
 | Top | T20 routed, GDS; sign-off passes clocks, DRC, LVS and IR and fails hold (-5.70 ps) and slew (54 pins) |
-| Own checks on T20 | flat timing: setup passes, hold and cross-level skew fail; the other own checks were not run on T20 |
+| Own checks on T20 | target script on the routed top, 256x64 search (99 views), scan shift (43 chains) and four-state pass; flat timing passes setup and fails hold and cross-level skew; pin orders, the bad inputs and the placed-database targets were not run on T20 |
 | Own checks on T19 | targets at placement and routing, 256x64 search, scan shift, four-state, pin orders and their bad inputs pass |
 | Hand-off views of T19 | `make handoff`: HANDOFF PASS, 61 checks passed (not run on T20) |
 | CI (`.ci/run`) | 8 passed, 0 failed on a clean clone of f70b4c6 at NUM_CORES=4, in about 18 minutes beside the route ECO's detailed routing; later commits change the route ECO stage, its Makefile rule and documents |
