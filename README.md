@@ -100,7 +100,7 @@ gives T20 and its causes, and section 15 the next steps.
 | Own checks on T20 | target script on the routed top, 256x64 search (99 views), scan shift (43 chains) and four-state pass; flat timing passes setup and fails hold and cross-level skew; pin orders, the bad inputs and the placed-database targets were not run on T20 |
 | Own checks on T19 | targets at placement and routing, 256x64 search, scan shift, four-state, pin orders and their bad inputs pass |
 | Hand-off views of T19 | `make handoff`: HANDOFF PASS, 61 checks passed (not run on T20) |
-| CI (`.ci/run`) | 8 passed, 0 failed on a clean clone of f70b4c6 at NUM_CORES=4, in about 18 minutes beside the route ECO's detailed routing; later commits change the route ECO stage, its Makefile rule and documents |
+| CI (`.ci/run`) | 8 passed, 0 failed on a clean clone of cffb79b at NUM_CORES=8, in about 27 minutes beside other checks (f70b4c6: the same at NUM_CORES=4, about 18 minutes beside the route ECO's detailed routing); the later commits change the README only |
 
 ## Release 1.0
 
