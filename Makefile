@@ -302,14 +302,17 @@ $(TOP_DIR)/swap.odb: $(TOP_DIR)/route.odb $(call stamp_of,$(TOP)_swap)
 # resizer's repairs on the same extraction, legalization of the changed
 # cells alone and routing of the changed nets alone (eco_route.tcl). A
 # result worse than the swapped database is marked rejected, and the
-# swapped database goes on to the final stage.
+# swapped database goes on to the final stage, as it does where the swaps
+# left nothing to repair.
 $(eval $(call stamp,$(TOP)_eco_route,flow/$(TOP)/eco_route.tcl $(LEGAL_TCL)))
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/swap.odb $(call stamp_of,$(TOP)_eco_route)
 	cp $(TOP_DIR)/swap.odb $(TOP_RES)/5_5_swap.odb
-	rm -f $(TOP_RES)/5_6_eco_route.rejected
+	rm -f $(TOP_RES)/5_6_eco_route.rejected $(TOP_RES)/5_6_eco_route.unchanged
 	$(call orfs_late,$(TOP)) CORNERS='slow fast typical' run RUN_SCRIPT=flow/$(TOP)/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route
-	if [ -e $(TOP_RES)/5_6_eco_route.rejected ]; then \
+	if [ -e $(TOP_RES)/5_6_eco_route.unchanged ]; then \
+	  echo "route ECO: $$(cat $(TOP_RES)/5_6_eco_route.unchanged)"; cp $(TOP_DIR)/swap.odb $@; \
+	elif [ -e $(TOP_RES)/5_6_eco_route.rejected ]; then \
 	  echo "route ECO rejected: $$(cat $(TOP_RES)/5_6_eco_route.rejected)"; cp $(TOP_DIR)/swap.odb $@; \
 	else cp $(TOP_RES)/5_6_eco_route.odb $@; fi
 

@@ -89,51 +89,64 @@ foreach entry [lsort -integer -index 0 $partitions] index {0 1 2 3} {
 # The root buffer stands in the first channel, and its net ran 205 um
 # across partitions 1 and 2 to the pin buffers of partitions 2 and 3 in
 # the last: on T17's routed top their inputs read 366 ps of slew at SS
-# against 320 ps. A pin buffer more than 150 um from the root therefore
-# takes the root through a BUFx24 repeater at the north end of the middle
-# channel, between partitions 1 and 2. In a tree-stage trial on T17's
-# placement their input slew fell from 324 ps to 111 ps at placement
-# parasitics (runs/closure.rst, section 9).
+# against 320 ps. A BUFx24 repeater at the north end of the middle channel,
+# between partitions 1 and 2, took their input slew from 324 ps to 111 ps
+# in a tree-stage trial on T17's placement (runs/closure.rst, section 9).
+#
+# Each pair of pin buffers, partitions 0 and 1 in the first channel as
+# well as 2 and 3 in the last, takes the root through a repeater of its own
+# at that spot. With the repeater for partitions 2 and 3 alone (T18 to
+# T20), the branch balance matched 0 and 1 to them at SS with delay cells,
+# which lose about 44% of their delay at FF, while the repeater's two
+# 100 um wires keep theirs: on T20's routed top partitions 2 and 3
+# arrived 18 to 23 ps after 0 and 1 at FF. Through equal repeaters and
+# wires of the same length, the four partitions see the same path from the
+# root at every corner.
 set root_inst [$block findInst clkbuf_0_clk]
-set far {}
-foreach buffer $pin_buffers {
-  set dx [expr { abs([lindex [$buffer getLocation] 0] - [lindex [$root_inst getLocation] 0]) }]
-  if { $dx > [ord::microns_to_dbu 150] } {
-    lappend far [get_pins [$buffer getName]/A]
+set p1 [[$block findInst u_part1] getBBox]
+set p2 [[$block findInst u_part2] getBBox]
+set x [expr { ([ord::dbu_to_microns [$p1 xMax]] + [ord::dbu_to_microns [$p2 xMin]]) / 2.0 - 2.0 }]
+set y [expr { [ord::dbu_to_microns [$p1 yMax]] - 2.0 }]
+set repeaters {}
+foreach side {west east} pair [list [lrange $pin_buffers 0 1] [lrange $pin_buffers 2 3]] {
+  set loads {}
+  foreach buffer $pair {
+    lappend loads [get_pins [$buffer getName]/A]
   }
-}
-if { [llength $far] > 0 } {
-  set p1 [[$block findInst u_part1] getBBox]
-  set p2 [[$block findInst u_part2] getBBox]
-  set x [expr { ([ord::dbu_to_microns [$p1 xMax]] + [ord::dbu_to_microns [$p2 xMin]]) / 2.0 - 2.0 }]
-  set y [expr { [ord::dbu_to_microns [$p1 yMax]] - 2.0 }]
-  insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins $far -location [list $x $y] \
-    -buffer_name clkbuf_root_east -net_name clknet_root_east
+  insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
+    -buffer_name clkbuf_root_$side -net_name clknet_root_$side
   # The repeater's net, whatever number insert_buffer added to its name
-  # (partition 3's pin buffer, the easternmost, is always among the far)
-  set root_east [[[lindex $pin_buffers end] findITerm A] getNet]
-  if { $root_east == $root } {
-    utl::error FLW 988 "Partition 3's pin buffer is not behind the root repeater."
+  set net [[[lindex $pair 0] findITerm A] getNet]
+  if { $net == $root || $net != [[[lindex $pair 1] findITerm A] getNet] } {
+    utl::error FLW 988 "The pin buffers [[lindex $pair 0] getName] and [[lindex $pair 1] getName] are not behind one root repeater."
   }
-  foreach iterm [$root_east getITerms] {
+  set repeater ""
+  foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
       set repeater [$iterm getInst]
     }
   }
+  set driver [[$repeater findITerm A] getNet]
+  if { $driver != $root } {
+    utl::error FLW 979 "Root repeater [$repeater getName] is not on the root net."
+  }
   if { [clock_leaves::place_first $repeater [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]] eq "" } {
     utl::error FLW 989 "No free spot for [$repeater getName] near ($x, $y)."
   }
-  utl::info FLW 978 "Root repeater for [llength $far] partition pin buffers at ($x, $y)."
+  set root_$side $net
+  lassign [$repeater getLocation] rx ry
+  utl::info FLW 978 [format "Root repeater %s for the pin buffers of %s and %s at (%.2f, %.2f)." \
+                       [$repeater getName] [[lindex $pair 0] getName] [[lindex $pair 1] getName] \
+                       [ord::dbu_to_microns $rx] [ord::dbu_to_microns $ry]]
 }
 estimate_parasitics -placement
 
 # The relay station's ungated registers have a root of their own in the
 # middle channel (flow/vrs_resolver/region_clock.tcl). The tree builder fed
 # it from a leaf of the ungated registers' tree, with delay cells in front
-# for its latency balance. It takes its clock from the root repeater at the
-# north end of the same channel instead, or from the root where there is
-# none; the branch balance then sets its delay, and the cells left with no
-# load go.
+# for its latency balance. It takes its clock from the east root repeater at
+# the north end of the same channel instead; the branch balance then sets
+# its delay, and the cells left with no load go.
 proc feed_from { buffer net } {
   set input [$buffer findITerm A]
   set old [$input getNet]
@@ -178,10 +191,7 @@ foreach region [$block getRegions] {
   if { $buffer == "NULL" } {
     continue
   }
-  set feed $root
-  if { [info exists root_east] } {
-    set feed $root_east
-  }
+  set feed $root_east
   set removed [feed_from $buffer $feed]
   utl::info FLW 987 "[$buffer getName] fed from [$feed getName]; $removed cells left without a load removed."
 }
@@ -192,10 +202,11 @@ foreach region [$block getRegions] {
 
 source flow/vrs_resolver/clock_balance.tcl
 set partition_view [lsearch -inline -glob $::env(SLOW_LIB_FILES) *vrs_partition_slow.lib]
-if { $partition_view eq "" } {
-  utl::error FLW 948 "No slow view of the partition in SLOW_LIB_FILES."
+set partition_view_ff [lsearch -inline -glob $::env(FAST_LIB_FILES) *vrs_partition_fast.lib]
+if { $partition_view eq "" || $partition_view_ff eq "" } {
+  utl::error FLW 948 "No slow or fast view of the partition in SLOW_LIB_FILES or FAST_LIB_FILES."
 }
-clock_balance::run $partition_view
+clock_balance::run $partition_view $partition_view_ff
 
 # Scan chains by leaf clock net, latest first (flow/lib/scan_reorder.tcl)
 source flow/lib/scan_reorder.tcl

@@ -35,15 +35,40 @@
 # A branch 20 ps or more before the target gets delay cells (25 ps until
 # T19), so that no branch is left further early than the smallest delay
 # cell.
+#
+# Arrivals are measured at SS and at FF, each against the latest partition
+# at that corner, and a branch takes the delay cell that leaves the
+# smallest error at the worse of the two. Measured at SS alone (T20), the
+# branches balanced with delay cells stood early at FF against the
+# partitions, whose path from the root is mostly wire: the core reset
+# synchronizer's stage2 arrived 56.4 ps before the latest flop of
+# partition 3 that its part_rst_n reaches, at FF on T20's routed top.
+#
+# A branch that holds a register reaching a partition pin moves at 10 ps
+# before its target, where another branch moves at 20 ps: on T20's routed
+# top the top region's registers that capture from partition 1 stood up to
+# 20 ps early under the wider tolerance, and with partition 1's own flops
+# spread about their mean, u_order.alloc_valid saw -42.6 ps of skew from
+# the latest of them at FF, against 30 ps. Such a branch between 10 and
+# 20 ps early takes the smallest delay cell where that leaves it nearer
+# its target at both corners.
 
 namespace eval clock_balance {
   variable early   20.0 ;# ps: a branch this much before the target moves
+  variable tight   10.0 ;# ps: the same for a branch reaching a partition pin
   variable late    20.0 ;# ps: no sink is pushed further past the target
+  variable settle  10.0 ;# ps: nor by a delay cell, so that no bypass undoes it
+  variable gain     5.0 ;# ps: the least improvement a delay cell must make
   variable rounds  16
   variable reach   50.0 ;# um from a branch's input to a driver it may move to
   variable cells   {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L}
   variable delays  {60.0 45.0 32.0 20.0} ;# ps at SS, light load
+  # ps at FF, light load: the kit's FF Liberty gives about 0.56 of the SS
+  # delay for each of these cells at 10 ps of input slew and 11.5 fF
+  variable delays_ff {34.0 26.0 18.0 11.0}
   variable counter 0
+  variable partition_reach {}
+  variable settled [dict create]
 }
 
 # Clock tree path of a hardened block's clock pin, from its slow view
@@ -63,6 +88,74 @@ proc clock_balance::view_latency { lib_file pin } {
     utl::error FLW 941 "No max_clock_tree_path on pin $pin in $lib_file."
   }
   return $value
+}
+
+# Arrival of a pin at FF, in ps: the latest rise of clk there, which the
+# timer's pin properties do not give per corner
+proc clock_balance::arrival_ff { pin } {
+  sta::redirect_string_begin
+  report_arrival -scene fast $pin
+  set text [sta::redirect_string_end]
+  if { ![regexp {\(clk \^\) r [-0-9.eE+]+:([-0-9.eE+]+)} $text -> value] } {
+    utl::error FLW 936 "No clock arrival at FF at [get_full_name $pin]: [string trim $text]"
+  }
+  return $value
+}
+
+proc clock_balance::pin_arrival_ff { name } {
+  set pin [get_pins -quiet $name]
+  if { [llength $pin] != 1 } {
+    utl::error FLW 942 "No pin $name."
+  }
+  return [arrival_ff $pin]
+}
+
+# Top registers and SRAMs that reach a partition's signal pins: the start
+# points of each input pin's fan-in and the end points of each output pin's
+# fan-out, through enabled arcs and up to constants, as the timer sees them
+proc clock_balance::find_partition_reach { } {
+  variable partition_reach
+  set partition_reach [dict create]
+  set pins 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] ne "vrs_partition" } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if { [$mterm getSigType] ne "SIGNAL" || [$iterm getNet] == "NULL" } {
+        continue
+      }
+      set pin [get_pins -quiet [iterm_name $iterm]]
+      if { [llength $pin] != 1 } {
+        continue
+      }
+      incr pins
+      if { [$mterm getIoType] eq "INPUT" } {
+        set found [get_fanin -to $pin -flat -startpoints_only]
+      } else {
+        set found [get_fanout -from $pin -flat -endpoints_only]
+      }
+      foreach other $found {
+        if { ![$other is_top_level_port] } {
+          dict set partition_reach [get_full_name [$other instance]] 1
+        }
+      }
+    }
+  }
+  utl::info FLW 937 "Clock balance: [dict size $partition_reach] top cells reach $pins partition pins."
+  if { [dict size $partition_reach] == 0 } {
+    utl::error FLW 938 "Clock balance: no top register reaches a partition pin."
+  }
+}
+
+# Error of a branch at the worse corner after a delay of d_ss at SS and
+# d_ff at FF: how early its earliest sink or how late its latest sink
+# stands against the target
+proc clock_balance::branch_error { key d_ss d_ff target target_ff } {
+  upvar 1 low low high high low_ff low_ff high_ff high_ff
+  return [expr { max($target - ($low($key) + $d_ss), $high($key) + $d_ss - $target,
+                     $target_ff - ($low_ff($key) + $d_ff), $high_ff($key) + $d_ff - $target_ff) }]
 }
 
 # Arrival of a pin at SS, in ps, by name in the database's form or as an
@@ -195,12 +288,18 @@ proc clock_balance::bypass_choice { input allowance } {
 
 # One round: measure, choose the branches to move, insert one delay cell in
 # front of each. Returns the number of cells inserted.
-proc clock_balance::round { target partition_latency } {
+proc clock_balance::round { target target_ff partition_latency partition_latency_ff } {
   variable early
+  variable tight
   variable late
+  variable gain
   variable cells
   variable delays
+  variable delays_ff
   variable counter
+  variable partition_reach
+  variable settle
+  variable settled
 
   set block [ord::get_db_block]
   # Sinks: top registers on clk, the SRAMs' clock pins, and the partitions'
@@ -214,7 +313,8 @@ proc clock_balance::round { target partition_latency } {
     if { [[[$iterm getInst] getMaster] isBlock] } {
       continue
     }
-    lappend sinks [list $iterm [arrival_of $pin] 0]
+    lappend sinks [list $iterm [arrival_of $pin] [arrival_ff $pin] 0 \
+                     [dict exists $partition_reach [[$iterm getInst] getName]]]
   }
   foreach inst [$block getInsts] {
     if { ![[$inst getMaster] isBlock] } {
@@ -225,24 +325,30 @@ proc clock_balance::round { target partition_latency } {
       utl::error FLW 947 "Macro [$inst getName] has no connected clk pin."
     }
     set value [pin_arrival [iterm_name $iterm]]
+    set value_ff [pin_arrival_ff [iterm_name $iterm]]
     set partition 0
     if { [[$inst getMaster] getName] eq "vrs_partition" } {
       set value [expr { $value + $partition_latency }]
+      set value_ff [expr { $value_ff + $partition_latency_ff }]
       set partition 1
     }
-    lappend sinks [list $iterm $value $partition]
+    lappend sinks [list $iterm $value $value_ff $partition \
+                     [dict exists $partition_reach [$inst getName]]]
   }
 
   # Walk each sink up the tree; every tree cell collects its sinks' range
   array set low {}
   array set high {}
+  array set low_ff {}
+  array set high_ff {}
+  array set reaches {}
   array set parent {}
   array set children {}
   array set node {}
   array set is_root {}
   array set covers {}
   foreach sink $sinks {
-    lassign $sink iterm value partition
+    lassign $sink iterm value value_ff partition reaching
     set here ""
     set driver [driver $iterm]
     while { $driver ne "" } {
@@ -255,13 +361,20 @@ proc clock_balance::round { target partition_latency } {
       if { $partition } {
         set covers($key) 1
       }
+      if { $reaching } {
+        set reaches($key) 1
+      }
       if { ![info exists low($key)] } {
         set low($key) $value
         set high($key) $value
+        set low_ff($key) $value_ff
+        set high_ff($key) $value_ff
         set node($key) $input
       } else {
         set low($key)  [expr { min($low($key), $value) }]
         set high($key) [expr { max($high($key), $value) }]
+        set low_ff($key)  [expr { min($low_ff($key), $value_ff) }]
+        set high_ff($key) [expr { max($high_ff($key), $value_ff) }]
       }
       if { $here ne "" && ![info exists parent($here)] } {
         set parent($here) $key
@@ -277,9 +390,10 @@ proc clock_balance::round { target partition_latency } {
 
   # Top down. A branch whose sinks all arrive late takes its clock from
   # further up a chain of buffers above it, by as much as its earliest sink
-  # allows. A branch whose sinks all arrive early is delayed by what its
-  # earliest sink needs, as far as its latest sink allows. The branches
-  # below a changed one wait for the next round's measurement.
+  # allows. A branch whose earliest sink arrives early at either corner
+  # takes the delay cell that leaves the smallest error at the worse
+  # corner, as far as its latest sink allows at both. The branches below a
+  # changed one wait for the next round's measurement.
   set moves {}
   set bypasses {}
   set queue {}
@@ -289,17 +403,35 @@ proc clock_balance::round { target partition_latency } {
   while { [llength $queue] > 0 } {
     lassign [lindex $queue 0] key shift
     set queue [lrange $queue 1 end]
-    set need [expr { $target - ($low($key) + $shift) }]
+    set need [expr { max($target - ($low($key) + $shift), $target_ff - ($low_ff($key) + $shift)) }]
     set excess [expr { $low($key) + $shift - ($target + $late) }]
-    if { $need >= $early } {
+    set tolerance [expr { [info exists reaches($key)] ? $tight : $early }]
+    if { $need >= $tolerance && ![dict exists $settled $key] } {
       # No partition is pushed past the target: delaying the branch that
       # holds the latest one, the tree's root, moved the whole tree 20 ps
       # later, partitions included, at the tree stage of cb5e4c2's RTL.
-      set allowed [expr { [info exists covers($key)] ? 0.0 : $late }]
-      set room [expr { $target + $allowed - ($high($key) + $shift) }]
-      set move [expr { min($need, $room) }]
-      if { $move >= [lindex $delays end] } {
-        lappend moves [list $key $move]
+      # Another branch takes a delay cell only as far as `settle` past the
+      # target, short of the bypass's `late`: on the first tree stage with
+      # both corners, cells chosen up to `late` came out a few ps longer
+      # than their light-load delay, the branches were bypassed past them
+      # in the next round and delayed again in the one after. A branch that
+      # is bypassed past a delay cell of the balance takes none again.
+      set allowed [expr { [info exists covers($key)] ? 0.0 : $settle }]
+      set best ""
+      set best_error [branch_error $key 0.0 0.0 $target $target_ff]
+      foreach cell $cells delay $delays delay_ff $delays_ff {
+        if { $high($key) + $delay > $target + $allowed
+             || $high_ff($key) + $delay_ff > $target_ff + $allowed } {
+          continue
+        }
+        set value [branch_error $key $delay $delay_ff $target $target_ff]
+        if { $value < $best_error - $gain && ($best eq "" || $value < $best_value) } {
+          set best $cell
+          set best_value $value
+        }
+      }
+      if { $best ne "" } {
+        lappend moves [list $key $best]
         continue
       }
     } elseif { $excess > 0 } {
@@ -341,6 +473,9 @@ proc clock_balance::round { target partition_latency } {
       set next [driver $above]
       set name [$inst getName]
       set net_name [$out_net getName]
+      if { [string match clock_balance_* $name] } {
+        dict set settled $key 1
+      }
       delete_instance [get_cells $name]
       delete_net [get_nets $net_name]
       estimate_parasitics -placement
@@ -351,14 +486,7 @@ proc clock_balance::round { target partition_latency } {
 
   set inserted 0
   foreach move $moves {
-    lassign $move key amount
-    set cell [lindex $cells end]
-    foreach candidate $cells delay $delays {
-      if { $delay <= $amount } {
-        set cell $candidate
-        break
-      }
-    }
+    lassign $move key cell
     set input $node($key)
     set inst [$input getInst]
     lassign [$inst getLocation] x y
@@ -371,25 +499,33 @@ proc clock_balance::round { target partition_latency } {
   return [expr { $inserted + [llength $bypasses] }]
 }
 
-proc clock_balance::run { lib_file } {
+proc clock_balance::run { lib_file lib_file_ff } {
   variable rounds
   set block [ord::get_db_block]
   set latency [view_latency $lib_file clk]
+  set latency_ff [view_latency $lib_file_ff clk]
+  find_partition_reach
   set values {}
+  set values_ff {}
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] getName] eq "vrs_partition" } {
-      lappend values [expr { [pin_arrival [iterm_name [$inst findITerm clk]]] + $latency }]
+      set name [iterm_name [$inst findITerm clk]]
+      lappend values [expr { [pin_arrival $name] + $latency }]
+      lappend values_ff [expr { [pin_arrival_ff $name] + $latency_ff }]
+      utl::info FLW 939 [format "Clock balance: %s flops at %.1f ps at SS, %.1f ps at FF." \
+                           [$inst getName] [lindex $values end] [lindex $values_ff end]]
     }
   }
   if { [llength $values] != 4 } {
     utl::error FLW 943 "Expected 4 partitions, found [llength $values]."
   }
   set target [tcl::mathfunc::max {*}$values]
-  utl::info FLW 944 [format "Clock balance: partition view latency %.1f ps, target %.1f ps." \
-                       $latency $target]
+  set target_ff [tcl::mathfunc::max {*}$values_ff]
+  utl::info FLW 944 [format "Clock balance: partition view latency %.1f ps at SS and %.1f ps at FF, target %.1f ps and %.1f ps." \
+                       $latency $latency_ff $target $target_ff]
   set total 0
   for { set round 1 } { $round <= $rounds } { incr round } {
-    set inserted [round $target $latency]
+    set inserted [round $target $target_ff $latency $latency_ff]
     utl::info FLW 945 "Clock balance round $round: $inserted changes."
     incr total $inserted
     if { $inserted == 0 } {

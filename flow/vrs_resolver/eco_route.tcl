@@ -217,6 +217,17 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+# Where the swaps left nothing to repair, no cell or net has changed, and
+# the stage ends here: the swapped database stands, and make passes it on.
+set unchanged $::env(RESULTS_DIR)/5_6_eco_route.unchanged
+file delete $unchanged
+if { [llength $changed_insts] == 0 && [dict size $touched] == 0 } {
+  set file [open $unchanged w]
+  puts $file "no pin over the slew limit and hold at or above 3 ps after the swaps: nothing to repair"
+  close $file
+  utl::info FLW 933 "Nothing to repair; the swapped database stands."
+  exit
+}
 set destroyed 0
 dict for {name net} $touched {
   if { [$net getWire] ne "NULL" } {

@@ -62,17 +62,74 @@ unset_dont_use [get_lib_cells {SDFHx2_* SDFHx3_* SDFHx4_*}]
 # Before each legalization, a region register that a repair resized gets
 # its master back (a dont_touch flag would also bar the buffers that the
 # repairs put on its pins, ODB-0370).
+#
+# A region register whose output reaches a cell outside its region, or a
+# port, takes the SLVT cell of its own size first, the same footprint with
+# more drive, and keeps it. Given their LVT masters back, the relay
+# station's SDFHx1 registers that drive across partition 1 left 46 of the
+# 54 pins over the slew limit on T20's routed top (up to 390.8 ps at SS,
+# against 320 ps); the SLVT swaps of the route ECO stage on the same nets
+# took the 54 pins to 11 with setup and hold unchanged.
+proc region_boxes { region } {
+  set boxes {}
+  foreach box [$region getBoundaries] {
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+proc inside_boxes { inst boxes } {
+  set b [$inst getBBox]
+  set x [expr { ([$b xMin] + [$b xMax]) / 2 }]
+  set y [expr { ([$b yMin] + [$b yMax]) / 2 }]
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if { $x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2 } {
+      return 1
+    }
+  }
+  return 0
+}
 set ::region_registers {}
+set slvt_drivers 0
 foreach region [[ord::get_db_block] getRegions] {
+  set boxes [region_boxes $region]
   foreach group [$region getGroups] {
     foreach inst [$group getInsts] {
-      if { [$inst findITerm CLK] != "NULL" && ![string match ICG* [[$inst getMaster] getName]] } {
-        lappend ::region_registers [list $inst [$inst getMaster]]
+      if { [$inst findITerm CLK] == "NULL" || [string match ICG* [[$inst getMaster] getName]] } {
+        continue
       }
+      set leaves 0
+      foreach iterm [$inst getITerms] {
+        if { ![$iterm isOutputSignal] || [$iterm getNet] == "NULL" } {
+          continue
+        }
+        set net [$iterm getNet]
+        if { [llength [$net getBTerms]] > 0 } {
+          set leaves 1
+        }
+        foreach load [$net getITerms] {
+          if { [$load isInputSignal] && ![inside_boxes [$load getInst] $boxes] } {
+            set leaves 1
+          }
+        }
+      }
+      set master [$inst getMaster]
+      if { $leaves && [regexp {^(.*_ASAP7_75t_)L$} [$master getName] -> stem] } {
+        set slvt [[ord::get_db] findMaster ${stem}SL]
+        if { $slvt == "NULL" } {
+          utl::error FLW 935 "No SLVT master ${stem}SL for [$inst getName]."
+        }
+        $inst swapMaster $slvt
+        set master $slvt
+        incr slvt_drivers
+      }
+      lappend ::region_registers [list $inst $master]
     }
   }
 }
-utl::info FLW 992 "Region registers kept at their size: [llength $::region_registers]."
+utl::info FLW 992 "Region registers kept at their size: [llength $::region_registers]; SLVT for $slvt_drivers that drive out of their region."
+# The swaps keep every footprint, so the cells stay legal where they are.
+legalize::snapshot
 rename detailed_placement detailed_placement_sized
 proc detailed_placement { args } {
   set restored 0
