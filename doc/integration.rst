@@ -19,9 +19,8 @@ views of section 8, the pin-order files of section 2 and these notes. The
 ports and transfer rules are given in the interface specification, and the
 architecture, floorplan and budgets in the specification. Figures name the
 run that made them, T15 for the top and P9 for the partition in sections 1
-to 9, the last pair that both gave SIGNOFF PASS. Section 10 gives the
-state of Release 1.0 and the figures of the latest top, T20 on P10,
-which is not signed off.
+to 9. Section 10 gives the state of Release 1.0 and the figures of the
+latest build, T21 on P10, which gives SIGNOFF PASS at both levels.
 
 The block is a strip 500 um long from west to east and 100 um high
 (50,000 um2), a 5:1 outline fixed at RTL freeze (specification, section
@@ -206,9 +205,11 @@ top's root net, and the top's clock gates have a copy in each region that
 they serve; since T18 the pin buffers of partitions 2 and 3 take it
 through a repeater; since T20 the relay station's ungated registers have a
 root of their own in the middle channel, every leaf stands next to its
-registers, and the branch balance aims at the latest partition's flops.
+registers, and the branch balance aims at the latest partition's flops;
+since T21 the pin buffers of partitions 0 and 1 also take it through a
+repeater of their own, and the balance measures SS and FF.
 The figures below are those of T15, signed off on P9;
-section 10 gives T20's, and the specification, section 11, T17's arrivals
+section 10 gives T21's, and the specification, section 11, T17's arrivals
 and cross-level skew.
 
 The sign-off command's reports give the mean arrival at each level's own
@@ -545,35 +546,37 @@ judged.
 ===============
 
 Release 1.0 is not made: no clean ``make signoff`` has yet ended in SIGNOFF
-PASS at both levels (``runs/release.rst``). The latest build of both levels
-is T20 on P10, with the top's RTL of cb5e4c2. Its partition gives SIGNOFF
-PASS with P10's figures, and its top is not signed off. T20's figures
-differ from those of sections 3 and 4 as below. They are the sign-off
-command's in functional mode, on the routed top after the threshold-voltage
-swaps, unless the flat session is named.
+PASS at both levels with every own check passing (``runs/release.rst``).
+The latest build of both levels is T21 on P10, with the top's RTL of
+cb5e4c2. The sign-off command gives SIGNOFF PASS at both levels. The
+partition's figures are P10's. T21's figures differ from those of
+sections 3 and 4 as below. They are the sign-off command's in functional
+mode, on the final top, unless the flat session is named.
 
 =====================================  ===========================================
-Figure                                 T20 on P10
+Figure                                 T21 on P10
 =====================================  ===========================================
-setup slack at SS                      +12.4 ps
-hold slack at FF                       -5.70 ps on 5 scan inputs of ``u_table``
-                                       (open)
-``clk`` mean arrival at the top's      509.0 / 312.4 ps (flat session)
+setup slack at SS                      +17.3 ps
+hold slack at FF                       +3.46 ps
+``clk`` mean arrival at the top's      510.1 / 311.9 ps (flat session)
 registers, SS / FF
-partitions' flops, mean late arrival   492.4, 498.4, 494.8 and 496.3 ps for
+partitions' flops, mean late arrival   479.0, 479.1, 482.9 and 482.4 ps for
 at SS (flat session)                   ``u_part0`` to ``u_part3``
-partitions' flops, mean late arrival   302.9, 308.0, 325.9 and 326.7 ps
+partitions' flops, mean late arrival   312.1, 312.2, 315.5 and 315.2 ps
 at FF (flat session)
-clock skew across partition pins       up to +56.39 and -42.58 ps at FF (open,
-(flat session)                         against 30 ps)
-clock slew at TT                       39.2 ps
-port registers from the mean arrival   45.0 ps at FF, 43.1 ps at SS
-pins over the 320 ps slew limit        54 at SS, up to 390.8 ps (open)
+clock skew across partition pins       up to -60.42 ps at SS and +39.39 ps at
+(flat session)                         FF (open, against 30 ps)
+clock slew at TT                       42.6 ps
+port registers from the mean arrival   34.0 ps at SS, 30.4 ps at FF
+pins over the 320 ps slew limit        none at SS, worst 306.9 ps
 static IR drop at SS                   1.03% of VDD, 1.09% on VSS
-power at SS, workload                  93.96 mW, each partition at 20.75 mW
+power at SS, workload                  94.00 mW, each partition at 20.75 mW
 =====================================  ===========================================
 
-The open items are listed in ``signoff/pending`` with their causes. Most
-of the slew misses lie on nets that relay station registers drive across
-partition 1. The cross-level skew misses are widest at FF, where
-partitions 2 and 3 arrive 18 to 23 ps after partitions 0 and 1.
+The open item is listed in ``signoff/pending`` with its cause. The top's
+registers arrive 29.3 ps after the partitions' flops at SS on average and
+meet them at FF. A path between a top register and a partition register
+therefore sees up to about 60 ps of skew at SS, against the 30 ps that
+the partition's port budgets assume (specification, section 12.1). Setup
+and hold pass on the flat session with these arrivals (+11.44 ps at SS,
++3.46 ps at FF).

@@ -71,7 +71,13 @@ section 14). Its clocks pass (clock slew at TT 39.2 ps, port registers
 within 45.0 ps). Its sign-off row is the routed database after the
 swaps. That database fails hold (-5.70 ps at FF on 5 scan inputs) and
 electrical (54 pins over the slew limit, up to 390.8 ps) and passes the
-rest.
+rest. T21 is the top of the same RTL with the flow of efcb267
+(``closure.rst``, section 16): a root repeater for each pair of partition
+pin buffers, a branch balance at SS and FF, SLVT for the relay station's
+registers that drive out of the middle channel, and the route ECO stage.
+Its sign-off row is after the route ECO stage; the sign-off command gives
+SIGNOFF PASS (29 checks), and the own cross-level skew check misses
+(-60.42 ps at SS, +39.39 ps at FF, against 30 ps).
 
 =====  =========  ============  ========  ========  =======  ========  =====  ========
 Run    Level      Stage         WNS ps    TNS ps    Hold ps  Overflow  DRC    Area um2
@@ -117,6 +123,8 @@ T19    top        global route  +32.8     0         +15.0    0         --     --
 T19    top        sign-off      +9.3      0         +0.0     0         0      3,835.6
 T20    top        global route  +22.4     0         +15.0    0         --     --
 T20    top        sign-off      +12.4     0         -5.7     0         0      3,814.2
+T21    top        global route  +19.0     0         +9.5     0         --     --
+T21    top        sign-off      +17.3     0         +3.5     0         0      3,825.1
 =====  =========  ============  ========  ========  =======  ========  =====  ========
 
 S1 to S3 and S5 have hold-queue depths of 12, 8, 16 and 16. Synthesis areas

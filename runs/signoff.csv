@@ -17,16 +17,16 @@ vrs_partition,wire_length_um,135014
 vrs_resolver,bench_first_write_cycles,7
 vrs_resolver,bench_forward_cycles,1
 vrs_resolver,bench_px_per_cycle,16
-vrs_resolver,cell_area_um2,3835.62
+vrs_resolver,cell_area_um2,3825.14
 vrs_resolver,core_area_um2,48763.1
 vrs_resolver,die_area_um2,50000
 vrs_resolver,excepted_endpoints,310
 vrs_resolver,exceptions,18
-vrs_resolver,hold_slack_ns,3.8e-05
+vrs_resolver,hold_slack_ns,0.003456
 vrs_resolver,max_delays_ns,1.111
 vrs_resolver,period_ns,1.111
-vrs_resolver,power_mw,94.2627
-vrs_resolver,setup_slack_ns,0.009318
+vrs_resolver,power_mw,94.0006
+vrs_resolver,setup_slack_ns,0.017341
 vrs_resolver,synth_cells,20298
 vrs_resolver,timed_endpoints,20046
-vrs_resolver,wire_length_um,494685
+vrs_resolver,wire_length_um,506017

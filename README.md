@@ -17,7 +17,7 @@ partition, because the memory release withdraws the 256x64 SRAM.
 
 ![Top after routing](runs/vrs_resolver_final.png)
 
-The picture shows the routed top of run T20, its cells without wires or
+The picture shows the routed top of run T21, its cells without wires or
 fill: the top region with the completion table's two SRAMs at its east
 side, the four partitions, and the relay station filling the middle
 channel. The partition's own picture is `runs/vrs_partition_final.png`.
@@ -28,64 +28,68 @@ The table below holds each target against its measured figure, with the
 run and the commit of the flow that made it. Timing figures are the
 sign-off command's, with extracted parasitics, 5% OCV and 10% on the
 typical-only SRAM views. The partition's figures come from run P10 (flow
-of cea8096), which the clean run R3 and the builds of T19 and T20 rebuilt
-with the same figures. The top's come from run T20 (RTL of cb5e4c2, flow
-of fb157bf), on its routed database after the threshold-voltage swaps,
-where it measured them. Rows that name T19 or T17 were not measured
-again since. T20 is not signed off. It passes both clock limits and
-misses hold at FF by 5.70 ps on 5 scan inputs, and the slew limit on 54
-pins (up to 390.8 ps against 320 ps).
+of cea8096). The clean run R3 and the builds of T19 to T21 rebuilt it with
+the same figures. The top's figures come from run T21 (RTL of cb5e4c2,
+flow of efcb267), on its final database after the route ECO stage. Rows
+that name T19 or T17 were not measured again since. T21 gives SIGNOFF PASS
+at both levels. It misses one target, the project's own cross-level skew
+check.
 
 | Target | Required | Measured | Run, flow commit |
 | --- | --- | --- | --- |
-| Core clock at SS, 33 ps uncertainty | 900 MHz, WNS >= 0 | partition +12.2 ps; top +12.4 ps | P10 cea8096; T20 fb157bf |
-| Hold at FF, 8 ps uncertainty | >= 0 | partition +4.4 ps; top -5.70 ps on 5 scan inputs of `u_table` (miss; T19 +0.038 ps) | P10; T20 |
-| Port registers from the mean clock arrival | at most 55.6 ps (5%) | top 45.0 ps at FF, 43.1 ps at SS (T19 69.7 ps) | T20 |
-| Clock slew at TT | at most 60 ps | partition 57.3 ps; top 39.2 ps (T19 80.7 ps, T18 63.2 ps) | P10; T20 |
-| Slew at SS | at most 320 ps | top: 54 pins over, up to 390.8 ps, on relay station nets across partition 1 (miss; T19 none) | T20 |
-| Cross-level clock skew (own check) | at most 30 ps | up to +56.4 and -42.6 ps at FF (miss; T19 57.1 ps, T18 34.3 ps) | T20 on P10 |
-| Flat timing (own check) | setup and hold >= 0 | setup +12.44 ps at SS; hold -5.70 ps at FF (miss, as the sign-off command) | T20 on P10 |
+| Core clock at SS, 33 ps uncertainty | 900 MHz, WNS >= 0 | partition +12.2 ps; top +17.3 ps | P10 cea8096; T21 efcb267 |
+| Hold at FF, 8 ps uncertainty | >= 0 | partition +4.4 ps; top +3.5 ps (T20 -5.70 ps) | P10; T21 |
+| Port registers from the mean clock arrival | at most 55.6 ps (5%) | top 34.0 ps at SS, 30.4 ps at FF (T20 45.0 ps) | T21 |
+| Clock slew at TT | at most 60 ps | partition 57.3 ps; top 42.6 ps | P10; T21 |
+| Slew at SS | at most 320 ps | top: none over, worst 306.9 ps (T20: 54 pins over, up to 390.8 ps) | T21 |
+| Cross-level clock skew (own check) | at most 30 ps | up to -60.4 ps at SS and +39.4 ps at FF (miss; T20 +56.4 / -42.6 ps at FF, T18 34.3 ps) | T21 on P10 |
+| Flat timing (own check) | setup and hold >= 0 | setup +11.44 ps at SS; hold +3.46 ps at FF | T21 on P10 |
 | APB clock | 100 MHz, asynchronous | crossings bounded to 1,111 ps | constraints |
-| Modes | functional and scan shift | both timed at SS, TT and FF | P10; T19 |
-| Scan chains | at most 600 flops, one domain | partition 8, longest 372; top 10 of clk (longest 441) and 1 of pclk (59) | P10; T17 |
+| Modes | functional and scan shift | both timed at SS, TT and FF | P10; T21 |
+| Scan chains | at most 600 flops, one domain | partition 8, longest 372; top 11 (10 of clk, 1 of pclk), longest 441 | P10; T21 |
 | Partition utilization | 54% +- 3 | 56.0% routed | P10 |
-| Keep-outs | specification, section 9.6 | both levels, placed and routed | P10; T19 |
-| Channels | at most 10 um | 9.98, 9.94, 9.94 um | T19 (the floorplan is unchanged in T20) |
-| Layers | partition M1-M5, top M1-M7, power M8-M9 | partition routed on M2-M5; top on M2-M7 with its grid on M8-M9 | P10; T17 |
-| Static IR drop at SS | 0.4% partition, 1.6% top | partition 0.19%; top 1.03% on VDD and 1.09% on VSS, with each partition at its own 20.75 mW | P10; T20 |
-| 256x64 SRAM | none in any view | none in the built views (T20) and the hand-off views (T19) | `make check-no-256x64` on T20, `make handoff` on T19 |
+| Keep-outs | specification, section 9.6 | both levels, placed and routed | P10; T21 |
+| Channels | at most 10 um | 9.98, 9.94, 9.94 um | T21 |
+| Layers | partition M1-M5, top M1-M7, power M8-M9 | partition routed on M2-M5; top up to M7 with its grid on M8-M9 | P10; T21 |
+| Static IR drop at SS | 0.4% partition, 1.6% top | partition 0.19%; top 1.03% on VDD and 1.09% on VSS, with each partition at its own 20.75 mW | P10; T21 |
+| 256x64 SRAM | none in any view | none in the built views (100) and the hand-off views (12) | `make check-no-256x64` and `make handoff` on T21 |
 | One-cycle forward | 1 cycle | 1 | bench, forward |
 | First write of a coarse quad | at most 11 cycles | 7 | bench, latency |
 | Sustained rate at a hold limit of 8 | 16 pixels per cycle | 16.000 | bench, workload |
-| Synthesized size | at most 1.5 times the cells setting: 25,500 and 36,000 | partition 8,566; top 20,298 | P10; T19 and T20 |
+| Synthesized size | at most 1.5 times the cells setting: 25,500 and 36,000 | partition 8,566; top 20,298 | P10; T21 |
 | Die area | partition at most 8,845 um2, top at most 50,000 um2 | 8,844.6 um2 and 50,000 um2 | fixed at RTL freeze |
 
-The placed sizes, 9,366 cells in the partition (P10) and 24,395 in the top
-(T20), are given against the plan in the specification, section 2.
+The placed sizes, 9,366 cells in the partition (P10) and 24,534 in the top
+(T21), are given against the plan in the specification, section 2.
 
 ## Status
 
 The RTL is frozen at commit 2972d8c, and the top's RTL changed once since,
-at cb5e4c2 (section RTL Freeze). The partition is signed off: run P10
-gives SIGNOFF PASS on every check of the sign-off command, and so does its
-rebuild under T20 (29 checks passed, with P10's recorded figures). The top
-is not signed off. T20 is the top laid out from cb5e4c2's RTL with a new
-clock tree stage. The relay station's ungated registers have a root of
-their own, every leaf stands next to its registers, and the branch balance
-aims at the latest partition. T20 passes both clock limits (clock slew at
-TT 39.2 ps, port registers within 45.0 ps), which T19 and T18 missed. On
-its routed database after the threshold-voltage swaps, the sign-off
-command passes 27 checks and fails hold at FF (-5.70 ps on 5 scan inputs)
-and the slew limit (54 pins, up to 390.8 ps, on relay station nets across
-partition 1). The clocks check failed there only on T19's rows, which
-`signoff/pending` no longer holds. A new repair stage on the routed
-database, `flow/vrs_resolver/eco_route.tcl` (part of `make top-eco`), is
-meant for those two misses. Its first run on T20 routed clean and mended
-hold (+3.39 ps) but lost setup (-76.36 ps), because its slew repair took
-delay cells for buffers. The stage is fixed and now rejects a result that
-is worse than its input. The fixed stage has not been routed yet. The cross-level skew own check misses (+56.4 / -42.6 ps at
-FF against 30 ps, the same as T19). `runs/closure.rst`, section 14,
-gives T20 and its causes, and section 15 the next steps.
+at cb5e4c2 (section RTL Freeze). Both levels are signed off on their
+latest build. The partition (P10, rebuilt under T21) gives SIGNOFF PASS
+with 29 checks passed and P10's recorded figures. The top (T21, from
+cb5e4c2's RTL and the flow of efcb267) gives SIGNOFF PASS with 29 checks
+passed.
+
+T21 mends T20's two misses of the sign-off command:
+
+- Hold at FF is +3.46 ps (T20: -5.70 ps).
+- No pin is over the slew limit (T20: 54).
+
+Three flow changes made this. The relay station's registers that drive
+out of the middle channel take the SLVT cell of their own size at global
+route. The route ECO stage (`flow/vrs_resolver/eco_route.tcl`) repaired
+what the swaps left: 5 SLVT drivers, 15 slew buffers and 5 hold buffers,
+routed again in 37 minutes. Each pair of partition pin buffers now has a
+root repeater of its own, so the four partitions arrive within 3.8 ps of
+each other at SS and 2.3 ps at FF at the tree stage.
+
+One target is missed: the project's own cross-level skew check. It reads
+-60.4 ps at SS and +39.4 ps at FF, against 30 ps (T20: +56.4 / -42.6 ps
+at FF). The top's registers arrive 29.3 ps after the partitions' mean at
+SS, since the balance's target takes the partition view's latest path at
+placement parasitics. `runs/closure.rst`, section 16, gives T21 and its
+causes, and section 17 the next steps.
 
 | Item | State |
 | --- | --- |
@@ -95,20 +99,20 @@ gives T20 and its causes, and section 15 the next steps.
 | Testbench | 12 of 12 runs pass at both levels; `make crossing-skew` 10 of 10 runs, and its bad input caught |
 | Coverage | partition 100% of lines and branches; top 98.2% of lines and 97.9% of branches |
 | Mutants | partition 28 of 30 and 18 of 20 caught; top 29 of 30 and 20 of 20; both pass |
-| Partition | routed, GDS, SIGNOFF PASS (P10, rebuilt under T20) |
-| Top | T20 routed, GDS; sign-off passes clocks, DRC, LVS and IR and fails hold (-5.70 ps) and slew (54 pins) |
-| Own checks on T20 | target script on the routed top, 256x64 search (99 views), scan shift (43 chains) and four-state pass; flat timing passes setup and fails hold and cross-level skew; pin orders, the bad inputs and the placed-database targets were not run on T20 |
-| Own checks on T19 | targets at placement and routing, 256x64 search, scan shift, four-state, pin orders and their bad inputs pass |
-| Hand-off views of T19 | `make handoff`: HANDOFF PASS, 61 checks passed (not run on T20) |
-| CI (`.ci/run`) | 8 passed, 0 failed on a clean clone of cffb79b at NUM_CORES=8, in about 27 minutes beside other checks (f70b4c6: the same at NUM_CORES=4, about 18 minutes beside the route ECO's detailed routing); the later commits change the README only |
+| Partition | routed, GDS, SIGNOFF PASS (P10, rebuilt under T21) |
+| Top | T21 routed, GDS, SIGNOFF PASS (29 checks) |
+| Own checks on T21 | target script on the placed and routed databases of both levels, 256x64 search (100 views), scan shift (8 and 43 chains), four-state, pin orders and the bad input of every check pass; flat timing passes setup and hold and fails the cross-level skew |
+| Hand-off views of T21 | `make handoff`: HANDOFF PASS, 61 checks passed |
+| CI (`.ci/run`) | 8 passed, 0 failed on a clean clone of efcb267 at NUM_CORES=3, in about 22 minutes beside the top's detailed routing; the later commits change records, documents and `signoff/pending` only |
 
 ## Release 1.0
 
-Release 1.0 is not made: the top is not signed off. A release needs one
-clean `make signoff NUM_CORES=8` (a fresh clone, an empty build folder, an
-empty HOME) that ends in SIGNOFF PASS at both levels with every own check
-passing, then `signoff run --release` at both levels. Three such runs
-were started (`runs/release.rst`):
+Release 1.0 is not made. A release needs one clean `make signoff
+NUM_CORES=8` (a fresh clone, an empty build folder, an empty HOME) that
+ends in SIGNOFF PASS at both levels with every own check passing, then
+`signoff run --release` at both levels. The cross-level skew check still
+fails, so no release run was started on T21's commit. Three such runs
+were started before (`runs/release.rst`):
 
 | Run | Commit | State |
 | --- | --- | --- |
@@ -116,23 +120,18 @@ were started (`runs/release.rst`):
 | R2 | 0e05767 | stopped in the partition's detailed routing, to leave the cores to R3 |
 | R3 | 499990e | flow of both levels complete in 5 hours (partition as P10, top T18); partition under `signoff run --release`: SIGNOFF PASS (29 passed); top: fails the clocks check (clock slew at TT, 63.2 ps on 8 pins); its `make signoff` steps after the flow were still running when this was written |
 
-T19 and T20 are no release runs. Both levels were built by `make
-partition` and `make top` from an empty build folder, and the sign-off
-command and the own checks were run on them by hand: T19 from the
-sources of f1ea02b, T20 from those of fb157bf.
+T19 to T21 are no release runs. Both levels were built by `make
+partition` and `make top` from an empty build folder. The sign-off
+command and the own checks were then run on them by hand: T19 from the
+sources of f1ea02b, T20 from those of fb157bf and T21 from those of
+efcb267. T21's partition ran at 8 threads and its top at 12. A release
+run at `NUM_CORES=8` routes the top at 8 threads, and the router's result
+depends on the thread count, so it would give other figures than T21.
 
-Open, each with its figure and cause in `signoff/pending`:
+Open, with its figure and cause in `signoff/pending`:
 
-- Top, hold at FF: -5.70 ps on 5 scan inputs of `u_table` (T20).
-- Top, slew at SS: 54 pins over 320 ps, up to 390.8 ps, mostly on relay
-  station nets across partition 1 (T20).
-- Own check, cross-level skew: up to +56.4 and -42.6 ps against 30 ps at
-  FF (T20 on P10).
-
-The hand-off views (`make handoff`) and the pin-order files are built by
-make from the final databases. On T19 `make handoff` gives HANDOFF PASS
-(61 checks) and the pin-order files match `doc/pins`; no release run has
-recorded them yet.
+- Own check, cross-level skew: up to -60.4 ps at SS and +39.4 ps at FF,
+  against 30 ps (T21 on P10).
 
 ## RTL Freeze
 
@@ -169,7 +168,7 @@ protocol models.
 | `make scan-shift`, `make four-state`, `make flat-timing`, `make own-faults` | The project's own checks on the sign-off command's final netlists and parasitics. |
 | `make handoff` | The hand-off views of both levels in `build/handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode), each read back, with the 256x64 search and bad inputs; part of `make signoff`. |
 | `make pin-orders`, `make pin-orders-check` | The pin-order files in `doc/pins` from the routed top, and their comparison with the committed files (part of `make signoff`). |
-| `make top-eco` | The ECO of the routed top, part of `make flow`. It runs the flow's own extraction (OpenRCX) and decides threshold-voltage swaps on it at SS, TT and FF, which change no wire. Then `eco_route.tcl` gives SLVT drivers to nets over the slew limit, repairs what is left and the hold misses, legalizes only the changed cells and routes only the changed nets. The final stage fills and streams the result. |
+| `make top-eco` | The ECO of the routed top, part of `make flow`. It runs the flow's own extraction (OpenRCX) and decides threshold-voltage swaps on it at SS, TT and FF, which change no wire. Then `eco_route.tcl` gives SLVT drivers to nets over the slew limit, repairs what is left and the hold misses, legalizes only the changed cells and routes only the changed nets. Where the swaps leave nothing to repair, or the result is worse than the swapped database, the swapped database goes on. The final stage fills and streams the result. |
 | `make model` | The two Murphi models (outside CI, about five minutes). |
 
 Build results go to `build/`, which may be a link to a cache folder. Each
@@ -186,4 +185,4 @@ stage is redone when the content of its inputs changes.
 | `doc/verification.rst` | The testbench, its runs and figures. |
 | `doc/integration.rst` | Integration notes, as a datasheet: outline, pin orders, port budgets, clocks, resets, scan, power, hand-off views and known weaknesses. |
 | `doc/pins/` | Pin-order files for the north, south and west neighbours, generated by `make pin-orders`. |
-| `runs/` | The runs table, the records of runs that decided something (`closure.rst` for P10 and T16 to T20, `crossing.rst` for the APB crossing change), the sign-off figures (`signoff.csv`) and the layout pictures. |
+| `runs/` | The runs table, the records of runs that decided something (`closure.rst` for P10 and T16 to T21, `crossing.rst` for the APB crossing change), the sign-off figures (`signoff.csv`) and the layout pictures. |
