@@ -88,8 +88,11 @@ One target is missed: the project's own cross-level skew check. It reads
 -60.4 ps at SS and +39.4 ps at FF, against 30 ps (T20: +56.4 / -42.6 ps
 at FF). The top's registers arrive 29.3 ps after the partitions' mean at
 SS, since the balance's target takes the partition view's latest path at
-placement parasitics. `runs/closure.rst`, section 16, gives T21 and its
-causes, and section 17 the next steps.
+placement parasitics. Two trials of the tree stage, not routed, aimed at
+the partitions' mean and gave the top's own branches a partition's path
+from the root. The second took the proxy of the check from 49.3 ps to
+27.7 ps at placement parasitics. `runs/closure.rst`, section 16, gives
+T21, its causes and the trials, and section 17 the next steps.
 
 | Item | State |
 | --- | --- |
