@@ -106,7 +106,7 @@ T21, its causes and the trials, and section 17 the next steps.
 | Top | T21 routed, GDS, SIGNOFF PASS (29 checks) |
 | Own checks on T21 | target script on the placed and routed databases of both levels, 256x64 search (100 views), scan shift (8 and 43 chains), four-state, pin orders and the bad input of every check pass; flat timing passes setup and hold and fails the cross-level skew |
 | Hand-off views of T21 | `make handoff`: HANDOFF PASS, 61 checks passed |
-| CI (`.ci/run`) | 8 passed, 0 failed on a clean clone of efcb267 at NUM_CORES=3, in about 22 minutes beside the top's detailed routing; the later commits change records, documents and `signoff/pending` only |
+| CI (`.ci/run`) | 8 passed, 0 failed on clean clones of efcb267 (NUM_CORES=3, about 22 minutes beside the top's detailed routing) and 45d2fcc (NUM_CORES=8, about 16 minutes); the later commits change the README only |
 
 ## Release 1.0
 
