@@ -215,7 +215,9 @@ smoke              every rate on every partition, partial masks,    4.1, 5.3
 forward            same-tile sequences at distances 1 and 2: FF     R3, R4, R23,
                    on one slot, FF on two slots, FC, CF, F then     5.2
                    4x4, 4x4 then F, F C F F C twice, CC, with
-                   ROP latency 60 to 80, then back-to-back fine
+                   ROP latency 60 to 80, an FF pair after a
+                   retire on another tile of the bank on every
+                   partition, then back-to-back fine
                    quads on one slot with latency 2 to 4, held
                    pairs on every partition, head handovers on
                    every partition, a retire burst on one tile of
@@ -339,6 +341,22 @@ retry order            limits        A lookup that leaves for a retry is not
                                      right behind it. The coarse write must
                                      come before the younger fine write. This
                                      runs on every partition.
+forward after a        forward       Back-to-back fine quads on one tile need
+retire                               no bubble, and only a fine retire that is
+                                     held off keeps a lookup on the tile being
+                                     written out (specification, section 4.4).
+                                     A fine quad on tile A retires, and the
+                                     ROP leaves A's retire word on
+                                     ``ropN_rt_data`` with ``ropN_rt_valid``
+                                     low, a value that the interface
+                                     specification leaves undefined. Two fine
+                                     quads on tile B, sixteen tiles east of A
+                                     and so in A's bank, are then accepted in
+                                     consecutive cycles with every ROP ready.
+                                     Their writes must be one cycle apart. The
+                                     run first checks that the port holds A's
+                                     fine retire word, and fails if it does
+                                     not. This runs on every partition.
 head handover          forward       One release for each hold-queue head
                                      (specification, section 4.3). 2x2 quads
                                      are held on tiles U, T and V behind open
@@ -460,9 +478,11 @@ Figure               Run         Measurement
 forward_cycles       forward     cycles between the write transfers of two
                                  fine quads on one tile accepted in
                                  consecutive cycles with every ROP ready. The
-                                 largest of the pair on one slot and the pair
-                                 on two slots is printed. The run fails if the
-                                 pair was not accepted in consecutive cycles.
+                                 largest over the pair on one slot, the pair
+                                 on two slots and the four pairs after a
+                                 retire is printed. The run fails if a pair
+                                 was not accepted in consecutive cycles or if
+                                 its writes are more than one cycle apart.
 first_write_cycles   latency     largest number of ``clk`` cycles from the
                                  cycle with ``quad_valid`` and ``quad_ready``
                                  high to the cycle of the quad's first write
@@ -491,13 +511,17 @@ of run ``build/bench_m2``. Times are wall-clock seconds for the run alone,
 without the build, each run repeated from its command file on a machine
 loaded by a detailed route. The twelve runs take 12.2 s together (7.5 s in
 the earlier run ``build/review/sr_top``, before the short core reset and the
-read at a core reset).
+read at a core reset). The forward row comes from the later sign-off bench
+check of ``make test`` (``build/checks/test_vrs_resolver``), on the bench
+with the forward pairs after a retire. Its twelve runs took 20.3 s together,
+beside the partition's function checks.
 
 =================  ========  ======  ========================================
 Run                Result    Time    Figure or remark
 =================  ========  ======  ========================================
 smoke              pass      0.04
-forward            pass      0.30    forward_cycles 1, ``HOLD_COUNT`` 60
+forward            pass      0.89    forward_cycles 1 over six pairs,
+                                     ``HOLD_COUNT`` 60
 latency            pass      0.06    first_write_cycles 7
 workload           pass      0.22    px_per_cycle 16.000
 limits             pass      0.28    511 quads outstanding at most
@@ -533,7 +557,9 @@ coverage and mutants groups, by ``make test`` in the CI run of commit
 the top-level bench drives as one of its four partitions. The table below
 gives the counts and the coverage of the same runs. The change to
 ``vrs_resolver.sv`` moved part of the top's draw, so its mutants 30 and 93
-are not those of the earlier run ``build/tb2/top``.
+are not those of the earlier run ``build/tb2/top``. ``make test`` on the
+bench with the forward pairs after a retire (``build/checks/test_*``) gave
+the same counts, survivors and coverage.
 
 ==========  ==========  ========  ========  ==========  =========  ========
 Level       Draw        Caught    Bar       Survivors   Lines      Branches
@@ -545,7 +571,8 @@ top         control     20 of 20  14 of 20  none
 ==========  ==========  ========  ========  ==========  =========  ========
 
 The sequences of section 4.1 catch the following mutants, which survived the
-bench before they were added. Top 93 is of the later draw.
+bench before they were added. Top 93 is of the later draw. The last row
+is a mutant of the scoreboard, seen at the top's ports.
 
 =========  =====  ==============================================  ============
 Level      No.    Change                                          Caught by
@@ -561,6 +588,8 @@ top        100    retire on the tile being written back not       forward
 top        109    fine head in a full slot not tried again        limits
 top        93     ``test_mode`` ignored for the APB registers'    apb_reset
                   reset                                           (test mode)
+partition  none   stall of a held-off fine retire raised with no  forward
+                  retire waiting (not of the draw, section 7.2)
 =========  =====  ==============================================  ============
 
 The remaining survivors change nothing that the specification defines at the
@@ -641,11 +670,46 @@ Skew        ``core_ready`` late      ``read_ack`` late
 1,100 ps    23 of 800                0 of 800
 ==========  =======================  =====================
 
+``make bench-faults`` builds the top's bench against a copy of the RTL and
+the bench with one patch of ``tests/cases/bench`` applied, runs the forward
+run, and fails unless that run fails with the expected message. The copy
+with no patch passes the same run. Its two bad inputs gave the results
+below, in ``build/checks/bench_faults``.
+
+=====================  ============================  ==========================
+Patch                  Fault in the copy             Result
+=====================  ============================  ==========================
+stall_without_retire   the stall of a fine retire    forward fails, with the
+                       held off by the write-back    writes of the pair on two
+                       is raised by the retire       slots (quads 2 and 3) and
+                       port's entry while no         of all four pairs after a
+                       retire is waiting             retire 2 cycles apart
+retire_word_cleared    the ROP model clears its      forward fails, with
+                       retire word once the retire   ``ropN_rt_data`` not
+                       is taken                      holding the fine retire
+                                                     on tile A
+=====================  ============================  ==========================
+
+The first is a mutant of ``vrs_scoreboard.sv`` (line 191, ``rt_valid &
+rt_fine & rt_block`` read as ``rt_valid & rt_fine | rt_block``) that is not
+of the sign-off draw. Before the forward run checked the pairs' writes, it
+passed every run: the forward run printed ``forward_cycles`` 2 and ended
+with BENCH PASS, and only the sign-off's comparison of that figure with its
+limit would have shown it. The forward pair on two slots reached it by
+chance, since after a reset the retire port's entries hold a zero word,
+which reads as a fine retire on tile 0 of bank 0, the bank of that pair's
+tile in partition 3. The pairs after a retire reach it on every partition
+by design.
+
 8. Not Checked
 ==============
 
 The bench leaves the following unchecked.
 
+- ``ropN_rt_data`` while ``ropN_rt_valid`` is low, beyond the one value
+  that the ROP model leaves there: its last retire word, or a zero word
+  before the first retire. The quad port gets random data while idle in
+  the runs with idle noise.
 - Output data while its valid is low (``rel_export``, ``rel_tag``,
   ``ropN_wr_data``), ``apb_prdata`` with ``apb_pslverr`` high,
   ``apb_pslverr`` with ``apb_pready`` low, and ``scan_out``. The scan inputs are held low.

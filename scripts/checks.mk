@@ -163,6 +163,46 @@ crossing-skew-fault:
 	    SKEW_NETS=core_ready SKEW_PS=600)
 
 # ============================================================================
+# The forward run fails once on each of its bad inputs
+# ============================================================================
+
+# The top's bench, built as the sign-off command builds it, against a copy
+# of the RTL and the bench with one patch of tests/cases/bench applied.
+# BENCH_FAULT_PATCH names the patch and BENCH_FAULT_DIR the copy.
+BENCH_FAULTS       := $(CHECKS)/bench_faults
+BENCH_FAULT_MODELS := sim/ICGx1_ASAP7_75t_L.v sim/ICGx1_ASAP7_75t_SL.v sim/ICGx3_ASAP7_75t_L.v \
+                      macros/fakeram7_128x64.v macros/fakeram7_256x32.v
+
+.PHONY: bench-faults bench-fault-run
+
+bench-fault-run:
+	rm -rf $(BENCH_FAULT_DIR)
+	mkdir -p $(BENCH_FAULT_DIR)
+	cp -r rtl tb $(BENCH_FAULT_DIR)/
+	patch -s -d $(BENCH_FAULT_DIR) -p1 < $(BENCH_FAULT_PATCH)
+	cd $(BENCH_FAULT_DIR) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+	  --output-groups $(CHECK_THREADS) --output-split-cfuncs 1000 -j $(CHECK_THREADS) \
+	  --MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" --top-module vrs_resolver_tb -Itb -Irtl --Mdir obj -o bench \
+	  $(addprefix $(CURDIR)/,$(BENCH_FAULT_MODELS)) rtl/vrs_pkg.sv $$(ls rtl/*.sv | grep -v '/vrs_pkg.sv$$') \
+	  tb/vrs_tb_pkg.sv $$(ls tb/*.sv | grep -v '/vrs_tb_pkg.sv$$') > build.log 2>&1 || { tail -20 build.log; exit 1; }
+	code=0; $(BENCH_FAULT_DIR)/obj/bench +test=forward +period_ns=1.111 > $(BENCH_FAULT_DIR)/forward.log 2>&1 || code=$$?; \
+	  cat $(BENCH_FAULT_DIR)/forward.log; \
+	  [ $$code -eq 0 ] && [ "$$(grep -v '^- ' $(BENCH_FAULT_DIR)/forward.log | tail -n 1)" = "BENCH PASS" ] && \
+	  ! grep -q 'BENCH FAIL\|%Error\|^ERROR' $(BENCH_FAULT_DIR)/forward.log
+
+# A fine retire's stall raised with no retire waiting, and a ROP model that
+# clears its retire word once the retire is taken
+bench-faults:
+	mkdir -p $(CHECKS)
+	$(call expect_failure,stall_without_retire,forward: fine quads [0-9]* and [0-9]* on one tile: writes 2 cycles apart,\
+	  $(MAKE) --no-print-directory bench-fault-run BENCH_FAULT_DIR=$(BENCH_FAULTS)/stall_without_retire \
+	    BENCH_FAULT_PATCH=$(CASES)/bench/stall_without_retire.patch)
+	$(call expect_failure,retire_word_cleared,forward: rop[0-3]_rt_data does not hold the fine retire,\
+	  $(MAKE) --no-print-directory bench-fault-run BENCH_FAULT_DIR=$(BENCH_FAULTS)/retire_word_cleared \
+	    BENCH_FAULT_PATCH=$(CASES)/bench/retire_word_cleared.patch)
+
+# ============================================================================
 # Early sign-off: constraints and taps before routing
 # ============================================================================
 

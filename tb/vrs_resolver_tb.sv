@@ -1013,6 +1013,9 @@ module vrs_resolver_tb;
     end
   endtask
 
+  // Back-to-back fine quads on one tile need no bubble (specification,
+  // section 4.4), so the writes of a pair accepted in consecutive cycles with
+  // every ROP ready are one cycle apart.
   task automatic forward_pair_figure(int serials[$]);
     longint gap;
     gap = u_reference.first_write_cycle[serials[1]] - u_reference.first_write_cycle[serials[0]];
@@ -1020,6 +1023,39 @@ module vrs_resolver_tb;
     if (int'(gap) > forward_cycles) begin
       forward_cycles = int'(gap);
     end
+    if (gap > 1) begin
+      report_error("forward", $sformatf("fine quads %0d and %0d on one tile: writes %0d cycles apart, not 1",
+                                        serials[0], serials[1], gap));
+    end
+  endtask
+
+  // A forward pair on tile B of partition part right after the fine quad on
+  // tile A of the same bank has retired. The retire port then holds no retire
+  // and the ROP leaves A's retire word on ropN_rt_data, which the interface
+  // specification leaves undefined while ropN_rt_valid is low. No fine retire
+  // is held off, so nothing may keep the second lookup on B out of the
+  // write-back cycle of the first (specification, section 4.4).
+  task automatic forward_after_retire(int part);
+    int serials[$];
+    int tile_a;
+    int tile_b;
+    int row;
+    retire_word_t last_retire;
+
+    row    = 30;
+    tile_a = partition_tile_x(0, row, part);
+    // Sixteen tiles east: local x bit 3 differs, which the bank hash leaves out
+    tile_b = tile_a + 16;
+    wait_idle(5000);
+    void'(send(make_fine(tile_a, row, 0, 16'hFFFF, new_tag(), new_export())));
+    wait_idle(5000);
+    last_retire = retire_word_t'(rop_rt_data[part]);
+    if (rop_rt_valid[part] || last_retire.kind || last_retire.tile != tile_local(6'(tile_a), 6'(row))) begin
+      report_error("forward", $sformatf("rop%0d_rt_data does not hold the fine retire on tile %0d", part,
+                                        tile_local(6'(tile_a), 6'(row))));
+    end
+    forward_sequence("FF", "00", tile_b, row, 1, 0, serials);
+    forward_pair_figure(serials);
   endtask
 
   // Empty fine quads, which owe nothing, until the next quad gets order index
@@ -1188,6 +1224,11 @@ module vrs_resolver_tb;
       tile++;
       forward_sequence("CC", "00", 2 * tile, 2, distance, 0, serials);
       tile++;
+    end
+
+    // Forward pairs after a retire on another tile of the bank
+    for (int part = 0; part < 4; part++) begin
+      forward_after_retire(part);
     end
 
     // Back-to-back fine quads on one slot with short retires

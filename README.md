@@ -165,6 +165,7 @@ protocol models.
 | `make ci-place` | Setup, partition synthesis, floorplan and global placement, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. |
 | `make early` | `signoff run --early` on both levels. |
 | `make check-targets`, `make check-no-256x64`, `make check-faults` | The project's floorplan and scan target check, the 256x64 search, and each of them failing once on its bad input in `tests/cases/`. |
+| `make bench-faults` | The forward run against a copy of the RTL or the bench with one patch of `tests/cases/bench` applied, failing unless the run fails on each: a fine retire's stall raised with no retire waiting, and a ROP model that clears its retire word (`doc/verification.rst`, section 7.2). |
 | `make crossing-skew`, `make crossing-skew-fault` | The testbench's read at a core reset with `core_ready` or `read_ack` late at the APB side's synchronizer by up to 1.1 ns (`doc/verification.rst`, section 4.2), and the same check failing on the crossing as it stood before cb5e4c2. |
 | `make flow` | Both levels from the RTL to GDS: synthesis, scan, floorplan, power grid, placement, clock tree, routing, the top's ECO, fill, GDS and the partition's views. |
 | `make signoff` | `make flow`, then the sign-off command on both levels, `make handoff` and the project's own checks (`own-checks`): target script on the placed and routed databases, 256x64 search, scan shift, four-state, flat timing, pin orders, and the bad inputs of each. It takes hours and runs outside CI. |
