@@ -99,14 +99,14 @@ T21, its causes and the trials, and section 17 the next steps.
 | Specification, interface, design review, integration notes | written (`doc/`) |
 | Protocol models | both run clean under `make model` (5.6 million and 3.5 million states) |
 | RTL of both levels | frozen at 2972d8c; top changed at cb5e4c2 for the APB crossing; lint clean |
-| Testbench | 12 of 12 runs pass at both levels; `make crossing-skew` 10 of 10 runs, and its bad input caught |
+| Testbench | 12 of 12 runs pass at both levels; `make crossing-skew` 10 of 10 runs, and its bad input caught; `make bench-faults` sees the forward run fail on both its bad inputs |
 | Coverage | partition 100% of lines and branches; top 98.2% of lines and 97.9% of branches |
 | Mutants | partition 28 of 30 and 18 of 20 caught; top 29 of 30 and 20 of 20; both pass |
 | Partition | routed, GDS, SIGNOFF PASS (P10, rebuilt under T21) |
 | Top | T21 routed, GDS, SIGNOFF PASS (29 checks) |
 | Own checks on T21 | target script on the placed and routed databases of both levels, 256x64 search (100 views), scan shift (8 and 43 chains), four-state, pin orders and the bad input of every check pass; flat timing passes setup and hold and fails the cross-level skew |
 | Hand-off views of T21 | `make handoff`: HANDOFF PASS, 61 checks passed |
-| CI (`.ci/run`) | 8 passed, 0 failed on clean clones of efcb267 (NUM_CORES=3, about 22 minutes beside the top's detailed routing) and 45d2fcc (NUM_CORES=8, about 16 minutes); the later commits change the README only |
+| CI (`.ci/run`) | 9 passed, 0 failed on a clean clone of 75fcf31 (NUM_CORES=8, about 20 minutes), with `make bench-faults` added; 8 of 8 before on efcb267 and 45d2fcc. The later commit changes the README only |
 
 ## Release 1.0
 
