@@ -188,6 +188,10 @@ $(PART_DIR)/final.odb: $(PART_DIR)/route.odb
 # straps (flow/lib/split_supply_pins.py).
 $(eval $(call stamp,$(PART)_views,flow/lib/views.tcl flow/lib/split_supply_pins.py $(PART_SDC)))
 
+# Each session also writes its corner's clock arrivals from the clk pin
+# (vrs_partition_CORNER.clock), the target of the top's branch balance.
+PART_CLOCK_FILES := $(PART_DIR)/views/$(PART)_slow.clock $(PART_DIR)/views/$(PART)_fast.clock
+
 partition-views: $(PART_DIR)/views/$(PART).lef
 
 $(PART_DIR)/views/$(PART).lef: $(PART_DIR)/final.odb $(call stamp_of,$(PART)_views)
@@ -260,8 +264,8 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/global_place.odb $(call stamp_of,$(TOP)_place)
 # Clock tree to GDS
 # ----------------------------------------------------------------------------
 
-$(eval $(call stamp,$(TOP)_cts,flow/$(TOP)/clock.tcl flow/$(TOP)/clock_balance.tcl flow/lib/scan_reorder.tcl flow/lib/region_members.tcl flow/$(TOP)/pre_clock.tcl flow/$(TOP)/clock_gate_split.tcl flow/$(TOP)/region_clock.tcl flow/$(TOP)/clock_leaves.tcl flow/$(TOP)/clock_delays.tcl flow/lib/clock_gates.tcl flow/lib/legalize_reach.tcl $(TOP_SDC)))
-$(eval $(call stamp,$(TOP)_route,$(ROUTE_TCL) flow/$(TOP)/pre_route.tcl flow/$(TOP)/global_route.tcl flow/$(TOP)/scan_enable_split.tcl flow/lib/legalize_reach.tcl flow/lib/region_members.tcl))
+$(eval $(call stamp,$(TOP)_cts,flow/$(TOP)/clock.tcl flow/$(TOP)/clock_balance.tcl flow/lib/scan_reorder.tcl flow/lib/region_members.tcl flow/$(TOP)/pre_clock.tcl flow/$(TOP)/clock_gate_split.tcl flow/$(TOP)/region_clock.tcl flow/$(TOP)/clock_leaves.tcl flow/$(TOP)/clock_delays.tcl flow/lib/clock_gates.tcl flow/lib/legalize_reach.tcl $(TOP_SDC) $(PART_CLOCK_FILES)))
+$(eval $(call stamp,$(TOP)_route,$(ROUTE_TCL) flow/$(TOP)/pre_route.tcl flow/$(TOP)/global_route.tcl flow/$(TOP)/clock_balance.tcl flow/$(TOP)/scan_enable_split.tcl flow/lib/legalize_reach.tcl flow/lib/region_members.tcl))
 
 top-cts: $(TOP_DIR)/cts.odb
 

@@ -197,6 +197,76 @@ foreach region [$block getRegions] {
 }
 
 # ----------------------------------------------------------------------------
+# The top's own branches on a partition's path
+# ----------------------------------------------------------------------------
+
+# A partition's clock runs from the root through a repeater, about 200 um
+# of wire and its pin buffer, all BUFx24, and then through its own tree.
+# The top's own branches hung on the root's net and on the net that feeds
+# the root, and ran through cells alone. Wire keeps more of its delay at FF
+# than cells do (FF/SS about 0.69 on a partition's path to its pin against
+# 0.55 to 0.58 on a top register's path, T21 at the tree stage), so no one
+# balance target fitted both corners. Every load on those two nets other
+# than the root and its repeaters now takes its clock from a BUFx24 beside
+# the pin buffers of partitions 0 and 1, on the west repeater's net, so that
+# the top's branches share the partitions' path up to their pin buffers.
+set feed [[$root_inst findITerm A] getNet]
+set held [list [$root_inst findITerm A]]
+foreach net [list $root_west $root_east] {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      lappend held [[$iterm getInst] findITerm A]
+    }
+  }
+}
+set moved 0
+foreach iterm [$feed getITerms] {
+  if { [$iterm isInputSignal] && $iterm ni $held } {
+    $iterm disconnect
+    $iterm connect $root
+    incr moved
+  }
+}
+estimate_parasitics -placement
+set loads {}
+set load_iterms {}
+foreach iterm [$root getITerms] {
+  if { [$iterm isInputSignal] && $iterm ni $held } {
+    lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    lappend load_iterms $iterm
+  }
+}
+if { [llength $loads] == 0 } {
+  utl::error FLW 923 "No top branch on the root's net clknet_0_clk."
+}
+set first [[lindex $pin_buffers 0] getBBox]
+set x [ord::dbu_to_microns [$first xMin]]
+set y [expr { [ord::dbu_to_microns [$first yMin]] - 1.0 }]
+insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
+  -buffer_name clkbuf_top -net_name clknet_top
+set top_buffer ""
+set top_net [[lindex $load_iterms 0] getNet]
+foreach iterm [$top_net getITerms] {
+  if { [$iterm isOutputSignal] } {
+    set top_buffer [$iterm getInst]
+  }
+}
+if { $top_buffer eq "" || $top_net == $root } {
+  utl::error FLW 922 "No buffer for the top's branches on the root's net."
+}
+set input [$top_buffer findITerm A]
+$input disconnect
+$input connect $root_west
+if { [clock_leaves::place_first $top_buffer [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]] eq "" } {
+  utl::error FLW 989 "No free spot for [$top_buffer getName] near ($x, $y)."
+}
+lassign [$top_buffer getLocation] bx by
+utl::info FLW 921 [format "Top branches: %d loads on %s at (%.2f, %.2f), fed from %s; %d of them from the root's feed." \
+                     [llength $loads] [$top_buffer getName] [ord::dbu_to_microns $bx] \
+                     [ord::dbu_to_microns $by] [$root_west getName] $moved]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Branch balance
 # ----------------------------------------------------------------------------
 
@@ -207,6 +277,7 @@ if { $partition_view eq "" || $partition_view_ff eq "" } {
   utl::error FLW 948 "No slow or fast view of the partition in SLOW_LIB_FILES or FAST_LIB_FILES."
 }
 clock_balance::run $partition_view $partition_view_ff
+clock_balance::report $partition_view $partition_view_ff "the tree stage"
 
 # Scan chains by leaf clock net, latest first (flow/lib/scan_reorder.tcl)
 source flow/lib/scan_reorder.tcl

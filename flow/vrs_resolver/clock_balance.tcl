@@ -13,8 +13,8 @@
 #
 # This step runs after the tree and before timing repair. It measures the
 # clock arrival at SS of every top register of clk, of the SRAMs' clock pins
-# and of every partition's flops (the partition's clock pin plus the clock
-# tree path of its timing view). Walking the tree from the root, a branch
+# and of every partition's port registers (the partition's clock pin plus
+# their mean arrival from it, below). Walking the tree from the root, a branch
 # whose sinks all arrive early gets a chain of delay cells at its input, as
 # far as its latest sink allows; a branch whose sinks all arrive late takes
 # its clock from higher up the chain of plain buffers above it, as far as
@@ -22,22 +22,25 @@
 # Branches below a changed one wait for the next round's measurement, and
 # the rounds end when nothing changes or after the last one.
 #
-# The target is the latest arrival of a partition's flops, since most of the
-# top's data paths start or end in a partition, and a branch can be delayed
-# to any arrival but advanced only by the levels above it. Partitions 2 and 3
-# take their clock through the root repeater, about 65 ps after 0 and 1.
-# With the mean of the four as the target (T19 and before), 0 and 1 were
-# delayed past it while 2 and 3 stayed later still, and at the tree stage of
-# cb5e4c2's RTL the relay station's registers arrived 30 to 52 ps before
-# partitions 2 and 3, whose paths they start and end, against 30 ps of
-# cross-level skew allowed.
-#
+# The target at each corner is the mean, over the four partitions, of the
+# partition's clock pin arrival plus the mean arrival of its port registers
+# from that pin, which the partition's views stage writes at each corner
+# with its timing view (flow/lib/views.tcl). Those registers are the ones
+# that the top's paths across a partition pin launch into or capture from,
+# and the project's cross-level skew check pairs them with the top's
+# registers. The view's max_clock_tree_path stands above their mean by the
+# spread of the partition's own tree (237.7 ps against 228.5 ps at SS on
+# P10), and a target there put the top's registers 29.3 ps after the
+# partitions' mean at SS on T21's routed top. The four partitions take their clock through
+# equal repeaters and wires (flow/vrs_resolver/clock.tcl) and arrive within
+# a few ps of each other, so their mean stands for each of them.
+
 # A branch 20 ps or more before the target gets delay cells (25 ps until
 # T19), so that no branch is left further early than the smallest delay
 # cell.
 #
-# Arrivals are measured at SS and at FF, each against the latest partition
-# at that corner, and a branch takes the delay cell that leaves the
+# Arrivals are measured at SS and at FF, each against the target at that
+# corner, and a branch takes the delay cell that leaves the
 # smallest error at the worse of the two. Measured at SS alone (T20), the
 # branches balanced with delay cells stood early at FF against the
 # partitions, whose path from the root is mostly wire: the core reset
@@ -68,24 +71,25 @@ namespace eval clock_balance {
   variable delays_ff {34.0 26.0 18.0 11.0}
   variable counter 0
   variable partition_reach {}
+  variable reach_of {}
   variable settled [dict create]
+  variable rejected [dict create]
 }
 
-# Clock tree path of a hardened block's clock pin, from its slow view
-proc clock_balance::view_latency { lib_file pin } {
-  set stream [open $lib_file]
+# Mean clock arrival of a hardened block's port registers from its clock
+# pin, in ps, from the file that its views stage writes beside the timing
+# view of the same corner
+proc clock_balance::port_mean { lib_file } {
+  set path [file rootname $lib_file].clock
+  if { ![file readable $path] } {
+    utl::error FLW 940 "No clock arrival file $path beside the timing view $lib_file."
+  }
+  set stream [open $path]
   set text [read $stream]
   close $stream
-  if { ![regexp -indices "pin\\s*\\(\\s*\"?$pin\"?\\s*\\)" $text where] } {
-    utl::error FLW 940 "No pin $pin in $lib_file."
-  }
-  set body [string range $text [lindex $where 0] end]
-  # The first table after the pin's max_clock_tree_path is its rise delay
-  set at [string first max_clock_tree_path $body]
-  set next [regexp -inline -indices -start 1 {\mpin\s*\(} $body]
-  if { $at < 0 || ($next ne "" && $at > [lindex $next 0 0])
-       || ![regexp {values\s*\(\s*"([0-9.eE+-]+)"\s*\)} [string range $body $at end] -> value] } {
-    utl::error FLW 941 "No max_clock_tree_path on pin $pin in $lib_file."
+  if { ![regexp -line {^port_registers count (\d+) mean ([-0-9.eE+]+) } $text -> count value]
+       || $count == 0 } {
+    utl::error FLW 941 "No port register arrival in $path."
   }
   return $value
 }
@@ -115,7 +119,9 @@ proc clock_balance::pin_arrival_ff { name } {
 # fan-out, through enabled arcs and up to constants, as the timer sees them
 proc clock_balance::find_partition_reach { } {
   variable partition_reach
+  variable reach_of
   set partition_reach [dict create]
+  set reach_of [dict create]
   set pins 0
   foreach inst [[ord::get_db_block] getInsts] {
     if { [[$inst getMaster] getName] ne "vrs_partition" } {
@@ -138,7 +144,11 @@ proc clock_balance::find_partition_reach { } {
       }
       foreach other $found {
         if { ![$other is_top_level_port] } {
-          dict set partition_reach [get_full_name [$other instance]] 1
+          # By the database's name, which escapes the brackets that the
+          # timer's full name leaves bare
+          set cell [[sta::sta_to_db_inst [$other instance]] getName]
+          dict set partition_reach $cell 1
+          dict set reach_of [$inst getName] $cell 1
         }
       }
     }
@@ -287,8 +297,8 @@ proc clock_balance::bypass_choice { input allowance } {
 }
 
 # One round: measure, choose the branches to move, insert one delay cell in
-# front of each. Returns the number of cells inserted.
-proc clock_balance::round { target target_ff partition_latency partition_latency_ff } {
+# front of each. Returns the number of changes, cells taken out again included.
+proc clock_balance::round { target target_ff partition_mean partition_mean_ff } {
   variable early
   variable tight
   variable late
@@ -300,6 +310,7 @@ proc clock_balance::round { target target_ff partition_latency partition_latency
   variable partition_reach
   variable settle
   variable settled
+  variable rejected
 
   set block [ord::get_db_block]
   # Sinks: top registers on clk, the SRAMs' clock pins, and the partitions'
@@ -328,8 +339,8 @@ proc clock_balance::round { target target_ff partition_latency partition_latency
     set value_ff [pin_arrival_ff [iterm_name $iterm]]
     set partition 0
     if { [[$inst getMaster] getName] eq "vrs_partition" } {
-      set value [expr { $value + $partition_latency }]
-      set value_ff [expr { $value_ff + $partition_latency_ff }]
+      set value [expr { $value + $partition_mean }]
+      set value_ff [expr { $value_ff + $partition_mean_ff }]
       set partition 1
     }
     lappend sinks [list $iterm $value $value_ff $partition \
@@ -420,6 +431,11 @@ proc clock_balance::round { target target_ff partition_latency partition_latency
       set best ""
       set best_error [branch_error $key 0.0 0.0 $target $target_ff]
       foreach cell $cells delay $delays delay_ff $delays_ff {
+        # A cell that its measured delay ruled out, and any larger one
+        if { [dict exists $rejected $key]
+             && [lsearch $cells $cell] <= [lsearch $cells [dict get $rejected $key]] } {
+          continue
+        }
         if { $high($key) + $delay > $target + $allowed
              || $high_ff($key) + $delay_ff > $target_ff + $allowed } {
           continue
@@ -485,6 +501,7 @@ proc clock_balance::round { target target_ff partition_latency partition_latency
   }
 
   set inserted 0
+  set placed {}
   foreach move $moves {
     lassign $move key cell
     set input $node($key)
@@ -494,38 +511,114 @@ proc clock_balance::round { target target_ff partition_latency partition_latency
     insert_buffer -buffer_cell $cell -load_pins [get_pins [iterm_name $input]] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name clock_balance_$counter -net_name clock_balance_net_$counter
+    lappend placed [list $key $cell [[driver $input] getInst]]
     incr inserted
   }
+
+  # The light-load delays above are a guess. Driving a tree buffer's input
+  # and its wire, an HB1xp67 took 41.9 ps at SS and 22.7 ps at FF, and an
+  # HB4xp67 81.1 ps and 44.1 ps (T22's first tree stage at placement
+  # parasitics), which left branches up to 30 ps past the target. Each
+  # inserted cell's delay is therefore measured at both corners. A cell that
+  # does not leave its branch nearer its target by `gain` at the worse
+  # corner, or that takes a sink past the allowance, is taken out again,
+  # and the branch may then take only a smaller cell.
+  if { [llength $placed] > 0 } {
+    estimate_parasitics -placement
+  }
+  foreach entry $placed {
+    lassign $entry key cell buffer
+    set in [iterm_name [clock_input $buffer]]
+    set out ""
+    foreach iterm [$buffer getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set out $iterm
+      }
+    }
+    set d_ss [expr { [pin_arrival [iterm_name $out]] - [pin_arrival $in] }]
+    set d_ff [expr { [pin_arrival_ff [iterm_name $out]] - [pin_arrival_ff $in] }]
+    set allowed [expr { [info exists covers($key)] ? 0.0 : $settle }]
+    set before [branch_error $key 0.0 0.0 $target $target_ff]
+    set after [branch_error $key $d_ss $d_ff $target $target_ff]
+    if { $after < $before - $gain && $high($key) + $d_ss <= $target + $allowed
+         && $high_ff($key) + $d_ff <= $target_ff + $allowed } {
+      continue
+    }
+    dict set rejected $key $cell
+    remove_cell $buffer
+    utl::info FLW 920 [format "Clock balance: %s at %s took %.1f ps at SS and %.1f ps at FF, and was taken out." \
+                         $cell [iterm_name $node($key)] $d_ss $d_ff]
+  }
+  # A cell taken out counts as a change: its branch may take a smaller cell
+  # in the next round.
   return [expr { $inserted + [llength $bypasses] }]
+}
+
+# A delay cell out again: its loads back on its input's net
+proc clock_balance::remove_cell { buffer } {
+  set source [[clock_input $buffer] getNet]
+  foreach iterm [$buffer getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set out_net [$iterm getNet]
+    }
+  }
+  foreach iterm [$out_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm disconnect
+      $iterm connect $source
+      estimate_parasitics -placement
+    }
+  }
+  set name [$buffer getName]
+  set net_name [$out_net getName]
+  delete_instance [get_cells $name]
+  delete_net [get_nets $net_name]
+  estimate_parasitics -placement
+}
+
+# Partition targets at both corners: a list of {name ss ff}, each the
+# partition's clock pin arrival plus its port registers' mean arrival
+proc clock_balance::partition_targets { mean mean_ff } {
+  set block [ord::get_db_block]
+  set result {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq "vrs_partition" } {
+      set name [iterm_name [$inst findITerm clk]]
+      lappend result [list [$inst getName] [expr { [pin_arrival $name] + $mean }] \
+                        [expr { [pin_arrival_ff $name] + $mean_ff }]]
+    }
+  }
+  if { [llength $result] != 4 } {
+    utl::error FLW 943 "Expected 4 partitions, found [llength $result]."
+  }
+  return $result
+}
+
+proc clock_balance::mean_of { values } {
+  return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
 }
 
 proc clock_balance::run { lib_file lib_file_ff } {
   variable rounds
-  set block [ord::get_db_block]
-  set latency [view_latency $lib_file clk]
-  set latency_ff [view_latency $lib_file_ff clk]
+  set mean [port_mean $lib_file]
+  set mean_ff [port_mean $lib_file_ff]
   find_partition_reach
   set values {}
   set values_ff {}
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getName] eq "vrs_partition" } {
-      set name [iterm_name [$inst findITerm clk]]
-      lappend values [expr { [pin_arrival $name] + $latency }]
-      lappend values_ff [expr { [pin_arrival_ff $name] + $latency_ff }]
-      utl::info FLW 939 [format "Clock balance: %s flops at %.1f ps at SS, %.1f ps at FF." \
-                           [$inst getName] [lindex $values end] [lindex $values_ff end]]
-    }
+  foreach entry [partition_targets $mean $mean_ff] {
+    lassign $entry name value value_ff
+    lappend values $value
+    lappend values_ff $value_ff
+    utl::info FLW 939 [format "Clock balance: %s port registers at %.1f ps at SS, %.1f ps at FF." \
+                         $name $value $value_ff]
   }
-  if { [llength $values] != 4 } {
-    utl::error FLW 943 "Expected 4 partitions, found [llength $values]."
-  }
-  set target [tcl::mathfunc::max {*}$values]
-  set target_ff [tcl::mathfunc::max {*}$values_ff]
-  utl::info FLW 944 [format "Clock balance: partition view latency %.1f ps at SS and %.1f ps at FF, target %.1f ps and %.1f ps." \
-                       $latency $latency_ff $target $target_ff]
+  set target [mean_of $values]
+  set target_ff [mean_of $values_ff]
+  utl::info FLW 944 [format "Clock balance: partition port registers' mean arrival %.1f ps at SS and %.1f ps at FF from the pin, target %.1f ps and %.1f ps." \
+                       $mean $mean_ff $target $target_ff]
   set total 0
   for { set round 1 } { $round <= $rounds } { incr round } {
-    set inserted [round $target $target_ff $latency $latency_ff]
+    set inserted [round $target $target_ff $mean $mean_ff]
     utl::info FLW 945 "Clock balance round $round: $inserted changes."
     incr total $inserted
     if { $inserted == 0 } {
@@ -535,4 +628,53 @@ proc clock_balance::run { lib_file lib_file_ff } {
   }
   utl::info FLW 946 "Clock balance: $total changes in all."
   return $total
+}
+
+# The balance's own figure at the present parasitics, written to the log:
+# for each partition, the clock arrival of every top register that reaches
+# its signal pins less the partition's target at SS and at FF (the proxy of
+# the cross-level skew check, without the spread of the partition's own
+# registers about their mean). Writes no change.
+proc clock_balance::report { lib_file lib_file_ff stage } {
+  variable reach_of
+  set mean [port_mean $lib_file]
+  set mean_ff [port_mean $lib_file_ff]
+  find_partition_reach
+  # Clock pins of the top's registers on clk, by instance
+  set clock_of [dict create]
+  foreach pin [all_registers -clock_pins -rise_clock clk] {
+    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+    if { $iterm ne "" && $iterm != "NULL" && ![[[$iterm getInst] getMaster] isBlock] } {
+      dict set clock_of [[$iterm getInst] getName] $pin
+    }
+  }
+  set worst 0.0
+  foreach entry [partition_targets $mean $mean_ff] {
+    lassign $entry name value value_ff
+    set low ""
+    foreach cell [dict keys [dict get $reach_of $name]] {
+      if { ![dict exists $clock_of $cell] } {
+        continue
+      }
+      set clock [dict get $clock_of $cell]
+      set ss [expr { [arrival_of $clock] - $value }]
+      set ff [expr { [arrival_ff $clock] - $value_ff }]
+      if { $low eq "" } {
+        lassign [list $ss $ss $ff $ff 0] low high low_ff high_ff count
+      }
+      set low [expr { min($low, $ss) }]
+      set high [expr { max($high, $ss) }]
+      set low_ff [expr { min($low_ff, $ff) }]
+      set high_ff [expr { max($high_ff, $ff) }]
+      incr count
+    }
+    if { $low eq "" } {
+      utl::error FLW 934 "Clock balance report: no top register reaches $name."
+    }
+    set worst [expr { max($worst, abs($low), abs($high), abs($low_ff), abs($high_ff)) }]
+    utl::info FLW 933 [format "Clock balance at %s: %s, %d top registers, %+.1f to %+.1f ps at SS, %+.1f to %+.1f ps at FF." \
+                         $stage $name $count $low $high $low_ff $high_ff]
+  }
+  utl::info FLW 932 [format "Clock balance at %s: worst %.1f ps." $stage $worst]
+  return $worst
 }

@@ -368,6 +368,14 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# The branch balance's figure at global route parasitics, for the log
+# (flow/vrs_resolver/clock_balance.tcl): the tree stage balances at
+# placement parasitics, which read the partitions' pins about 13 ps late
+# at SS on T21.
+source flow/vrs_resolver/clock_balance.tcl
+clock_balance::report [lsearch -inline -glob $::env(SLOW_LIB_FILES) *vrs_partition_slow.lib] \
+  [lsearch -inline -glob $::env(FAST_LIB_FILES) *vrs_partition_fast.lib] "global route"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_guides $::env(RESULTS_DIR)/route.guide
