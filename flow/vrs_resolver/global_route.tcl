@@ -360,6 +360,20 @@ if { [llength $moves] > 0 } {
   detailed_placement
   route_as_core -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_move.rpt
+
+  # The timing repairs once more after that round's slew repair and
+  # legalization, which left the enable of the middle channel's copy of
+  # u_input's skid clock gate at -66.68 ps of setup on T22's first global
+  # route stage (+3.07 ps after the second round's repairs); the gate
+  # stands 217 um from its enable logic in the top region.
+  estimate_parasitics -global_routing
+  repair_timing_helper -setup
+  repair_timing_helper -hold -max_buffer_percent 40
+  repair_timing_helper -setup
+  route_as_core -start_incremental
+  detailed_placement
+  route_as_core -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_move_timing.rpt
 }
 check_placement -verbose
 unset_clock_uncertainty -hold $sram_clock_pins
