@@ -3,15 +3,14 @@
 # The tree builder's delay buffers out of the tree
 # ============================================================================
 
-# The tree builder's own latency balance puts chains of its root buffer,
-# BUFx24, in front of early branches (delaybuf_*): 57 of them on the tree
-# stage of cb5e4c2's RTL, up to three in series in the channels, and the
-# branch balance of clock.tcl then bypassed many of them. The installed
-# builder offers no way to leave them out: its -delay_buffer_derate flag is
-# dropped by its own argument test, and cts::set_delay_buffer_derate 0
-# still gave 57. They are therefore removed after the tree, each one's
-# loads moved to its input net, and the branch balance alone sets the
-# latencies, with delay cells.
+# The tree builder's latency balance puts chains of its root buffer,
+# BUFx24, in front of early branches (delaybuf_*), and the branch balance
+# of clock.tcl then bypasses many of them. The installed builder offers no
+# way to leave them out. Its -delay_buffer_derate flag is dropped by the
+# builder's argument check, and cts::set_delay_buffer_derate 0 leaves them
+# in. They are therefore removed after the tree, each one's loads moved to
+# its input net, and the branch balance alone sets the latencies with delay
+# cells.
 
 namespace eval clock_delays {}
 

@@ -6,20 +6,19 @@
 # The partitions divide the top's rows into regions: the top region west of
 # partition 0, the three channels between the partitions and the strip east
 # of partition 3. The tree builder moves each clock gate to the centroid of
-# its registers and builds the gated tree from there. On T16's placement
-# u_input's head gate served 256 registers in the top region and 22 in each
-# of the first two channels, and u_order's data gate 25, 131 and 155: both
-# centroids lay over partition 0, the gates were legalized into the first
-# channel, and one BUFx24 there drove leaves up to 180 um away across the
-# partition. The head registers then arrived from 517 to 624 ps at SS,
-# against 55.6 ps allowed around the mean of the port registers.
+# its registers and builds the gated tree from there. A gate whose
+# registers lie on both sides of a partition has its centroid over the
+# partition, is legalized into a channel and drives leaves far across the
+# partition. Its registers then arrive far outside the skew allowed around
+# the mean of the port registers.
 #
 # Before the tree is built, a gate whose registers stand in more than one
 # region keeps those of the region that holds most of them and gets a copy
 # for each other region that holds at least split_min of them. The copy
 # takes the same clock, enable and test enable, and stands at the centroid
-# of its registers; the tree builder then builds a short gated tree in each
-# region. The function is unchanged: every copy gates with the same enable.
+# of its registers. The tree builder then builds a short gated tree in each
+# region. Every copy gates with the same enable, so the function is
+# unchanged.
 
 namespace eval clock_gate_split {
   variable split_min 4

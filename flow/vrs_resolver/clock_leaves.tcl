@@ -7,16 +7,14 @@
 # registers, and the tree stage's legalization, which holds every cell that
 # was legal before the tree, then moves it to the nearest gap wide enough
 # for it. In the top's middle channel, which the relay station fills, such
-# gaps lay 20 to 40 um away: a leaf of the gated relay entries stood 20 to
-# 41 um from its registers (T18), and one of the ungated relay registers
-# drove them over 19.5 ps of wire with 80.7 ps of slew at TT (T19), against
-# the 60 ps limit.
+# gaps can lie tens of microns away, and a leaf moved that far drives its
+# registers over the 60 ps slew limit.
 #
 # After the tree, a leaf (a buffer that drives only register and clock gate
 # clock pins) standing more than `reach` from the bounding box of its sinks
-# is placed first: on the free site nearest the box's centre where it
-# covers no fixed cell, macro or other clock cell, with the ordinary cells
-# under it released so that the next legalization moves them aside.
+# is placed first, on the free site nearest the box's centre that covers no
+# fixed cell, macro or other clock cell. The ordinary cells under it are
+# released so that the next legalization moves them aside.
 
 namespace eval clock_leaves {
   variable reach  3.0  ;# um outside its sinks' box that a leaf may stand

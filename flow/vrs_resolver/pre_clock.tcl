@@ -4,11 +4,11 @@
 # ============================================================================
 
 # The tree's trunk and the relay station's gated trees stand in the
-# channels (121 cells unplaced at the default reach, run T7). The file
-# records every cell's master and location as legal, so it is read before
-# the clock gates are resized: a resized gate then counts as changed and is
-# legalized. Read after the resize, the larger gate was held where it stood
-# and overlapped a held neighbour (DPL-0033 in run T13's tree stage).
+# channels, where the default legalization reach finds no site. The file
+# records every cell's master and location as legal, and it is read before
+# the clock gates are resized so that a resized gate counts as changed and
+# is legalized. A gate resized before the file is read is held where it
+# stands and overlaps a held neighbour (DPL-0033).
 source flow/lib/legalize_reach.tcl
 
 source flow/lib/clock_gates.tcl

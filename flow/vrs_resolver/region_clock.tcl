@@ -5,16 +5,15 @@
 
 # The tree builder puts every ungated register of the top on one tree
 # (clk_regs), from the top region in the west to the relay station in the
-# middle channel, 200 um east. On T19 one of its buffers reached loads
-# 186 um away, and the leaf that served the relay station's ungated
-# registers stood behind a repeater, with 105 ps of delay and 80.7 ps of
-# slew at TT at its registers, against 60 ps.
+# middle channel, 200 um east. Its buffers then reach loads far across the
+# partitions, and the relay station's ungated registers end up behind a
+# repeater, late and with their clock slew over the 60 ps limit.
 #
 # Before the tree is built, the ungated registers of each region's group
 # move onto the output of a buffer at their centre. The tree builder treats
 # that buffer as it treats a clock gate and builds the registers' tree from
-# it, inside the region; clock.tcl then feeds the buffer from the nearest
-# root net and the branch balance sets its delay.
+# it, inside the region. clock.tcl then feeds the buffer from the nearest
+# root net, and the branch balance sets its delay.
 
 namespace eval region_clock {
   variable cell BUFx12f_ASAP7_75t_L

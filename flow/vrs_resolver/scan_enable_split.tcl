@@ -4,19 +4,17 @@
 # ============================================================================
 
 # The scan enable's tree is built at placement with the case analysis
-# lifted (flow/lib/scan_stitch.tcl). On T16 one of its BUFx8 stood at the
-# north end of the first channel and drove 20 scan enable pins of the relay
-# station in the middle channel, across partition 1 on M6: the global
-# route stage read the net within its 40% slew margin, and sign-off read
-# up to 326.9 ps at SS against 320 ps on 9 of those pins after extraction.
+# lifted (flow/lib/scan_stitch.tcl). A buffer of that tree in one channel
+# can drive scan enable pins in the next one across a partition on M6. The
+# global route stage reads such a net within its 40% slew margin, while
+# sign-off reads it over the 320 ps limit at SS after extraction.
 #
 # Here, before the global route stage's first global route, each net of
-# the scan enable and test mode trees whose loads stand in another region than its
-# driver gets a buffer at the centroid of those loads for each such region
-# that holds at least two of them,
-# so that the wire across the partition drives one input. The stage
-# legalizes the new buffers before it routes, and its repairs may size
-# them.
+# the scan enable and test mode trees whose loads stand in another region
+# than its driver gets a buffer at the centroid of those loads for each
+# such region that holds at least two of them. The wire across the
+# partition then drives one input. The stage legalizes the new buffers
+# before it routes, and its repairs may size them.
 
 namespace eval scan_enable_split {
   variable buffer_cell BUFx8_ASAP7_75t_L
@@ -142,10 +140,10 @@ proc scan_enable_split::run { ports } {
           incr sy [expr { ([$box yMin] + [$box yMax]) / 2 }]
         }
         set n [llength $iterms]
-        # The buffer is made in the database: insert_buffer legalizes its
-        # buffer at once, and in this stage's session that stopped with a
-        # floating point exception in the legalizer (T17's first attempt).
-        # The stage's legalization places it.
+        # The buffer is made in the database, because insert_buffer
+        # legalizes its buffer at once and in this stage that ends in a
+        # floating point exception in the legalizer. The stage's
+        # legalization places it.
         set buffer [odb::dbInst_create $block $master scan_split_$inserted]
         set split_net [odb::dbNet_create $block scan_split_net_$inserted]
         [$buffer findITerm A] connect $net
