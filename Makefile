@@ -312,8 +312,18 @@ $(eval $(call stamp,$(TOP)_eco_route,flow/$(TOP)/eco_route.tcl $(LEGAL_TCL)))
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/swap.odb $(call stamp_of,$(TOP)_eco_route)
 	cp $(TOP_DIR)/swap.odb $(TOP_RES)/5_5_swap.odb
-	rm -f $(TOP_RES)/5_6_eco_route.rejected $(TOP_RES)/5_6_eco_route.unchanged
-	$(call orfs_late,$(TOP)) CORNERS='slow fast typical' run RUN_SCRIPT=flow/$(TOP)/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route
+	rm -f $(TOP_RES)/5_6_eco_route.rejected $(TOP_RES)/5_6_eco_route.unchanged $(TOP_RES)/5_6_eco_route.access
+	# The detailed router can stop on a pin without an access point on a net
+	# that the repairs did not touch (DRT-1231). The stage then runs again
+	# with those pins' nets routed again too, at most three times in all.
+	for attempt in 1 2 3; do \
+	  code=0; $(call orfs_late,$(TOP)) CORNERS='slow fast typical' run RUN_SCRIPT=flow/$(TOP)/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route || code=$$?; \
+	  [ $$code = 0 ] && break; \
+	  pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(call logs,$(TOP))/5_6_eco_route.log); \
+	  if [ -z "$$pins" ] || [ $$attempt = 3 ]; then exit $$code; fi; \
+	  echo "route ECO attempt $$attempt: pins without an access point: $$pins"; \
+	  printf '%s\n' $$pins >> $(TOP_RES)/5_6_eco_route.access; \
+	done
 	if [ -e $(TOP_RES)/5_6_eco_route.unchanged ]; then \
 	  echo "route ECO: $$(cat $(TOP_RES)/5_6_eco_route.unchanged)"; cp $(TOP_DIR)/swap.odb $@; \
 	elif [ -e $(TOP_RES)/5_6_eco_route.rejected ]; then \

@@ -1,6 +1,6 @@
 # ============================================================================
 # eco_route.tcl
-# Slew and hold repairs on the routed top, routed again in detail
+# Slew, setup and hold repairs on the routed top, routed again in detail
 # ============================================================================
 
 # The last stage of 'make top-eco', after the threshold-voltage swaps
@@ -9,18 +9,18 @@
 # cell only changes its threshold voltage.
 #
 # 1. Each net with a pin over the slew limit at any corner takes an SLVT
-#    driver (the same footprint and pins, so no wire changes). On T20 this
-#    took 54 pins over 320 ps at SS to 11, with setup and hold unchanged.
-# 2. What is still over the limit is repaired by the resizer, and hold
-#    misses by hold buffers, on the same extraction.
+#    driver (the same footprint and pins, so no wire changes).
+# 2. What is still over the limit is repaired by the resizer, a setup miss
+#    by its sizing and buffering, and hold misses by hold buffers, on the
+#    same extraction.
 # 3. Only new and resized cells are legalized (flow/lib/legalize_reach.tcl
 #    holds every other cell), the nets whose pins changed lose their wires,
 #    and the global and detailed routers route those nets alone; every other
 #    wire stays as it was.
 #
 # The stage writes 5_6_eco_route.odb, then extracts it once more and
-# reports, without writing again: extract_parasitics drops the detailed
-# router's patches from the database (eco.tcl).
+# reports without writing again, since extract_parasitics drops the
+# detailed router's patches from the database (eco.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
 load_design 5_5_swap.odb 5_1_grt_resets.sdc
@@ -154,13 +154,12 @@ report_worst_slack -min
 # ----------------------------------------------------------------------------
 
 # A 5% margin on slew and capacitance against the detailed router's new
-# wires; hold to +3 ps, the swap stage's target (swap.tcl).
-# The resizer sees the new nets without parasitics (EST-0027: the SPEF
-# covers only the routed nets), so it judges any buffer strong enough. On
-# T20's first run of this stage it put HB1xp67 delay cells on the relay
-# station's nets across partition 1: one drove 28.5 fF at 545 ps of slew,
-# and setup fell from +12.44 to -76.36 ps on the extraction after routing.
-# Its slew repair therefore takes buffers of x4 and stronger only.
+# wires, and hold to +3 ps, the swap stage's target (swap.tcl).
+# The resizer sees the new nets without parasitics (EST-0027, the SPEF
+# covers only the routed nets) and judges any buffer strong enough. Left to
+# itself it puts delay cells on the relay station's long nets across
+# partition 1, which then miss the slew limit and setup after routing. Its
+# slew repair therefore takes buffers of x4 and stronger only.
 set weak_buffers [get_lib_cells {HB* BUFx2_* BUFx3_*}]
 if { [llength $violators] > 0 } {
   set_dont_use $weak_buffers
@@ -171,6 +170,11 @@ if { [llength $violators] > 0 } {
   if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
     set_dont_use $::env(DONT_USE_CELLS)
   }
+}
+# A setup miss for which the swaps found no swap is repaired by the
+# resizer's sizing and buffering on the same extraction.
+if { [sta::worst_slack_cmd max] < 0 } {
+  repair_timing -setup -setup_margin 3 -skip_pin_swap -skip_gate_cloning -verbose
 }
 if { [sta::worst_slack_cmd min] < 3e-12 } {
   repair_timing -hold -hold_margin 3 -skip_pin_swap -skip_gate_cloning -verbose
@@ -223,10 +227,43 @@ set unchanged $::env(RESULTS_DIR)/5_6_eco_route.unchanged
 file delete $unchanged
 if { [llength $changed_insts] == 0 && [dict size $touched] == 0 } {
   set file [open $unchanged w]
-  puts $file "no pin over the slew limit and hold at or above 3 ps after the swaps: nothing to repair"
+  puts $file "no pin over the slew limit, setup at or above 0 and hold at or above 3 ps after the swaps: nothing to repair"
   close $file
   utl::info FLW 933 "Nothing to repair; the swapped database stands."
   exit
+}
+# The detailed router can find pins without an access point on nets that
+# the repairs did not touch (DRT-1231). make writes those pins from the log
+# of the failed attempt of this stage, and their nets lose their wires too
+# and are routed again. A reconnection of one pin marks each such net for
+# the global router's incremental pass.
+set access $::env(RESULTS_DIR)/5_6_eco_route.access
+set reopened 0
+if { [file exists $access] } {
+  set stream [open $access]
+  foreach name [split [read $stream] "\n"] {
+    if { $name eq "" } {
+      continue
+    }
+    set cut [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr { $cut - 1 }]]]
+    if { $inst == "NULL" } {
+      utl::error FLW 918 "No instance for the pin $name without an access point."
+    }
+    set iterm [$inst findITerm [string range $name [expr { $cut + 1 }] end]]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      utl::error FLW 918 "No connected pin $name."
+    }
+    set net [$iterm getNet]
+    if { ![dict exists $touched [$net getName]] } {
+      $iterm disconnect
+      $iterm connect $net
+      dict set touched [$net getName] $net
+      incr reopened
+    }
+  }
+  close $stream
+  utl::info FLW 917 "Nets of pins without an access point on an earlier attempt, routed again: $reopened."
 }
 set destroyed 0
 dict for {name net} $touched {

@@ -11,11 +11,15 @@
 # from the leaf up. A swap stands only if the endpoint gains, the worst hold
 # slack does not fall and setup keeps its floor. The parasitics are the
 # routed top's own extraction (eco.tcl, in a session of its own). This
-# session only decides the swaps; apply_swaps.tcl makes them.
+# session only decides the swaps, and apply_swaps.tcl makes them.
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
 load_design 5_route.odb 5_1_grt_resets.sdc
 set_propagated_clock [all_clocks]
+# The flow's barred cells stay barred.
+if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 # The stage runs with the typical corner loaded too, since sign-off judges
 # hold there as well.
 foreach corner $::env(CORNERS) {
@@ -42,14 +46,32 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
   -skip_buffering -skip_buffer_removal -skip_size_down -verbose
 
+# The resizer's threshold-voltage sequence also changes a cell's size where
+# its master is already the fastest flavour, as from NAND2x1_ASAP7_75t_SL to
+# NAND2x1p5_ASAP7_75t_SL. A wider cell needs a new route, so every cell
+# whose footprint changed takes its original master back.
+set restored 0
+foreach inst [$block getInsts] {
+  if { ![dict exists $before [$inst getName]] } {
+    continue
+  }
+  set master [lindex [dict get $before [$inst getName]] 0]
+  set old [[ord::get_db] findMaster $master]
+  set new [$inst getMaster]
+  if { [$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight] } {
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells $master] 0]
+    incr restored
+  }
+}
+utl::info FLW 919 "Setup swaps: $restored cells that changed size given their own master back."
+
 # ----------------------------------------------------------------------------
 # Hold
 # ----------------------------------------------------------------------------
 
 # Slack figures of get_property are in ps, those of worst_slack_cmd in s.
-# The hold target of 3 ps is a margin against the sign-off command's own
-# extraction, which read T15's routed top to the picosecond before the
-# swaps.
+# The hold target of 3 ps is a margin against the sign-off command's
+# extraction, which can differ from the flow's by about a picosecond.
 set hold_target 3.0
 set setup_floor [expr { min([sta::worst_slack_cmd max], 5e-12) }]
 
@@ -138,9 +160,8 @@ for { set round 1 } { $round <= 2 } { incr round } {
 
 # A swap must leave every cell where it was, with its size. The global
 # router's incremental mode takes the wires off every net of a swapped
-# cell (34 nets in a first trial), so this session writes the swaps alone,
-# and apply_swaps.tcl makes them on the routed database in a session
-# without the router.
+# cell. This session therefore writes the swaps alone, and apply_swaps.tcl
+# makes them on the routed database in a session without the router.
 set swapped {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
