@@ -74,7 +74,7 @@ picture = QT_QPA_PLATFORM=offscreen LEVEL=$(1) STAGE=$(2) openroad -no_init -exi
 
 .PHONY: flow partition top setup clean-partition clean-top
 .PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route partition-final
-.PHONY: partition-views partition-report
+.PHONY: partition-views partition-ports partition-report
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-report ci-place
 
 flow: partition top
@@ -112,7 +112,7 @@ PART_FLOW := flow/$(PART)/config.mk flow/$(PART)/rtl.mk flow/lib/common.mk
 
 include flow/$(PART)/rtl.mk
 
-partition: partition-final partition-views partition-report
+partition: partition-final partition-views partition-ports partition-report
 
 # ----------------------------------------------------------------------------
 # Synthesis to placement
@@ -201,6 +201,18 @@ $(PART_DIR)/views/$(PART).lef: $(PART_DIR)/final.odb $(call stamp_of,$(PART)_vie
 	$(call orfs_late,$(PART)) CORNERS=fast run RUN_SCRIPT=flow/lib/views.tcl RUN_LOG_NAME_STEM=views_fast
 	$(call orfs_late,$(PART)) CORNERS=typical run RUN_SCRIPT=flow/lib/views.tcl RUN_LOG_NAME_STEM=views_typical
 
+# Clock arrivals of each signal port's registers, a session a corner, for
+# the top's branch balance
+PART_PORT_FILES := $(PART_DIR)/views/$(PART)_slow.ports $(PART_DIR)/views/$(PART)_fast.ports
+
+$(eval $(call stamp,$(PART)_ports,flow/lib/port_arrivals.tcl))
+
+partition-ports: $(PART_DIR)/views/$(PART)_slow.ports
+
+$(PART_DIR)/views/$(PART)_slow.ports: $(PART_DIR)/views/$(PART).lef $(call stamp_of,$(PART)_ports)
+	$(call orfs_late,$(PART)) CORNERS=fast run RUN_SCRIPT=flow/lib/port_arrivals.tcl RUN_LOG_NAME_STEM=ports_fast
+	$(call orfs_late,$(PART)) CORNERS=slow run RUN_SCRIPT=flow/lib/port_arrivals.tcl RUN_LOG_NAME_STEM=ports_slow
+
 # STAGE is place or final
 STAGE ?= final
 partition-report: $(PART_DIR)/$(STAGE).odb
@@ -264,13 +276,16 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/global_place.odb $(call stamp_of,$(TOP)_place)
 # Clock tree to GDS
 # ----------------------------------------------------------------------------
 
-$(eval $(call stamp,$(TOP)_cts,flow/$(TOP)/clock.tcl flow/$(TOP)/clock_balance.tcl flow/lib/scan_reorder.tcl flow/lib/region_members.tcl flow/$(TOP)/pre_clock.tcl flow/$(TOP)/clock_gate_split.tcl flow/$(TOP)/region_clock.tcl flow/$(TOP)/clock_leaves.tcl flow/$(TOP)/clock_delays.tcl flow/lib/clock_gates.tcl flow/lib/legalize_reach.tcl $(TOP_SDC) $(PART_CLOCK_FILES)))
-$(eval $(call stamp,$(TOP)_route,$(ROUTE_TCL) flow/$(TOP)/pre_route.tcl flow/$(TOP)/global_route.tcl flow/$(TOP)/clock_balance.tcl flow/$(TOP)/scan_enable_split.tcl flow/lib/legalize_reach.tcl flow/lib/region_members.tcl))
+$(eval $(call stamp,$(TOP)_cts,flow/$(TOP)/clock.tcl flow/$(TOP)/clock_balance.tcl flow/$(TOP)/route_layers.tcl flow/lib/scan_reorder.tcl flow/lib/region_members.tcl flow/$(TOP)/pre_clock.tcl flow/$(TOP)/clock_gate_split.tcl flow/$(TOP)/region_clock.tcl flow/$(TOP)/clock_leaves.tcl flow/$(TOP)/clock_delays.tcl flow/lib/clock_gates.tcl flow/lib/legalize_reach.tcl $(TOP_SDC) $(PART_CLOCK_FILES) $(PART_PORT_FILES)))
+$(eval $(call stamp,$(TOP)_route,$(ROUTE_TCL) flow/$(TOP)/pre_route.tcl flow/$(TOP)/global_route.tcl flow/$(TOP)/route_layers.tcl flow/$(TOP)/clock_balance.tcl flow/$(TOP)/clock_register_delays.tcl $(PART_PORT_FILES) flow/$(TOP)/scan_enable_split.tcl flow/lib/legalize_reach.tcl flow/lib/region_members.tcl))
 
 top-cts: $(TOP_DIR)/cts.odb
 
-$(TOP_DIR)/cts.odb: $(TOP_DIR)/place.odb $(call stamp_of,$(TOP)_cts)
-	$(call orfs_late,$(TOP)) clean_cts do-4_1_cts do-4_cts
+# The tree stage routes globally once to measure the clock wires
+# (flow/vrs_resolver/clock_balance.tcl), so it keeps the routing layer
+# settings that the flow erases outside the routing stages.
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/place.odb $(PART_DIR)/views/$(PART)_slow.ports $(call stamp_of,$(TOP)_cts)
+	$(call orfs_late,$(TOP)) KEEP_VARS=1 clean_cts do-4_1_cts do-4_cts
 	cp $(TOP_RES)/4_cts.odb $@
 
 # The top's own global route stage (flow/vrs_resolver/global_route.tcl)

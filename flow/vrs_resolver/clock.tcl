@@ -23,18 +23,16 @@ estimate_parasitics -placement
 # Partition clock pins
 # ----------------------------------------------------------------------------
 
-# Each partition's clock pin gets a buffer of its own, so that its branch
-# can be balanced alone and its edge at the pin is sharp. The tree builder
-# hung partitions 0 and 3 on one BUFx8 leaf with 96 fF of wire between them,
-# which delivered 421 ps of slew inside partition 0 and its flops 90 ps
-# after the top's at FF (T15). No row lies over a partition, so the buffer
-# stands at the top of a channel: partitions 0 and 1 share the first, 2 and
-# 3 the last. The middle channel is left to the relay station, where
-# legalization moved such buffers 10 to 35 um down. Each of these buffers,
-# and the root repeater below, takes the free spot nearest its place before
-# the cells around it are legalized (clock_leaves::place_first): left to
-# legalization, the repeater went 38 um down the middle channel, behind
-# 204.5 ps of slew at SS (tree stage, at placement parasitics).
+# Each partition's clock pin gets a BUFx24 of its own, so that its branch
+# can be balanced alone and its edge at the pin is sharp. Left to the tree
+# builder, two partitions shared one leaf with a long wire between them,
+# with a slow edge inside the farther one. No row lies over a partition, so
+# the buffer stands at the top of a channel: partitions 0 and 1 share the
+# first, 2 and 3 the last. The middle channel is left to the relay station.
+# Each of these buffers, and the root repeaters below, takes the free spot
+# nearest its place before the cells around it are legalized
+# (clock_leaves::place_first), since legalization moves them tens of um
+# down a full channel.
 clock_leaves::prepare
 set block [ord::get_db_block]
 set pin_buffers {}
@@ -57,11 +55,8 @@ foreach entry [lsort -integer -index 0 $partitions] index {0 1 2 3} {
     -location [list $x $y] -buffer_name clkbuf_[$inst getName] -net_name clknet_[$inst getName]
 
   # The pin buffer takes its clock from the root buffer's output. Left on
-  # the leaf net that the tree builder had given the partition's pin, it
-  # stood one or two tree levels down, and the branch balance's target,
-  # the mean arrival of the partitions' flops, rose from 597.5 ps (T15) to
-  # 631.9 ps (T16), with every top branch delayed to meet it. Fed from the
-  # root, the same placement gave a target of 517.3 ps.
+  # the leaf net that the tree builder gives the partition's pin, it stands
+  # one or two tree levels down, and every top branch is delayed to meet it.
   set root [$block findNet clknet_0_clk]
   if { $root == "NULL" } {
     utl::error FLW 953 "No root net clknet_0_clk of the clock tree."
@@ -86,22 +81,14 @@ foreach entry [lsort -integer -index 0 $partitions] index {0 1 2 3} {
   }
 }
 
-# The root buffer stands in the first channel, and its net ran 205 um
-# across partitions 1 and 2 to the pin buffers of partitions 2 and 3 in
-# the last: on T17's routed top their inputs read 366 ps of slew at SS
-# against 320 ps. A BUFx24 repeater at the north end of the middle channel,
-# between partitions 1 and 2, took their input slew from 324 ps to 111 ps
-# in a tree-stage trial on T17's placement (runs/closure.rst, section 9).
-#
-# Each pair of pin buffers, partitions 0 and 1 in the first channel as
-# well as 2 and 3 in the last, takes the root through a repeater of its own
-# at that spot. With the repeater for partitions 2 and 3 alone (T18 to
-# T20), the branch balance matched 0 and 1 to them at SS with delay cells,
-# which lose about 44% of their delay at FF, while the repeater's two
-# 100 um wires keep theirs: on T20's routed top partitions 2 and 3
-# arrived 18 to 23 ps after 0 and 1 at FF. Through equal repeaters and
-# wires of the same length, the four partitions see the same path from the
-# root at every corner.
+# The root buffer stands in the first channel, about 205 um from the pin
+# buffers of partitions 2 and 3 in the last, too far for one net within the
+# slew limit. Each pair of pin buffers therefore takes the root through a
+# BUFx24 repeater of its own at the north end of the middle channel, with
+# wires of the same length, so that the four partitions see the same path
+# from the root at every corner. Delay cells lose about 44% of their delay
+# from SS to FF while wire keeps most of its, so partitions matched to each
+# other with delay cells would part again at FF.
 set root_inst [$block findInst clkbuf_0_clk]
 set p1 [[$block findInst u_part1] getBBox]
 set p2 [[$block findInst u_part2] getBBox]
@@ -202,14 +189,13 @@ foreach region [$block getRegions] {
 
 # A partition's clock runs from the root through a repeater, about 200 um
 # of wire and its pin buffer, all BUFx24, and then through its own tree.
-# The top's own branches hung on the root's net and on the net that feeds
-# the root, and ran through cells alone. Wire keeps more of its delay at FF
-# than cells do (FF/SS about 0.69 on a partition's path to its pin against
-# 0.55 to 0.58 on a top register's path, T21 at the tree stage), so no one
-# balance target fitted both corners. Every load on those two nets other
-# than the root and its repeaters now takes its clock from a BUFx24 beside
-# the pin buffers of partitions 0 and 1, on the west repeater's net, so that
-# the top's branches share the partitions' path up to their pin buffers.
+# Top branches that run through cells alone from the root scale from SS to
+# FF unlike that path, and no one balance target fits both corners. Every
+# load on the root's net and on the net that feeds the root, other than the
+# root and its repeaters, therefore takes its clock from a BUFx24 beside
+# the pin buffers of partitions 0 and 1, on the west repeater's net, so
+# that the top's branches share the partitions' path up to their pin
+# buffers.
 set feed [[$root_inst findITerm A] getNet]
 set held [list [$root_inst findITerm A]]
 foreach net [list $root_west $root_east] {
@@ -270,12 +256,17 @@ estimate_parasitics -placement
 # Branch balance
 # ----------------------------------------------------------------------------
 
+# The tree before the balance, for a session that tries the balance again
+orfs_write_db $::env(RESULTS_DIR)/4_1_unbalanced.odb
+
+source flow/vrs_resolver/route_layers.tcl
 source flow/vrs_resolver/clock_balance.tcl
 set partition_view [lsearch -inline -glob $::env(SLOW_LIB_FILES) *vrs_partition_slow.lib]
 set partition_view_ff [lsearch -inline -glob $::env(FAST_LIB_FILES) *vrs_partition_fast.lib]
 if { $partition_view eq "" || $partition_view_ff eq "" } {
   utl::error FLW 948 "No slow or fast view of the partition in SLOW_LIB_FILES or FAST_LIB_FILES."
 }
+clock_balance::route_offsets
 clock_balance::run $partition_view $partition_view_ff
 clock_balance::report $partition_view $partition_view_ff "the tree stage"
 
@@ -293,15 +284,11 @@ estimate_parasitics -placement
 # Scan shift paths between neighbouring flops need delay cells, as in the
 # partition, beyond the default cap of 20% of the cells.
 #
-# The partition repairs hold to a margin of 20 ps and signs off at +13.5 ps.
-# At the top that margin asked for 1,970 delay cells (HB4xp67, 201 um2) in
-# the middle channel, whose free area after the relay station and the tree
-# is about 230 um2, and legalization had not ended after 8 minutes (run
-# T10). Of those cells, 1,098 served scan inputs, whose paths between
-# neighbouring flops have about 19 ps of hold slack at FF before any margin
-# and skew.
 # The top repairs hold to a margin of 5 ps (also at global route,
-# pre_route.tcl); sign-off then shows what is left, and an ECO mends it.
+# pre_route.tcl), where the partition uses 20 ps. At 20 ps the top asks for
+# about 2,000 delay cells, most of them on scan paths between neighbouring
+# flops, and the middle channel has room for a few hundred. Sign-off then
+# shows what is left, and the route ECO stage mends it.
 set ::env(HOLD_SLACK_MARGIN) 5
 repair_timing_helper -setup
 repair_timing_helper -hold -max_buffer_percent 40

@@ -4,57 +4,35 @@
 # ============================================================================
 
 # The stock tree builder balances the top's gated branches against its free
-# ones only coarsely: on T8's placement the registers of one clock gate
-# arrived at 415 ps and those of its clone at 607 ps, and hold missed by up to
-# 419 ps before any repair (runs/routing.rst, sections 5 and 6). On T10's
-# placement the relay station's gated branches, behind eight of the
-# builder's delay buffers, arrived at up to 1,003 ps at SS, and hold repair
-# put 2,845 delay cells in the middle channel.
-#
-# This step runs after the tree and before timing repair. It measures the
-# clock arrival at SS of every top register of clk, of the SRAMs' clock pins
-# and of every partition's port registers (the partition's clock pin plus
-# their mean arrival from it, below). Walking the tree from the root, a branch
-# whose sinks all arrive early gets a chain of delay cells at its input, as
-# far as its latest sink allows; a branch whose sinks all arrive late takes
-# its clock from higher up the chain of plain buffers above it, as far as
-# its earliest sink allows, and buffers left without a load are removed.
-# Branches below a changed one wait for the next round's measurement, and
-# the rounds end when nothing changes or after the last one.
+# ones only coarsely, by hundreds of ps, and hold repair then fills the
+# middle channel with delay cells. This step runs after the tree and before
+# timing repair. It measures the clock arrival of every top register of
+# clk, of the SRAMs' clock pins and of every partition's port registers at
+# SS and at FF. Walking the tree from the root, a branch whose sinks all
+# arrive early gets a delay cell at its input, as far as its latest sink
+# allows, and a branch whose sinks all arrive late takes its clock from
+# higher up the chain of plain buffers above it, as far as its earliest
+# sink allows. Buffers left without a load are removed. Branches below a
+# changed one wait for the next round's measurement, and the rounds end
+# when nothing changes or after the last one.
 #
 # The target at each corner is the mean, over the four partitions, of the
 # partition's clock pin arrival plus the mean arrival of its port registers
-# from that pin, which the partition's views stage writes at each corner
-# with its timing view (flow/lib/views.tcl). Those registers are the ones
-# that the top's paths across a partition pin launch into or capture from,
-# and the project's cross-level skew check pairs them with the top's
-# registers. The view's max_clock_tree_path stands above their mean by the
-# spread of the partition's own tree (237.7 ps against 228.5 ps at SS on
-# P10), and a target there put the top's registers 29.3 ps after the
-# partitions' mean at SS on T21's routed top. The four partitions take their clock through
-# equal repeaters and wires (flow/vrs_resolver/clock.tcl) and arrive within
-# a few ps of each other, so their mean stands for each of them.
-
-# A branch 20 ps or more before the target gets delay cells (25 ps until
-# T19), so that no branch is left further early than the smallest delay
-# cell.
+# from that pin, which the partition's views stage writes with its timing
+# view (flow/lib/views.tcl). Those registers are the ones that the top's
+# paths across a partition pin launch into or capture from. The view's
+# max_clock_tree_path stands above their mean by the spread of the
+# partition's own tree, so it is not used. The four partitions take their
+# clock through equal repeaters and wires (flow/vrs_resolver/clock.tcl)
+# and arrive within a few ps of each other, so their mean stands for each.
 #
-# Arrivals are measured at SS and at FF, each against the target at that
-# corner, and a branch takes the delay cell that leaves the
-# smallest error at the worse of the two. Measured at SS alone (T20), the
-# branches balanced with delay cells stood early at FF against the
-# partitions, whose path from the root is mostly wire: the core reset
-# synchronizer's stage2 arrived 56.4 ps before the latest flop of
-# partition 3 that its part_rst_n reaches, at FF on T20's routed top.
-#
-# A branch that holds a register reaching a partition pin moves at 10 ps
-# before its target, where another branch moves at 20 ps: on T20's routed
-# top the top region's registers that capture from partition 1 stood up to
-# 20 ps early under the wider tolerance, and with partition 1's own flops
-# spread about their mean, u_order.alloc_valid saw -42.6 ps of skew from
-# the latest of them at FF, against 30 ps. Such a branch between 10 and
-# 20 ps early takes the smallest delay cell where that leaves it nearer
-# its target at both corners.
+# Each branch takes the delay cell that leaves the smallest error at the
+# worse corner. Wire keeps more of its delay at FF than cells do, so a
+# branch balanced at SS alone stands early at FF against the partitions,
+# whose path from the root is mostly wire. A branch that holds a register
+# reaching a partition pin moves at `tight` before its target, any other at
+# `early`, so that the registers that the cross-level skew check pairs with
+# a partition's lie nearer to it.
 
 namespace eval clock_balance {
   variable early   20.0 ;# ps: a branch this much before the target moves
@@ -64,16 +42,22 @@ namespace eval clock_balance {
   variable gain     5.0 ;# ps: the least improvement a delay cell must make
   variable rounds  16
   variable reach   50.0 ;# um from a branch's input to a driver it may move to
-  variable cells   {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L}
-  variable delays  {60.0 45.0 32.0 20.0} ;# ps at SS, light load
-  # ps at FF, light load: the kit's FF Liberty gives about 0.56 of the SS
-  # delay for each of these cells at 10 ps of input slew and 11.5 fF
-  variable delays_ff {34.0 26.0 18.0 11.0}
+  # Delay cells, longest first, with their delay in ps at SS and at FF
+  # driving one tree buffer's input. The BUFx2 gives the steps below an
+  # HB1xp67, whose delay there is about 40 ps at SS.
+  variable cells     {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+  variable delays    {80.0 65.0 52.0 40.0 24.0}
+  variable delays_ff {44.0 36.0 29.0 22.0 13.5}
   variable counter 0
   variable partition_reach {}
   variable reach_of {}
   variable settled [dict create]
   variable rejected [dict create]
+  variable offsets [dict create]
+  variable port_range [dict create]
+  variable pins_of [dict create]
+  variable aims [dict create]
+  variable clock_cache [dict create]
 }
 
 # Mean clock arrival of a hardened block's port registers from its clock
@@ -120,8 +104,10 @@ proc clock_balance::pin_arrival_ff { name } {
 proc clock_balance::find_partition_reach { } {
   variable partition_reach
   variable reach_of
+  variable pins_of
   set partition_reach [dict create]
   set reach_of [dict create]
+  set pins_of [dict create]
   set pins 0
   foreach inst [[ord::get_db_block] getInsts] {
     if { [[$inst getMaster] getName] ne "vrs_partition" } {
@@ -149,6 +135,7 @@ proc clock_balance::find_partition_reach { } {
           set cell [[sta::sta_to_db_inst [$other instance]] getName]
           dict set partition_reach $cell 1
           dict set reach_of [$inst getName] $cell 1
+          dict lappend pins_of $cell [list [$inst getName] [$mterm getName]]
         }
       }
     }
@@ -226,19 +213,12 @@ proc clock_balance::clock_input { inst } {
 
 # The net further up a chain of plain buffers above a tree cell's clock
 # input that saves the most delay within the allowance, and the delay
-# saved; {"" 0} where no buffer can be skipped. Clock gates and inverters
-# are never skipped, and a branch only moves onto a net that a plain
-# buffer drives: moved onto a clock gate's output or a delay cell's, a
-# branch 106 um away left an ICGx1 and an HB2xp67 with 448 ps and 285 ps of
-# slew at SS at global route, and the branch's registers 200 ps late
-# (run T13).
-#
-# A branch also moves only onto a net whose driver is at least as strong as
-# its present one. On the tree stage of the RTL of cb5e4c2, moved onto the
-# net of the BUFx5 that repair put on the clock port's wire, the root
-# repeater of partitions 2 and 3 and six other branches shared that buffer,
-# and the repeater's input read 204.5 ps of slew at SS, 75 ps of arrival
-# after partitions 0 and 1.
+# saved, or {"" 0} where no buffer can be skipped. Clock gates and
+# inverters are never skipped, and a branch only moves onto a net that a
+# plain buffer of at least its present driver's strength drives, within
+# `reach` of its input. Moved onto a clock gate's or delay cell's output,
+# or onto a weak or distant driver, a branch takes that driver's slew and
+# arrives late.
 proc clock_balance::strength { inst } {
   if { [regexp {^BUFx(\d+)} [[$inst getMaster] getName] -> size] } {
     return $size
@@ -246,10 +226,6 @@ proc clock_balance::strength { inst } {
   return 0
 }
 
-#
-# And it moves only onto a net whose driver stands within `reach` of the
-# branch's input: bypassing the root repeater of partitions 2 and 3, their
-# pin buffers took the root's net 230 um away, with 406 ps of slew at SS.
 proc clock_balance::distance { a b } {
   lassign [$a getLocation] ax ay
   lassign [$b getLocation] bx by
@@ -324,7 +300,9 @@ proc clock_balance::round { target target_ff partition_mean partition_mean_ff } 
     if { [[[$iterm getInst] getMaster] isBlock] } {
       continue
     }
-    lappend sinks [list $iterm [arrival_of $pin] [arrival_ff $pin] 0 \
+    lassign [shift [iterm_name $iterm]] shift_ss shift_ff
+    lappend sinks [list $iterm [expr { [arrival_of $pin] + $shift_ss }] \
+                     [expr { [arrival_ff $pin] + $shift_ff }] 0 \
                      [dict exists $partition_reach [[$iterm getInst] getName]]]
   }
   foreach inst [$block getInsts] {
@@ -335,8 +313,9 @@ proc clock_balance::round { target target_ff partition_mean partition_mean_ff } 
     if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
       utl::error FLW 947 "Macro [$inst getName] has no connected clk pin."
     }
-    set value [pin_arrival [iterm_name $iterm]]
-    set value_ff [pin_arrival_ff [iterm_name $iterm]]
+    lassign [shift [iterm_name $iterm]] shift_ss shift_ff
+    set value [expr { [pin_arrival [iterm_name $iterm]] + $shift_ss }]
+    set value_ff [expr { [pin_arrival_ff [iterm_name $iterm]] + $shift_ff }]
     set partition 0
     if { [[$inst getMaster] getName] eq "vrs_partition" } {
       set value [expr { $value + $partition_mean }]
@@ -418,15 +397,11 @@ proc clock_balance::round { target target_ff partition_mean partition_mean_ff } 
     set excess [expr { $low($key) + $shift - ($target + $late) }]
     set tolerance [expr { [info exists reaches($key)] ? $tight : $early }]
     if { $need >= $tolerance && ![dict exists $settled $key] } {
-      # No partition is pushed past the target: delaying the branch that
-      # holds the latest one, the tree's root, moved the whole tree 20 ps
-      # later, partitions included, at the tree stage of cb5e4c2's RTL.
-      # Another branch takes a delay cell only as far as `settle` past the
-      # target, short of the bypass's `late`: on the first tree stage with
-      # both corners, cells chosen up to `late` came out a few ps longer
-      # than their light-load delay, the branches were bypassed past them
-      # in the next round and delayed again in the one after. A branch that
-      # is bypassed past a delay cell of the balance takes none again.
+      # No branch that holds a partition is delayed, since that moves the
+      # target with it. Another branch takes a delay cell only as far as
+      # `settle` past the target, short of the bypass's `late`, so that no
+      # bypass undoes it in the next round. A branch that is bypassed past
+      # a delay cell of the balance takes none again.
       set allowed [expr { [info exists covers($key)] ? 0.0 : $settle }]
       set best ""
       set best_error [branch_error $key 0.0 0.0 $target $target_ff]
@@ -515,14 +490,12 @@ proc clock_balance::round { target target_ff partition_mean partition_mean_ff } 
     incr inserted
   }
 
-  # The light-load delays above are a guess. Driving a tree buffer's input
-  # and its wire, an HB1xp67 took 41.9 ps at SS and 22.7 ps at FF, and an
-  # HB4xp67 81.1 ps and 44.1 ps (T22's first tree stage at placement
-  # parasitics), which left branches up to 30 ps past the target. Each
-  # inserted cell's delay is therefore measured at both corners. A cell that
-  # does not leave its branch nearer its target by `gain` at the worse
-  # corner, or that takes a sink past the allowance, is taken out again,
-  # and the branch may then take only a smaller cell.
+  # The table's delays are a guess, and a cell driving a tree buffer's
+  # input and its wire can take twice as long. Each inserted cell's delay
+  # is therefore measured at both corners. A cell that does not leave its
+  # branch nearer its target by `gain` at the worse corner, or that takes a
+  # sink past the allowance, is taken out again, and the branch may then
+  # take only a smaller cell.
   if { [llength $placed] > 0 } {
     estimate_parasitics -placement
   }
@@ -584,8 +557,9 @@ proc clock_balance::partition_targets { mean mean_ff } {
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] getName] eq "vrs_partition" } {
       set name [iterm_name [$inst findITerm clk]]
-      lappend result [list [$inst getName] [expr { [pin_arrival $name] + $mean }] \
-                        [expr { [pin_arrival_ff $name] + $mean_ff }]]
+      lassign [offset $name] shift_ss shift_ff
+      lappend result [list [$inst getName] [expr { [pin_arrival $name] + $shift_ss + $mean }] \
+                        [expr { [pin_arrival_ff $name] + $shift_ff + $mean_ff }]]
     }
   }
   if { [llength $result] != 4 } {
@@ -598,11 +572,7 @@ proc clock_balance::mean_of { values } {
   return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
 }
 
-proc clock_balance::run { lib_file lib_file_ff } {
-  variable rounds
-  set mean [port_mean $lib_file]
-  set mean_ff [port_mean $lib_file_ff]
-  find_partition_reach
+proc clock_balance::targets { mean mean_ff } {
   set values {}
   set values_ff {}
   foreach entry [partition_targets $mean $mean_ff] {
@@ -612,10 +582,11 @@ proc clock_balance::run { lib_file lib_file_ff } {
     utl::info FLW 939 [format "Clock balance: %s port registers at %.1f ps at SS, %.1f ps at FF." \
                          $name $value $value_ff]
   }
-  set target [mean_of $values]
-  set target_ff [mean_of $values_ff]
-  utl::info FLW 944 [format "Clock balance: partition port registers' mean arrival %.1f ps at SS and %.1f ps at FF from the pin, target %.1f ps and %.1f ps." \
-                       $mean $mean_ff $target $target_ff]
+  return [list [mean_of $values] [mean_of $values_ff]]
+}
+
+proc clock_balance::rounds { target target_ff mean mean_ff } {
+  variable rounds
   set total 0
   for { set round 1 } { $round <= $rounds } { incr round } {
     set inserted [round $target $target_ff $mean $mean_ff]
@@ -626,20 +597,314 @@ proc clock_balance::run { lib_file lib_file_ff } {
     }
     estimate_parasitics -placement
   }
+  return $total
+}
+
+proc clock_balance::run { lib_file lib_file_ff } {
+  set mean [port_mean $lib_file]
+  set mean_ff [port_mean $lib_file_ff]
+  find_partition_reach
+  read_ranges $lib_file $lib_file_ff
+  lassign [targets $mean $mean_ff] target target_ff
+  set_aims $target $target_ff
+  utl::info FLW 944 [format "Clock balance: partition port registers' mean arrival %.1f ps at SS and %.1f ps at FF from the pin, target %.1f ps and %.1f ps." \
+                       $mean $mean_ff $target $target_ff]
+  set total [rounds $target $target_ff $mean $mean_ff]
+
+  # Partitions later where the top's latest registers stand past the target
+  if { [centre $target $target_ff $mean $mean_ff] } {
+    estimate_parasitics -placement
+    lassign [targets $mean $mean_ff] target target_ff
+    set_aims $target $target_ff
+    utl::info FLW 944 [format "Clock balance: new target %.1f ps at SS and %.1f ps at FF." $target $target_ff]
+    incr total 4
+    incr total [rounds $target $target_ff $mean $mean_ff]
+  }
   utl::info FLW 946 "Clock balance: $total changes in all."
   return $total
 }
 
+# Global route corrections
+# The tree is balanced at placement parasitics, which estimate each clock
+# wire along a Steiner tree on M5. Global routing takes the partitions'
+# clock wires and the top's leaf nets onto other layers and paths, and
+# moves the top's registers 10 ps or more later against the partitions.
+# One global route of the tree as built gives each sink's arrival at both
+# parasitics, and the balance adds the difference to the placement figure.
+# The routes are cleared again, since the global route stage routes the
+# repaired database afresh.
+proc clock_balance::sink_names { } {
+  set names {}
+  foreach pin [all_registers -clock_pins -rise_clock clk] {
+    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+    if { $iterm ne "" && $iterm != "NULL" && ![[[$iterm getInst] getMaster] isBlock] } {
+      lappend names [iterm_name $iterm]
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set iterm [$inst findITerm clk]
+      if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
+        lappend names [iterm_name $iterm]
+      }
+    }
+  }
+  return $names
+}
+
+proc clock_balance::offset { name } {
+  variable offsets
+  if { [dict exists $offsets $name] } {
+    return [dict get $offsets $name]
+  }
+  return {0.0 0.0}
+}
+
+proc clock_balance::route_offsets { } {
+  variable offsets
+  variable partition_reach
+  set offsets [dict create]
+  find_partition_reach
+  set names [sink_names]
+  route_as_core -allow_congestion -congestion_iterations 30
+  estimate_parasitics -global_routing
+  set routed [dict create]
+  foreach name $names {
+    dict set routed $name [list [pin_arrival $name] [pin_arrival_ff $name]]
+  }
+  grt::clear_route_guides
+  foreach net [[ord::get_db_block] getNets] {
+    $net clearGuides
+  }
+  estimate_parasitics -placement
+  foreach name $names {
+    lassign [dict get $routed $name] ss ff
+    dict set offsets $name [list [expr { $ss - [pin_arrival $name] }] [expr { $ff - [pin_arrival_ff $name] }]]
+  }
+
+  # Figures for the log
+  set top {}
+  set top_ff {}
+  foreach name $names {
+    set inst [string range $name 0 [expr { [string last / $name] - 1 }]]
+    lassign [dict get $offsets $name] ss ff
+    set master [[[[ord::get_db_block] findInst $inst] getMaster] getName]
+    if { $master eq "vrs_partition" } {
+      utl::info FLW 915 [format "Clock balance: global route moves %s by %+.1f ps at SS and %+.1f ps at FF." \
+                           $name $ss $ff]
+    } elseif { [dict exists $partition_reach $inst] } {
+      lappend top $ss
+      lappend top_ff $ff
+    }
+  }
+  if { [llength $top] == 0 } {
+    utl::error FLW 916 "Clock balance: no top register reaching a partition among the sinks."
+  }
+  utl::info FLW 915 [format "Clock balance: global route moves %d top registers that reach a partition by %+.1f to %+.1f ps (mean %+.1f) at SS and %+.1f to %+.1f ps (mean %+.1f) at FF." \
+                       [llength $top] [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top] [mean_of $top] \
+                       [tcl::mathfunc::min {*}$top_ff] [tcl::mathfunc::max {*}$top_ff] [mean_of $top_ff]]
+}
+
+# Aim of each top register that reaches a partition pin
+# A partition's port registers spread over about 30 ps about their mean
+# arrival, and a top register that reaches a few of them pairs with those
+# alone. The partition's views stage writes the earliest and latest
+# arrival of each port's registers (flow/lib/port_arrivals.tcl), and each
+# such top register, or SRAM, is balanced against the middle of the range
+# of every partition pin that it reaches: its arrival is shifted by the
+# target less that middle, at each corner.
+proc clock_balance::read_ports { lib_file } {
+  set path [file rootname $lib_file].ports
+  if { ![file readable $path] } {
+    utl::error FLW 908 "No port arrival file $path beside the timing view $lib_file."
+  }
+  set stream [open $path]
+  set result [dict create]
+  foreach line [split [read $stream] "\n"] {
+    if { [regexp {^port (\S+) count \d+ min ([-0-9.eE+]+) max ([-0-9.eE+]+)$} $line -> port low high] } {
+      dict set result $port [list $low $high]
+    } elseif { $line ne "" && ![string match "#*" $line] } {
+      utl::error FLW 907 "Unparsed line in $path: $line"
+    }
+  }
+  close $stream
+  if { [dict size $result] == 0 } {
+    utl::error FLW 907 "No port in $path."
+  }
+  return $result
+}
+
+proc clock_balance::read_ranges { lib_file lib_file_ff } {
+  variable port_range
+  set port_range [dict create ss [read_ports $lib_file] ff [read_ports $lib_file_ff]]
+}
+
+# Earliest and latest arrival of the partition registers that a top cell
+# pairs with, at SS and FF, or {} where its pins reach none; with a
+# partition name, of those in that partition alone
+proc clock_balance::range_of { cell {only ""} } {
+  variable pins_of
+  variable port_range
+  if { ![dict exists $pins_of $cell] } {
+    return {}
+  }
+  set result {}
+  foreach entry [dict get $pins_of $cell] {
+    lassign $entry inst port
+    if { ($only ne "" && $inst ne $only) || ![dict exists $port_range ss $port]
+         || ![dict exists $port_range ff $port] } {
+      continue
+    }
+    lassign [partition_clock $inst] clock clock_ff
+    lassign [dict get $port_range ss $port] low high
+    lassign [dict get $port_range ff $port] low_ff high_ff
+    set values [list [expr { $clock + $low }] [expr { $clock + $high }] \
+                  [expr { $clock_ff + $low_ff }] [expr { $clock_ff + $high_ff }]]
+    if { $result eq "" } {
+      set result $values
+    } else {
+      lassign $result a b c d
+      lassign $values e f g h
+      set result [list [expr { min($a, $e) }] [expr { max($b, $f) }] \
+                    [expr { min($c, $g) }] [expr { max($d, $h) }]]
+    }
+  }
+  return $result
+}
+
+# Clock pin arrival of a partition with its correction, measured once
+# between two calls of clear_clocks
+proc clock_balance::partition_clock { inst } {
+  variable clock_cache
+  if { ![dict exists $clock_cache $inst] } {
+    set name $inst/clk
+    lassign [offset $name] shift_ss shift_ff
+    dict set clock_cache $inst [list [expr { [pin_arrival $name] + $shift_ss }] \
+                                  [expr { [pin_arrival_ff $name] + $shift_ff }]]
+  }
+  return [dict get $clock_cache $inst]
+}
+
+proc clock_balance::clear_clocks { } {
+  variable clock_cache
+  set clock_cache [dict create]
+}
+
+proc clock_balance::set_aims { target target_ff } {
+  variable pins_of
+  variable aims
+  set aims [dict create]
+  clear_clocks
+  set block [ord::get_db_block]
+  foreach cell [dict keys $pins_of] {
+    set inst [$block findInst $cell]
+    if { $inst == "NULL" || [[$inst getMaster] getName] eq "vrs_partition" } {
+      continue
+    }
+    set range [range_of $cell]
+    if { $range ne "" } {
+      lassign $range low high low_ff high_ff
+      dict set aims $cell [list [expr { $target - ($low + $high) / 2.0 }] \
+                             [expr { $target_ff - ($low_ff + $high_ff) / 2.0 }]]
+    }
+  }
+  utl::info FLW 906 "Clock balance: [dict size $aims] top cells aimed at their partition registers."
+}
+
+# Global route correction plus aim of a sink, by its pin's database name
+proc clock_balance::shift { name } {
+  variable aims
+  lassign [offset $name] shift_ss shift_ff
+  set cell [string range $name 0 [expr { [string last / $name] - 1 }]]
+  if { [dict exists $aims $cell] } {
+    lassign [dict get $aims $cell] aim_ss aim_ff
+    set shift_ss [expr { $shift_ss + $aim_ss }]
+    set shift_ff [expr { $shift_ff + $aim_ff }]
+  }
+  return [list $shift_ss $shift_ff]
+}
+
+# Partition delay
+# The rounds delay early branches and move late ones up their chain, but a
+# branch that also holds a late sink cannot be delayed, and a late branch
+# with no buffer to skip stays late. Where the top registers that reach a
+# partition pin still stand later than early against their aims at either
+# corner, each partition's pin buffer takes the same delay cell at its
+# input, chosen so that the middle of their range meets the target with
+# the smallest error at the worse corner. The target then moves with the
+# partitions and the rounds run again.
+proc clock_balance::centre { target target_ff mean mean_ff } {
+  variable gain
+  variable cells
+  variable delays
+  variable delays_ff
+  variable partition_reach
+  variable counter
+  set latest ""
+  foreach pin [all_registers -clock_pins -rise_clock clk] {
+    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+    if { $iterm eq "" || $iterm == "NULL" || [[[$iterm getInst] getMaster] isBlock]
+         || ![dict exists $partition_reach [[$iterm getInst] getName]] } {
+      continue
+    }
+    lassign [shift [iterm_name $iterm]] shift_ss shift_ff
+    set ss [expr { [arrival_of $pin] + $shift_ss }]
+    set ff [expr { [arrival_ff $pin] + $shift_ff }]
+    if { $latest eq "" } {
+      lassign [list $ss $ff $ss $ff] latest latest_ff earliest earliest_ff
+    }
+    set latest [expr { max($latest, $ss) }]
+    set latest_ff [expr { max($latest_ff, $ff) }]
+    set earliest [expr { min($earliest, $ss) }]
+    set earliest_ff [expr { min($earliest_ff, $ff) }]
+  }
+  set need [expr { ($latest + $earliest) / 2.0 - $target }]
+  set need_ff [expr { ($latest_ff + $earliest_ff) / 2.0 - $target_ff }]
+  utl::info FLW 914 [format "Clock balance: top registers reaching a partition at %+.1f to %+.1f ps at SS and %+.1f to %+.1f ps at FF from their aims." \
+                       [expr { $earliest - $target }] [expr { $latest - $target }] \
+                       [expr { $earliest_ff - $target_ff }] [expr { $latest_ff - $target_ff }]]
+  if { max($need, $need_ff) < $gain } {
+    return 0
+  }
+  set best ""
+  set best_error [expr { max(abs($need), abs($need_ff)) }]
+  foreach cell $cells delay $delays delay_ff $delays_ff {
+    set error [expr { max(abs($need - $delay), abs($need_ff - $delay_ff)) }]
+    if { $error < $best_error - $gain && ($best eq "" || $error < $best_value) } {
+      set best $cell
+      set best_value $error
+    }
+  }
+  if { $best eq "" } {
+    return 0
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] ne "vrs_partition" } {
+      continue
+    }
+    set pin_buffer [[driver [$inst findITerm clk]] getInst]
+    set input [clock_input $pin_buffer]
+    lassign [$pin_buffer getLocation] x y
+    incr counter
+    insert_buffer -buffer_cell $best -load_pins [get_pins [iterm_name $input]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clock_balance_$counter -net_name clock_balance_net_$counter
+    utl::info FLW 913 [format "Clock balance: %s in front of %s for %.1f ps at SS and %.1f ps at FF." \
+                         $best [iterm_name $input] $need $need_ff]
+  }
+  return 1
+}
+
 # The balance's own figure at the present parasitics, written to the log:
-# for each partition, the clock arrival of every top register that reaches
-# its signal pins less the partition's target at SS and at FF (the proxy of
-# the cross-level skew check, without the spread of the partition's own
-# registers about their mean). Writes no change.
+# for each partition, the skew of the top's registers against the partition
+# registers that they pair with through its signal pins, at SS and at FF,
+# the estimate of the cross-level skew check at these parasitics. Writes no
+# change.
 proc clock_balance::report { lib_file lib_file_ff stage } {
   variable reach_of
-  set mean [port_mean $lib_file]
-  set mean_ff [port_mean $lib_file_ff]
   find_partition_reach
+  read_ranges $lib_file $lib_file_ff
+  clear_clocks
   # Clock pins of the top's registers on clk, by instance
   set clock_of [dict create]
   foreach pin [all_registers -clock_pins -rise_clock clk] {
@@ -649,32 +914,45 @@ proc clock_balance::report { lib_file lib_file_ff stage } {
     }
   }
   set worst 0.0
-  foreach entry [partition_targets $mean $mean_ff] {
-    lassign $entry name value value_ff
-    set low ""
+  foreach name [lsort [dict keys $reach_of]] {
+    set count 0
+    set late 0.0
+    set early 0.0
+    set late_ff 0.0
+    set early_ff 0.0
+    set late_cell ""
+    set early_cell ""
     foreach cell [dict keys [dict get $reach_of $name]] {
-      if { ![dict exists $clock_of $cell] } {
+      set range [range_of $cell $name]
+      if { ![dict exists $clock_of $cell] || $range eq "" } {
         continue
       }
       set clock [dict get $clock_of $cell]
-      set ss [expr { [arrival_of $clock] - $value }]
-      set ff [expr { [arrival_ff $clock] - $value_ff }]
-      if { $low eq "" } {
-        lassign [list $ss $ss $ff $ff 0] low high low_ff high_ff count
+      lassign [offset [iterm_name [lindex [sta::sta_to_db_pin $clock] 0]]] shift_ss shift_ff
+      set ss [expr { [arrival_of $clock] + $shift_ss }]
+      set ff [expr { [arrival_ff $clock] + $shift_ff }]
+      lassign $range low high low_ff high_ff
+      # Top register later than the earliest partition register, or earlier
+      # than the latest
+      if { $ss - $low > $late } {
+        set late [expr { $ss - $low }]
+        set late_cell $cell
       }
-      set low [expr { min($low, $ss) }]
-      set high [expr { max($high, $ss) }]
-      set low_ff [expr { min($low_ff, $ff) }]
-      set high_ff [expr { max($high_ff, $ff) }]
+      if { $high - $ss > $early } {
+        set early [expr { $high - $ss }]
+        set early_cell $cell
+      }
+      set late_ff [expr { max($late_ff, $ff - $low_ff) }]
+      set early_ff [expr { max($early_ff, $high_ff - $ff) }]
       incr count
     }
-    if { $low eq "" } {
+    if { $count == 0 } {
       utl::error FLW 934 "Clock balance report: no top register reaches $name."
     }
-    set worst [expr { max($worst, abs($low), abs($high), abs($low_ff), abs($high_ff)) }]
-    utl::info FLW 933 [format "Clock balance at %s: %s, %d top registers, %+.1f to %+.1f ps at SS, %+.1f to %+.1f ps at FF." \
-                         $stage $name $count $low $high $low_ff $high_ff]
+    set worst [expr { max($worst, $late, $early, $late_ff, $early_ff) }]
+    utl::info FLW 933 [format "Clock balance at %s: %s, %d top registers, pairs up to %.1f ps late (%s) and %.1f ps early (%s) at SS, %.1f and %.1f ps at FF." \
+                         $stage $name $count $late $late_cell $early $early_cell $late_ff $early_ff]
   }
-  utl::info FLW 932 [format "Clock balance at %s: worst %.1f ps." $stage $worst]
+  utl::info FLW 932 [format "Clock balance at %s: worst pair %.1f ps." $stage $worst]
   return $worst
 }

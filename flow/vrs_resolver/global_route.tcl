@@ -4,30 +4,21 @@
 # ============================================================================
 
 # The stock stage stops on the top's overflow over the partitions at its
-# closing incremental route (GRT-0116 and EST-0005, run T12), so the top
-# takes this stage: the tree's database, the committed constraints, global
-# routing that stops on any overflow, the stock stage's repairs and the
-# guides for detailed routing.
-#
-# Over a partition the top crosses from side to side on M6 alone (the
-# partition blocks M1 to M5, M7 runs north to south, M8 and M9 carry the
-# grid). The global router halves the capacity of the layer above a block's
-# obstructions: with the partition's master of class BLOCK it counted
-# 841,828 M6 resources with no grid at all, and 1,369,188, the full track
-# count, with the same master taken as CORE, while M2 to M5 stayed blocked
-# either way and the detailed router sees every track (runs/routing.rst,
-# section 10). The master is therefore taken as CORE for this stage's
-# global routing alone and set back to BLOCK before anything is written.
+# closing incremental route (GRT-0116 and EST-0005), so the top takes this
+# stage: the tree's database, the committed constraints, global routing
+# that stops on any overflow, the stock stage's repairs and the guides for
+# detailed routing. Over a partition the top crosses on M6 alone, and the
+# global router sees the partition as CORE there
+# (flow/vrs_resolver/route_layers.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # Committed constraints, with reset removal
 # Functional mode leaves the removal of rst_n and presetn unchecked, while
-# shift mode drives both on the scan clocks and checks it: T14 missed it
-# by 16.9 ps at the core reset synchronizer and by 4.8 ps at the APB one.
-# This stage reads the committed constraints without those two cuts and
-# with shift mode's minimum input delay, so that its hold repair serves
-# both modes. The flow's written copy of the constraints has lost the
-# mean-arrival reference of the port budgets, so it is not read.
+# shift mode drives both on the scan clocks and checks it. This stage reads
+# the committed constraints without those two cuts and with shift mode's
+# minimum input delay, so that its hold repair serves both modes. The
+# flow's written copy of the constraints has lost the mean-arrival
+# reference of the port budgets, so it is not read.
 set file [open constraints/$::env(DESIGN_NAME).sdc]
 set constraints [read $file]
 close $file
@@ -50,26 +41,21 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
 }
 
 # Scan flops may grow. The flow bars SDF* so that no repair makes a flop,
-# and so no repair could size one either: T14's flops of SDFHx1 drove
-# 95 um over partition 1 to a buffer beyond it and read up to 355 ps of
-# slew at SS on the extraction.
+# which also bars sizing one, and an SDFHx1 driving across a partition
+# breaks the slew limit.
 unset_dont_use [get_lib_cells {SDFHx2_* SDFHx3_* SDFHx4_*}]
 
 # Registers of a region keep their size in this stage. The middle channel
-# is 84% full after the tree, and the first attempt of T20 stopped in its
-# second round's legalization on a relay station register that found no
-# site in the region (DPL-0017) after the repairs had resized 48 cells.
-# Before each legalization, a region register that a repair resized gets
-# its master back (a dont_touch flag would also bar the buffers that the
-# repairs put on its pins, ODB-0370).
+# is about 84% full after the tree, and a relay station register that a
+# repair has grown can find no site in its region (DPL-0017). Before each
+# legalization, a region register that a repair resized gets its master
+# back (a dont_touch flag would also bar the buffers that the repairs put
+# on its pins, ODB-0370).
 #
 # A region register whose output reaches a cell outside its region, or a
 # port, takes the SLVT cell of its own size first, the same footprint with
-# more drive, and keeps it. Given their LVT masters back, the relay
-# station's SDFHx1 registers that drive across partition 1 left 46 of the
-# 54 pins over the slew limit on T20's routed top (up to 390.8 ps at SS,
-# against 320 ps); the SLVT swaps of the route ECO stage on the same nets
-# took the 54 pins to 11 with setup and hold unchanged.
+# more drive, and keeps it. The relay station's SDFHx1 registers that drive
+# across partition 1 break the slew limit in LVT.
 proc region_boxes { region } {
   set boxes {}
   foreach box [$region getBoundaries] {
@@ -144,41 +130,37 @@ proc detailed_placement { args } {
   detailed_placement_sized {*}$args
 }
 
-# Signals on M2 to M7 and clock nets on M4 to M7, whose resistance the tree
-# was built with (flow/vrs_resolver/setup.tcl). The platform's 25% reserve
-# on every layer, but 10% on M6, the only layer over the partitions for
-# about 1,070 nets at partition 1's west edge.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock M4-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-set_global_routing_layer_adjustment M6 0.10
-
-set ::grt_partition [[ord::get_db] findMaster vrs_partition]
-if { $::grt_partition eq "NULL" || [$::grt_partition getType] ne "BLOCK" } {
-  utl::error FLW 930 "The partition's master vrs_partition of class BLOCK is missing."
-}
-
-# Every global routing command sees the partition as CORE, and everything
-# else, the legalizer first, as BLOCK.
-proc route_as_core { args } {
-  $::grt_partition setType CORE
-  set failed [catch { global_route {*}$args } message]
-  $::grt_partition setType BLOCK
-  if { $failed } {
-    error $message
-  }
-}
+source flow/vrs_resolver/route_layers.tcl
 
 # A buffer in each region that a scan enable net reaches across a
 # partition (flow/vrs_resolver/scan_enable_split.tcl), legalized before the
-# first global route. Made after it, the new nets stopped the stage: with
-# insert_buffer a floating point exception in the legalizer, inside an
-# incremental window EST-0104, and before one a segmentation fault in the
-# router's callback when the legalizer moved the buffer (T17's first three
-# attempts).
+# first global route. Made after it, the new nets stop the stage, with a
+# floating point exception in the legalizer, EST-0104 inside an incremental
+# window, or a crash in the router's callback when the legalizer moves the
+# buffer.
 source flow/vrs_resolver/scan_enable_split.tcl
 global_connect
 detailed_placement
+
+# Delay cells at single registers across partition pins
+# (flow/vrs_resolver/clock_register_delays.tcl), chosen at a global route of
+# their own and inserted before the stage's first global route
+source flow/vrs_resolver/clock_balance.tcl
+source flow/vrs_resolver/clock_register_delays.tcl
+set partition_view [lsearch -inline -glob $::env(SLOW_LIB_FILES) *vrs_partition_slow.lib]
+set partition_view_ff [lsearch -inline -glob $::env(FAST_LIB_FILES) *vrs_partition_fast.lib]
+route_as_core -allow_congestion -congestion_iterations 30
+estimate_parasitics -global_routing
+clock_balance::report $partition_view $partition_view_ff "global route, before the register delays"
+set register_delays [clock_balance::register_delays $partition_view $partition_view_ff 25.0]
+grt::clear_route_guides
+foreach net [[ord::get_db_block] getNets] {
+  $net clearGuides
+}
+estimate_parasitics -placement
+if { [clock_balance::insert_register_delays $register_delays] > 0 } {
+  detailed_placement
+}
 
 pin_access
 route_as_core -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
@@ -196,14 +178,11 @@ report_worst_slack -min
 set ::env(HOLD_SLACK_MARGIN) 15
 
 # The SRAMs' inputs lose more hold slack to detailed routing than the 15 ps
-# of margin: on T17 this stage ended with every hold slack at +15.0 ps or
-# more, and the extracted routed top read -8.66 ps before the ECO stage's
-# swaps (-4.35 ps at sign-off) at addr_in[3] of the table SRAM
-# u_table.u_bank0.u_ram, whose typical-only view asks about 50 ps of hold
-# at every corner. The swaps change no wire and could not close it. For
-# this stage's repairs alone, a path captured at an SRAM's clock pin has
-# 20 ps more hold uncertainty than the constraints' 8 ps; it is taken off
-# before the stage reports and writes its constraints.
+# of margin, and their typical-only view asks about 50 ps of hold at every
+# corner. The route ECO stage's swaps change no wire and cannot close such a
+# miss. For this stage's repairs alone, a path captured at an SRAM's clock
+# pin has 20 ps more hold uncertainty than the constraints' 8 ps. It is
+# taken off before the stage reports and writes its constraints.
 set sram_clock_pins {}
 foreach pin [all_registers -clock_pins] {
   set iterm [lindex [sta::sta_to_db_pin $pin] 0]
@@ -223,21 +202,12 @@ if { [env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT] } {
 }
 set_placement_padding -global -left $pad -right $pad
 # Two rounds of electrical repair, then setup, hold and setup, each
-# followed by legalization and an incremental route of the moved nets. One
-# round left hold at -24.4 ps where the repair had reached its 5 ps margin,
-# and 105 pins over the 320 ps slew limit after the timing repair (run T13).
-# repair_design leaves nets under case analysis alone, and the scan enable's
-# tree slewed to 582 ps at global route (run T13), so it is repaired with
-# the case analysis lifted, as at placement (flow/lib/scan_stitch.tcl).
-# The extracted parasitics of the routed top are heavier than these: with
-# 10% of margin on slew and capacitance, 5 ps on hold and none on setup,
-# T13's routed top read 273 pins over the slew limit at SS (worst 426 ps),
-# setup -22.3 ps and hold -11.2 ps at sign-off. The margins are now 30% on
-# slew and capacitance, 15 ps on setup and 10 ps on hold. T14 then read
-# setup -3.9 ps and hold -2.6 ps after extraction, where this stage had
-# ended at +17.3 ps and +7.5 ps, and 13 pins over the slew limit, where
-# this stage had left none over 224 ps. The margins are now 40% on slew,
-# 20 ps on setup and 15 ps on hold.
+# followed by legalization and an incremental route of the moved nets, since
+# one round leaves hold and slew misses. repair_design leaves nets under case
+# analysis alone, so the scan enable's tree is repaired with the case
+# analysis lifted, as at placement (flow/lib/scan_stitch.tcl). The extracted
+# parasitics of the routed top are heavier than these, so the margins are
+# 40% on slew, 30% on capacitance, 20 ps on setup and 15 ps on hold.
 set ::env(SLEW_MARGIN) 40
 set ::env(CAP_MARGIN) 30
 set ::env(SETUP_SLACK_MARGIN) 20
@@ -269,14 +239,11 @@ foreach round {1 2} {
 # the legalization (flow/lib/legalize_reach.tcl) moves each to the nearer
 # side of the block. The last buffer of such a wire can then land in the
 # channel that the wire leaves and drive the block's whole width and all
-# its loads: T17's fourth attempt ended this stage with a BUFx8 on partition
-# 1's west side driving 55 loads in the middle channel, at 685 ps of slew
-# at SS (97 pins over 320 ps). Moving every buffer on a partition to its
-# loads' side instead left the wires' drivers weak and far (fifth attempt:
-# 229 pins over, up to 773 ps, and setup -236.9 ps). Here only a buffer
-# with a load over 80% of the slew limit, whose loads mostly stand in
-# another region, moves to their centroid; one round of electrical repair
-# then serves the wire that now reaches it.
+# its loads. Moving every buffer on a partition to its loads' side instead
+# leaves the wires' drivers weak and far. Here only a buffer with a load
+# over 80% of the slew limit, whose loads mostly stand in another region,
+# moves to their centroid, and one round of electrical repair then serves
+# the wire that now reaches it.
 estimate_parasitics -global_routing
 set split_regions [scan_enable_split::regions [ord::get_db_block]]
 set slew_limit [expr { 0.8 * 320.0 }]
@@ -361,11 +328,8 @@ if { [llength $moves] > 0 } {
   route_as_core -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_move.rpt
 
-  # The timing repairs once more after that round's slew repair and
-  # legalization, which left the enable of the middle channel's copy of
-  # u_input's skid clock gate at -66.68 ps of setup on T22's first global
-  # route stage (+3.07 ps after the second round's repairs); the gate
-  # stands 217 um from its enable logic in the top region.
+  # The timing repairs once more, since that round's slew repair and
+  # legalization can leave a clock gate's enable far from its logic.
   estimate_parasitics -global_routing
   repair_timing_helper -setup
   repair_timing_helper -hold -max_buffer_percent 40
@@ -384,12 +348,8 @@ report_worst_slack -min
 report_tns
 
 # The branch balance's figure at global route parasitics, for the log
-# (flow/vrs_resolver/clock_balance.tcl): the tree stage balances at
-# placement parasitics, which read the partitions' pins about 13 ps late
-# at SS on T21.
-source flow/vrs_resolver/clock_balance.tcl
-clock_balance::report [lsearch -inline -glob $::env(SLOW_LIB_FILES) *vrs_partition_slow.lib] \
-  [lsearch -inline -glob $::env(FAST_LIB_FILES) *vrs_partition_fast.lib] "global route"
+# (flow/vrs_resolver/clock_balance.tcl)
+clock_balance::report $partition_view $partition_view_ff "global route"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_guides $::env(RESULTS_DIR)/route.guide
