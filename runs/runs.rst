@@ -77,7 +77,13 @@ pin buffers, a branch balance at SS and FF, SLVT for the relay station's
 registers that drive out of the middle channel, and the route ECO stage.
 Its sign-off row is after the route ECO stage; the sign-off command gives
 SIGNOFF PASS (29 checks), and the own cross-level skew check misses
-(-60.42 ps at SS, +39.39 ps at FF, against 30 ps).
+(-60.42 ps at SS, +39.39 ps at FF, against 30 ps). T22 is the top of the same
+RTL with the tree stage of 808ab4e and the global route stage of ad05782
+(``closure.rst``, section 18). Its detail route row gives the flow's own
+extraction. It stopped in the route ECO stage and has no final database.
+T23 is the top of the same RTL with the flow of e40a529 (``closure.rst``,
+section 19): the balance against each register's partition partners,
+corrected for global route, and delay cells at single early registers.
 
 =====  =========  ============  ========  ========  =======  ========  =====  ========
 Run    Level      Stage         WNS ps    TNS ps    Hold ps  Overflow  DRC    Area um2
@@ -125,6 +131,9 @@ T20    top        global route  +22.4     0         +15.0    0         --     --
 T20    top        sign-off      +12.4     0         -5.7     0         0      3,814.2
 T21    top        global route  +19.0     0         +9.5     0         --     --
 T21    top        sign-off      +17.3     0         +3.5     0         0      3,825.1
+T22    top        global route  +3.1      0         +15.0    0         --     --
+T22    top        detail route  -15.3     -15.3     +7.3     0         0      --
+T23    top        global route  +3.0      0         +14.2    0         --     --
 =====  =========  ============  ========  ========  =======  ========  =====  ========
 
 S1 to S3 and S5 have hold-queue depths of 12, 8, 16 and 16. Synthesis areas
