@@ -28,12 +28,12 @@ The table below holds each target against its measured figure, with the
 run and the commit of the flow that made it. Timing figures are the
 sign-off command's, with extracted parasitics, 5% OCV and 10% on the
 typical-only SRAM views. The partition's figures come from run P10 (flow
-of cea8096). The clean run R3 and the builds of T19 to T21 rebuilt it with
+of cea8096). The clean run R3 and the builds of T19 to T23 rebuilt it with
 the same figures. The top's figures come from run T21 (RTL of cb5e4c2,
-flow of efcb267), on its final database after the route ECO stage. Rows
-that name T19 or T17 were not measured again since. T21 gives SIGNOFF PASS
-at both levels. It misses one target, the project's own cross-level skew
-check.
+flow of efcb267), on its final database after the route ECO stage, the
+last finished layout of the top. Rows that name T19 or T17 were not
+measured again since. T21 gives SIGNOFF PASS at both levels and misses
+the project's own cross-level skew check.
 
 | Target | Required | Measured | Run, flow commit |
 | --- | --- | --- | --- |
@@ -64,35 +64,20 @@ The placed sizes, 9,366 cells in the partition (P10) and 24,534 in the top
 
 ## Status
 
-The RTL is frozen at commit 2972d8c, and the top's RTL changed once since,
-at cb5e4c2 (section RTL Freeze). Both levels are signed off on their
-latest build. The partition (P10, rebuilt under T21) gives SIGNOFF PASS
-with 29 checks passed and P10's recorded figures. The top (T21, from
-cb5e4c2's RTL and the flow of efcb267) gives SIGNOFF PASS with 29 checks
-passed.
+The design is not signed off. It is signed off when one `make signoff`
+run from a clean checkout gives SIGNOFF PASS at every level and the
+project's own scripts pass. No such run has been made, and the project's
+own cross-level skew check fails on the last finished layout.
 
-T21 mends T20's two misses of the sign-off command:
-
-- Hold at FF is +3.46 ps (T20: -5.70 ps).
-- No pin is over the slew limit (T20: 54).
-
-Three flow changes made this. The relay station's registers that drive
-out of the middle channel take the SLVT cell of their own size at global
-route. The route ECO stage (`flow/vrs_resolver/eco_route.tcl`) repaired
-what the swaps left: 5 SLVT drivers, 15 slew buffers and 5 hold buffers,
-routed again in 37 minutes. Each pair of partition pin buffers now has a
-root repeater of its own, so the four partitions arrive within 3.8 ps of
-each other at SS and 2.3 ps at FF at the tree stage.
-
-One target is missed: the project's own cross-level skew check. It reads
--60.4 ps at SS and +39.4 ps at FF, against 30 ps (T20: +56.4 / -42.6 ps
-at FF). The top's registers arrive 29.3 ps after the partitions' mean at
-SS, since the balance's target takes the partition view's latest path at
-placement parasitics. Two trials of the tree stage, not routed, aimed at
-the partitions' mean and gave the top's own branches a partition's path
-from the root. The second took the proxy of the check from 49.3 ps to
-27.7 ps at placement parasitics. `runs/closure.rst`, section 16, gives
-T21, its causes and the trials, and section 17 the next steps.
+The last finished layout of the top is T21 (RTL of cb5e4c2, flow of
+efcb267). It was built by hand by `make partition` and `make top`, and
+the sign-off command gives SIGNOFF PASS on both levels with 29 checks
+passed. Its cross-level skew check reads -60.42 ps at SS and +39.39 ps
+at FF, against 30 ps (T18: 34.31 ps). The flow of the current commit has
+not yet produced a finished layout: T22 (flow of 808ab4e and ad05782)
+stopped in the route ECO stage, and T23 (flow of e40a529) is in detailed
+routing. `runs/closure.rst` gives T21 in section 16 and T22 in section
+18.
 
 | Item | State |
 | --- | --- |
@@ -102,11 +87,11 @@ T21, its causes and the trials, and section 17 the next steps.
 | Testbench | 12 of 12 runs pass at both levels; `make crossing-skew` 10 of 10 runs, and its bad input caught; `make bench-faults` sees the forward run fail on both its bad inputs |
 | Coverage | partition 100% of lines and branches; top 98.2% of lines and 97.9% of branches |
 | Mutants | partition 28 of 30 and 18 of 20 caught; top 29 of 30 and 20 of 20; both pass |
-| Partition | routed, GDS, SIGNOFF PASS (P10, rebuilt under T21) |
-| Top | T21 routed, GDS, SIGNOFF PASS (29 checks) |
+| Partition | routed, GDS, SIGNOFF PASS (P10, rebuilt under T23 with the same figures) |
+| Top | T21 routed, GDS, SIGNOFF PASS (29 checks); cross-level skew check fails |
 | Own checks on T21 | target script on the placed and routed databases of both levels, 256x64 search (100 views), scan shift (8 and 43 chains), four-state, pin orders and the bad input of every check pass; flat timing passes setup and hold and fails the cross-level skew |
 | Hand-off views of T21 | `make handoff`: HANDOFF PASS, 61 checks passed |
-| CI (`.ci/run`) | 9 passed, 0 failed on a clean clone of 75fcf31 (NUM_CORES=8, about 20 minutes), with `make bench-faults` added; 8 of 8 before on efcb267 and 45d2fcc. The later commit changes the README only |
+| CI (`.ci/run`) | 9 passed, 0 failed on a clean clone of 75fcf31 (NUM_CORES=8, about 20 minutes) |
 
 ## Release 1.0
 
@@ -123,7 +108,7 @@ were started before (`runs/release.rst`):
 | R2 | 0e05767 | stopped in the partition's detailed routing, to leave the cores to R3 |
 | R3 | 499990e | flow of both levels complete in 5 hours (partition as P10, top T18); partition under `signoff run --release`: SIGNOFF PASS (29 passed); top: fails the clocks check (clock slew at TT, 63.2 ps on 8 pins); its `make signoff` steps after the flow were still running when this was written |
 
-T19 to T21 are no release runs. Both levels were built by `make
+T19 to T23 are no release runs. Both levels were built by `make
 partition` and `make top` from an empty build folder. The sign-off
 command and the own checks were then run on them by hand: T19 from the
 sources of f1ea02b, T20 from those of fb157bf and T21 from those of
@@ -189,4 +174,4 @@ stage is redone when the content of its inputs changes.
 | `doc/verification.rst` | The testbench, its runs and figures. |
 | `doc/integration.rst` | Integration notes, as a datasheet: outline, pin orders, port budgets, clocks, resets, scan, power, hand-off views and known weaknesses. |
 | `doc/pins/` | Pin-order files for the north, south and west neighbours, generated by `make pin-orders`. |
-| `runs/` | The runs table, the records of runs that decided something (`closure.rst` for P10 and T16 to T21, `crossing.rst` for the APB crossing change), the sign-off figures (`signoff.csv`) and the layout pictures. |
+| `runs/` | The runs table, the records of runs that decided something (`closure.rst` for P10 and T16 to T23, `crossing.rst` for the APB crossing change), the sign-off figures (`signoff.csv`) and the layout pictures. |
