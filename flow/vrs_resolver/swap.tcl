@@ -109,7 +109,12 @@ proc hold_paths { } {
         lappend cells [get_full_name [get_cells -of_objects $pin]]
       }
     }
-    lappend found [list [get_full_name [get_property $path endpoint]] $cells]
+    # An output port's miss has no capturing register to swap for
+    set endpoint [get_property $path endpoint]
+    if { [$endpoint is_top_level_port] } {
+      continue
+    }
+    lappend found [list [get_full_name $endpoint] $cells]
   }
   return $found
 }
