@@ -547,8 +547,9 @@ judged.
 
 Release 1.0 is not made: no clean ``make signoff`` has yet ended in SIGNOFF
 PASS at both levels with every own check passing (``runs/release.rst``).
-The latest build of both levels is T21 on P10, with the top's RTL of
-cb5e4c2. The sign-off command gives SIGNOFF PASS at both levels. The
+The latest finished build of both levels is T21 on P10, with the top's
+RTL of cb5e4c2. A later top, T23, was routed but not finished
+(``runs/closure.rst``, section 19). The sign-off command gives SIGNOFF PASS at both levels. The
 partition's figures are P10's. T21's figures differ from those of
 sections 3 and 4 as below. They are the sign-off command's in functional
 mode, on the final top, unless the flat session is named.

@@ -84,6 +84,9 @@ extraction. It stopped in the route ECO stage and has no final database.
 T23 is the top of the same RTL with the flow of e40a529 (``closure.rst``,
 section 19): the balance against each register's partition partners,
 corrected for global route, and delay cells at single early registers.
+Its detail route row gives the flow's own extraction. Its route ECO
+stage had not ended when the table was written, so it has no sign-off
+row.
 
 =====  =========  ============  ========  ========  =======  ========  =====  ========
 Run    Level      Stage         WNS ps    TNS ps    Hold ps  Overflow  DRC    Area um2
@@ -134,6 +137,7 @@ T21    top        sign-off      +17.3     0         +3.5     0         0      3,
 T22    top        global route  +3.1      0         +15.0    0         --     --
 T22    top        detail route  -15.3     -15.3     +7.3     0         0      --
 T23    top        global route  +3.0      0         +14.2    0         --     --
+T23    top        detail route  -19.5     -103.8    -3.9     0         0      --
 =====  =========  ============  ========  ========  =======  ========  =====  ========
 
 S1 to S3 and S5 have hold-queue depths of 12, 8, 16 and 16. Synthesis areas

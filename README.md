@@ -73,11 +73,19 @@ The last finished layout of the top is T21 (RTL of cb5e4c2, flow of
 efcb267). It was built by hand by `make partition` and `make top`, and
 the sign-off command gives SIGNOFF PASS on both levels with 29 checks
 passed. Its cross-level skew check reads -60.42 ps at SS and +39.39 ps
-at FF, against 30 ps (T18: 34.31 ps). The flow of the current commit has
-not yet produced a finished layout: T22 (flow of 808ab4e and ad05782)
-stopped in the route ECO stage, and T23 (flow of e40a529) is in detailed
-routing. `runs/closure.rst` gives T21 in section 16 and T22 in section
-18.
+at FF, against 30 ps (T18: 34.31 ps).
+
+The flow of the current commit has not yet produced a finished layout.
+T22 (flow of 808ab4e and ad05782) stopped in the route ECO stage. T23
+(flow of e40a529 and 24358a7) routed with no violation, and its route
+ECO stage had not ended when work stopped, so it has no final database
+and no sign-off run. On its routed database before that stage, the
+sign-off command's extraction and the flat session read the cross-level
+skew check at up to +58.11 / -55.75 ps at SS and +39.00 / -36.64 ps at
+FF, no better than T21. Its partitions 0 and 1 arrive about 30 ps after
+2 and 3 once routed, because the west root repeater also drives the
+top's own branches. `runs/closure.rst` gives T21 in section 16, T22 and
+T23 in sections 18 and 19, and the next steps in section 20.
 
 | Item | State |
 | --- | --- |
@@ -87,11 +95,11 @@ routing. `runs/closure.rst` gives T21 in section 16 and T22 in section
 | Testbench | 12 of 12 runs pass at both levels; `make crossing-skew` 10 of 10 runs, and its bad input caught; `make bench-faults` sees the forward run fail on both its bad inputs |
 | Coverage | partition 100% of lines and branches; top 98.2% of lines and 97.9% of branches |
 | Mutants | partition 28 of 30 and 18 of 20 caught; top 29 of 30 and 20 of 20; both pass |
-| Partition | routed, GDS, SIGNOFF PASS (P10, rebuilt under T23 with the same figures) |
-| Top | T21 routed, GDS, SIGNOFF PASS (29 checks); cross-level skew check fails |
+| Partition | routed, GDS, SIGNOFF PASS (P10, rebuilt under T23 with the same figures: setup +12.2 ps, hold +4.4 ps, 29 checks passed) |
+| Top | T21 routed, GDS, SIGNOFF PASS (29 checks); cross-level skew check fails. T23 routed, route ECO stage not ended, no sign-off run |
 | Own checks on T21 | target script on the placed and routed databases of both levels, 256x64 search (100 views), scan shift (8 and 43 chains), four-state, pin orders and the bad input of every check pass; flat timing passes setup and hold and fails the cross-level skew |
 | Hand-off views of T21 | `make handoff`: HANDOFF PASS, 61 checks passed |
-| CI (`.ci/run`) | 9 passed, 0 failed on a clean clone of 75fcf31 (NUM_CORES=8, about 20 minutes) |
+| CI (`.ci/run`) | 9 passed, 0 failed on a clean clone of 4350069 (NUM_CORES=3, beside a layout run, about 40 minutes) |
 
 ## Release 1.0
 
@@ -119,7 +127,8 @@ depends on the thread count, so it would give other figures than T21.
 Open, with its figure and cause in `signoff/pending`:
 
 - Own check, cross-level skew: up to -60.4 ps at SS and +39.4 ps at FF,
-  against 30 ps (T21 on P10).
+  against 30 ps (T21 on P10, the last finished layout); up to +58.1 ps at
+  SS on T23's routed database.
 
 ## RTL Freeze
 
